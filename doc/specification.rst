@@ -1,0 +1,133 @@
+Indigirka-AIU specification
+===========================
+
+Indigirka-AIU resolves a visibility buffer into interpolated attributes for one shader core. The
+rasterizer writes a 16-bit triangle ID per sample into a 32x32-sample tile. The block walks the
+tile by quad, looks up each triangle's three vertex indices, fetches the vertices over AXI4,
+recomputes perspective-correct barycentrics for every pixel, interpolates up to twelve FP32
+scalars and forms a texture LOD from the first two. It is one flat ASAP7 macro, ``aiu``, with
+five SRAM macros, closed at 800 MHz at the slow corner.
+
+The ports, registers, protocols and reset behaviour are specified in the interface document
+(``doc/interface.rst``). This document specifies the function, the number formats, the pipeline,
+the clocking and the floorplan.
+
+Number formats and arithmetic
+-----------------------------
+
+Vertex positions are signed fixed point with eight fraction bits, 24 bits wide. The centre of
+pixel (X, Y) is ``p = (256*X + 128, 256*Y + 128)`` in the same format. Edge functions are exact
+integers:
+
+.. code-block:: text
+
+   E(a, b, p) = (bx - ax)*(py - ay) - (by - ay)*(px - ax)      51-bit signed
+   e0 = E(v1, v2, p)    e1 = E(v2, v0, p)    e2 = E(v0, v1, p)
+
+All other arithmetic is IEEE 754 binary32 (FP32). Each operation is rounded separately to
+nearest, ties to even, in exactly this order:
+
+.. code-block:: text
+
+   f_i = float(e_i)
+   g_i = f_i * w_i                       w_i is the 1/w of vertex i
+   s   = (g0 + g1) + g2
+   r   = 1 / s
+   b_i = g_i * r
+   scalar k = (b0*a0k + b1*a1k) + b2*a2k
+
+The following rules hold for every FP32 operation, including the conversion ``float``:
+
+* An input with a zero exponent field is taken as a zero of the same sign.
+* The result is rounded to 24 significant bits with an unbounded exponent. If the rounded
+  magnitude is below 2^-126, the result is a zero with the sign of the exact result. If it is
+  2^128 or more, the result is an infinity.
+* An exact zero sum is +0, except that (-0) + (-0) is -0. A product has the exclusive OR of the
+  signs. ``1/(+0)`` is +infinity, ``1/(-0)`` is -infinity and ``1/(±infinity)`` is ±0.
+* Infinity minus infinity, zero times infinity and any operation with a NaN input give NaN.
+  Every NaN result is the single value 0x7FC00000.
+
+``float(e)`` of a 51-bit integer is exact below 2^24 in magnitude and never overflows.
+
+Derivatives and LOD
+~~~~~~~~~~~~~~~~~~~
+
+Scalars 0 and 1 (u and v) are evaluated with the group's triangle at all four sample positions
+of the quad, covered or not. With ``s(sx, sy)`` the value at sample (sx, sy):
+
+.. code-block:: text
+
+   dux = u(1,0) - u(0,0)     duy = u(0,1) - u(0,0)
+   dvx = v(1,0) - v(0,0)     dvy = v(0,1) - v(0,0)
+   m   = max(dux*dux + dvx*dvx, duy*duy + dvy*dvy)
+
+With N = 1 there is no v, and ``dvx`` and ``dvy`` are +0. ``max`` gives NaN if either input is
+NaN. The LOD is ``log2pl(m)/2`` as a 16-bit signed fixed-point number with eight fraction bits:
+
+========================= =========================================================
+m                         LOD
+========================= =========================================================
+NaN or +infinity          16'h7FFF
+zero                      16'h8000
+normal, exponent field E, ``(L + 2^15) >>> 16`` with ``L = (E - 127)*2^23 + F``, which
+fraction field F          rounds to nearest with ties toward +infinity
+========================= =========================================================
+
+Every pixel of a group carries the group's LOD.
+
+Pipeline
+--------
+
+========================= ====================================================================
+Unit                      Function
+========================= ====================================================================
+tile store                double buffer in ``u_tile0`` and ``u_tile1``; the rasterizer fills
+                          one while the walker reads the other
+quad walker               reads the 256 quads of a tile in order, finds the distinct
+                          triangles of each quad and skips uncovered quads
+index cache               direct mapped on id[7:0] in ``u_index``, tag id[15:8] in the
+                          word's unused bits, valid bits in flip-flops; a miss blocks the
+                          walker and one 16-byte read fills both triangles of the pair
+vertex tags               64 fully associative slots with tag, valid, pending and pin count
+gather                    looks up a quad's vertices one a cycle, pins each slot once per
+                          quad and writes a reorder entry when every slot is held
+fetch unit                AR queue, registered R channel, beat assembly into 256-bit words,
+                          fill completion event
+reorder buffer            16 quads, each with a 64-bit mask of the slots it waits for; a fill
+                          clears its bit in every entry, and the oldest ready entry issues in
+                          the same cycle into a 16-deep issue queue
+vertex reader             reads an issued quad's vertices, one a cycle from both vertex SRAMs,
+                          into a double-buffered operand store, then unpins the slots
+barycentric unit          one (pixel, triangle) evaluation every 2 cycles
+interpolation lanes       ``LANES`` lanes of one FP32 multiplier and one FP32 adder
+derivative unit           quad differences of scalars 0 and 1, and the LOD
+output stage              beat formatting and a two-entry skid buffer at the port
+register block            registers, configuration transfer and status, in ``clk_reg``
+========================= ====================================================================
+
+A quad with c covered samples in its group's triangle has E = 4*min(N,2) + c*max(N-2,0)
+evaluations, each one scalar at one position. The evaluations of a group go to the lanes in
+turn, and a lane takes 3 cycles for one, so a group costs 3*ceil(E/LANES) cycles. A fully covered
+quad at N = 4 with two lanes takes 24 cycles, which is 6 cycles a pixel. The barycentric unit
+bounds a group at 8 cycles.
+
+Reorder loop
+~~~~~~~~~~~~
+
+The fill completion event is registered. In one cycle it clears the slot's bit in every entry's
+mask, selects the oldest entry whose mask is then empty, and writes that entry's number into the
+issue queue. An entry written in the cycle of a fill, or holding a slot whose fill is in flight,
+sees the fill, so no entry can miss its wake-up. The entry frees and unpins its slots after the
+vertex reader has read it. A slot is never taken for a new vertex while it is pinned or pending,
+so no slot has two fills in flight.
+
+Throughput figures
+~~~~~~~~~~~~~~~~~~
+
+``cycles_per_pixel`` is measured in the workload run (N = 4, several tiles of large triangles).
+The first and the last 1024 pixels to leave are left out, and the figure is the number of
+``clk_core`` cycles between the ``out_last`` of the remaining first and last pixels divided by
+the number of pixels between them.
+
+``issues_per_cycle`` is ``PERF_ISSUES / PERF_SPAN`` after a run at N = 1 in which 16 reorder
+entries wait on 16 distinct slots and the 16 one-beat fills then return on consecutive cycles.

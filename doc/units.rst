@@ -132,3 +132,161 @@ The front end drives the five SRAM wrappers through ports named ``tile0_*``, ``t
 ``index_*``, ``vertex0_*`` and ``vertex1_*``, each with ``enable``, ``write_enable``,
 ``address``, ``write_data`` and ``read_data``. The wrappers are instantiated in ``aiu`` so that
 the macros keep the names ``u_tile0`` to ``u_vertex1``.
+
+Port lists
+----------
+
+The port names below are binding, because ``aiu`` connects the units by name.
+
+.. code-block:: systemverilog
+
+   module aiu_front (
+     input  logic          clk,
+     input  logic          port_reset,
+     input  logic          logic_reset,
+     input  logic          scan_enable,
+     // rasterizer
+     input  logic          rast_valid,
+     output logic          rast_ready,
+     input  logic          rast_first,
+     input  logic [63:0]   rast_quad,
+     input  logic [9:0]    rast_tile_x,
+     input  logic [9:0]    rast_tile_y,
+     // AXI4 read
+     output logic          axi_arvalid,
+     input  logic          axi_arready,
+     output logic [39:0]   axi_araddr,
+     output logic [3:0]    axi_arid,
+     output logic [7:0]    axi_arlen,
+     output logic [2:0]    axi_arsize,
+     output logic [1:0]    axi_arburst,
+     input  logic          axi_rvalid,
+     output logic          axi_rready,
+     input  logic [127:0]  axi_rdata,
+     input  logic [3:0]    axi_rid,
+     input  logic [1:0]    axi_rresp,
+     input  logic          axi_rlast,
+     // configuration
+     input  logic [3:0]    cfg_attr_count,
+     input  logic [39:4]   cfg_index_base,
+     input  logic [39:6]   cfg_vertex_base,
+     input  logic          cfg_apply,
+     input  logic          cfg_valid,
+     input  logic          cfg_waiting,
+     output logic          front_idle,
+     output logic          vertex_error,
+     output logic          index_error,
+     output logic          issue,
+     // SRAMs
+     output logic          tile0_enable,
+     output logic          tile0_write_enable,
+     output logic [7:0]    tile0_address,
+     output logic [63:0]   tile0_write_data,
+     input  logic [63:0]   tile0_read_data,
+     output logic          tile1_enable,
+     output logic          tile1_write_enable,
+     output logic [7:0]    tile1_address,
+     output logic [63:0]   tile1_write_data,
+     input  logic [63:0]   tile1_read_data,
+     output logic          index_enable,
+     output logic          index_write_enable,
+     output logic [7:0]    index_address,
+     output logic [63:0]   index_write_data,
+     input  logic [63:0]   index_read_data,
+     output logic          vertex0_enable,
+     output logic          vertex0_write_enable,
+     output logic [5:0]    vertex0_address,
+     output logic [255:0]  vertex0_write_data,
+     input  logic [255:0]  vertex0_read_data,
+     output logic          vertex1_enable,
+     output logic          vertex1_write_enable,
+     output logic [5:0]    vertex1_address,
+     output logic [255:0]  vertex1_write_data,
+     input  logic [255:0]  vertex1_read_data,
+     // back end
+     output logic          group_valid,
+     input  logic          group_ready,
+     output logic          group_slot,
+     output logic [15:0]   group_x,
+     output logic [15:0]   group_y,
+     output logic [15:0]   group_triangle,
+     output logic [3:0]    group_cover,
+     output logic [1:0][2:0][23:0]        operand_x,
+     output logic [1:0][2:0][23:0]        operand_y,
+     output logic [1:0][2:0][31:0]        operand_w,
+     output logic [1:0][2:0][11:0][31:0]  operand_attr,
+     input  logic          operand_release
+   );
+
+   module aiu_back #(
+     parameter int LANES = 2
+   ) (
+     input  logic          clk,
+     input  logic          port_reset,
+     input  logic          logic_reset,
+     input  logic          scan_enable,
+     input  logic [3:0]    cfg_attr_count,
+     input  logic          group_valid,
+     output logic          group_ready,
+     input  logic          group_slot,
+     input  logic [15:0]   group_x,
+     input  logic [15:0]   group_y,
+     input  logic [15:0]   group_triangle,
+     input  logic [3:0]    group_cover,
+     input  logic [1:0][2:0][23:0]        operand_x,
+     input  logic [1:0][2:0][23:0]        operand_y,
+     input  logic [1:0][2:0][31:0]        operand_w,
+     input  logic [1:0][2:0][11:0][31:0]  operand_attr,
+     output logic          operand_release,
+     output logic          back_idle,
+     output logic          out_valid,
+     input  logic          out_ready,
+     output logic [191:0]  out_data,
+     output logic          out_last
+   );
+
+   module aiu_core_control (
+     input  logic          clk,
+     input  logic          logic_reset,
+     input  logic          config_request,
+     input  logic [75:0]   config_data,
+     output logic          config_ack,
+     output logic          config_need,
+     output logic          status_request,
+     output logic [35:0]   status_data,
+     input  logic          status_ack,
+     output logic [3:0]    cfg_attr_count,
+     output logic [39:4]   cfg_index_base,
+     output logic [39:6]   cfg_vertex_base,
+     output logic          cfg_apply,
+     output logic          cfg_valid,
+     output logic          cfg_waiting,
+     input  logic          front_idle,
+     input  logic          back_idle,
+     input  logic          vertex_error,
+     input  logic          index_error,
+     input  logic          issue
+   );
+
+   module aiu_register_block (
+     input  logic          clk,
+     input  logic          port_reset,
+     input  logic          logic_reset,
+     input  logic          reg_req,
+     input  logic          reg_we,
+     input  logic [7:0]    reg_addr,
+     input  logic [31:0]   reg_wdata,
+     output logic          reg_ack,
+     output logic [31:0]   reg_rdata,
+     output logic          config_request,
+     output logic [75:0]   config_data,
+     input  logic          config_ack,
+     input  logic          config_need,
+     input  logic          status_request,
+     input  logic [35:0]   status_data,
+     output logic          status_ack
+   );
+
+``config_request``, ``config_data``, ``status_ack`` leave ``clk_reg`` and ``config_ack``,
+``config_need``, ``status_request``, ``status_data`` leave ``clk_core`` straight from flip-flops.
+Each receiving unit synchronizes the levels itself with ``aiu_sync``.

@@ -192,7 +192,8 @@ Configuration
 -------------
 
 The configuration is N, ``INDEX_BASE`` and ``VERTEX_BASE``. The core uses a copy of it. A write
-to any register from ``ATTR_COUNT`` to ``CONTROL`` marks the configuration as changed. The
+to any register from ``ATTR_COUNT`` to ``VERTEX_BASE_HI``, or a write of 1 to
+``CONTROL.INVALIDATE``, marks the configuration as changed. The
 register block then sends a copy to the core as soon as no copy is in transfer. The core keeps
 the copy until it is idle, and then applies it and empties the index and vertex caches. The core
 is idle when both tile buffers are empty, no quad is in flight, no read is outstanding and the

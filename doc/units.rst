@@ -71,7 +71,7 @@ the request is high (scheme ``qualified``). Each level is synchronized by ``aiu_
 Signal                       Direction  Function
 ============================ ========== ==========================================================
 ``config_request``           reg->core  level; a copy is held on ``config_data``
-``config_data[75:0]``        reg->core  {seq, attr_count[3:0], index_base[39:4], vertex_base[39:6]}
+``config_data[74:0]``        reg->core  {seq, attr_count[3:0], index_base[39:4], vertex_base[39:6]}
 ``config_ack``               core->reg  level; the core has taken the copy into its shadow
 ``config_need``              core->reg  level; set by the core reset, cleared when a copy is
                                         applied
@@ -249,7 +249,7 @@ The port names below are binding, because ``aiu`` connects the units by name.
      input  logic          clk,
      input  logic          logic_reset,
      input  logic          config_request,
-     input  logic [75:0]   config_data,
+     input  logic [74:0]   config_data,
      output logic          config_ack,
      output logic          config_need,
      output logic          status_request,
@@ -279,7 +279,7 @@ The port names below are binding, because ``aiu`` connects the units by name.
      output logic          reg_ack,
      output logic [31:0]   reg_rdata,
      output logic          config_request,
-     output logic [75:0]   config_data,
+     output logic [74:0]   config_data,
      input  logic          config_ack,
      input  logic          config_need,
      input  logic          status_request,

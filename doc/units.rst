@@ -87,9 +87,15 @@ loads and sends when a configuration write is waiting, toggling ``seq`` each tim
 held copy again, unchanged, when the synchronized ``config_need`` is high, the handshake is idle
 and a copy has been loaded since the register reset. The core takes ``config_data`` into its
 shadow when it first sees the synchronized request high, raises ``config_ack``, and lowers it
-after it sees the request low. ``CONFIG_WAITING`` is high while a write waits, while a transfer
-is in progress, or while ``applied_seq`` of the latest status word differs from the ``seq`` of
-``config_hold``.
+after it sees the request low. ``config_ack`` and ``status_ack`` have no reset and follow their
+synchronized request, so a reset on the receiving side cannot break the four-phase sequence.
+
+``CONFIG_WAITING`` is high while a write waits, while a transfer is in progress, or, once a copy
+has been loaded since the register reset, while the synchronized ``config_need`` is high, while
+fewer than two status words have arrived since the transfer ended, or while ``applied_seq`` of
+the latest status word differs from the ``seq`` of ``config_hold``. While a copy waits in the
+shadow, the status word reports the inverse of the shadow's ``seq``, so a copy that replaces a
+waiting one never reads as applied early.
 
 The core sends a status word whenever its status handshake is idle, so updates follow each other
 continuously.

@@ -1,0 +1,1326 @@
+// Indigirka-AIU top-level testbench
+
+`timescale 1ns/1ps
+
+module aiu_tb;
+
+  import aiu_tb_pkg::*;
+
+  // clocks and resets
+  logic         clk_core;
+  logic         clk_reg;
+  logic         rst_core_n;
+  logic         rst_reg_n;
+  real          core_period_ns;
+  longint       core_cycle;
+
+  // rasterizer input
+  logic         rast_valid;
+  logic         rast_ready;
+  logic         rast_first;
+  logic [63:0]  rast_quad;
+  logic [9:0]   rast_tile_x;
+  logic [9:0]   rast_tile_y;
+
+  // shader-core output
+  logic         out_valid;
+  logic         out_ready;
+  logic [191:0] out_data;
+  logic         out_last;
+
+  // AXI4 read
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [39:0]  axi_araddr;
+  logic [3:0]   axi_arid;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [127:0] axi_rdata;
+  logic [3:0]   axi_rid;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+
+  // register port
+  logic         reg_req;
+  logic         reg_we;
+  logic [7:0]   reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+
+  // scan, held off in functional mode
+  logic         scan_en;
+  logic         scan_mode;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  aiu dut (
+    .clk_core    (clk_core),
+    .clk_reg     (clk_reg),
+    .rst_core_n  (rst_core_n),
+    .rst_reg_n   (rst_reg_n),
+    .rast_valid  (rast_valid),
+    .rast_ready  (rast_ready),
+    .rast_first  (rast_first),
+    .rast_quad   (rast_quad),
+    .rast_tile_x (rast_tile_x),
+    .rast_tile_y (rast_tile_y),
+    .out_valid   (out_valid),
+    .out_ready   (out_ready),
+    .out_data    (out_data),
+    .out_last    (out_last),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_araddr  (axi_araddr),
+    .axi_arid    (axi_arid),
+    .axi_arlen   (axi_arlen),
+    .axi_arsize  (axi_arsize),
+    .axi_arburst (axi_arburst),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rdata   (axi_rdata),
+    .axi_rid     (axi_rid),
+    .axi_rresp   (axi_rresp),
+    .axi_rlast   (axi_rlast),
+    .reg_req     (reg_req),
+    .reg_we      (reg_we),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  aiu_tb_rasterizer rasterizer (
+    .clk    (clk_core),
+    .valid  (rast_valid),
+    .ready  (rast_ready),
+    .first  (rast_first),
+    .quad   (rast_quad),
+    .tile_x (rast_tile_x),
+    .tile_y (rast_tile_y)
+  );
+
+  aiu_tb_memory memory (
+    .clk     (clk_core),
+    .reset_n (rst_core_n),
+    .arvalid (axi_arvalid),
+    .arready (axi_arready),
+    .araddr  (axi_araddr),
+    .arid    (axi_arid),
+    .arlen   (axi_arlen),
+    .arsize  (axi_arsize),
+    .arburst (axi_arburst),
+    .rvalid  (axi_rvalid),
+    .rready  (axi_rready),
+    .rdata   (axi_rdata),
+    .rid     (axi_rid),
+    .rresp   (axi_rresp),
+    .rlast   (axi_rlast)
+  );
+
+  aiu_tb_output_checker output_checker (
+    .clk     (clk_core),
+    .reset_n (rst_core_n),
+    .valid   (out_valid),
+    .ready   (out_ready),
+    .data    (out_data),
+    .last    (out_last)
+  );
+
+  aiu_tb_register_port register_port (
+    .clk     (clk_reg),
+    .reset_n (rst_reg_n),
+    .req     (reg_req),
+    .we      (reg_we),
+    .addr    (reg_addr),
+    .wdata   (reg_wdata),
+    .ack     (reg_ack),
+    .rdata   (reg_rdata)
+  );
+
+  aiu_tb_port_monitor port_monitor (
+    .clk_core    (clk_core),
+    .clk_reg     (clk_reg),
+    .rst_core_n  (rst_core_n),
+    .rst_reg_n   (rst_reg_n),
+    .rast_ready  (rast_ready),
+    .out_valid   (out_valid),
+    .axi_arvalid (axi_arvalid),
+    .axi_rready  (axi_rready),
+    .reg_ack     (reg_ack)
+  );
+
+  // Bench state
+
+  string  test_name;
+  int     seed;
+  int     bench_errors;
+  bit     finishing;
+  longint cycle_limit;
+
+  initial begin
+    clk_core = 1'b0;
+    clk_reg = 1'b0;
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    core_period_ns = 1.25;
+    core_cycle = 0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    test_name = "";
+    seed = 1;
+    bench_errors = 0;
+    finishing = 1'b0;
+    cycle_limit = 400000;
+  end
+
+  always @(posedge clk_core)
+    core_cycle = core_cycle + 1;
+
+  function automatic int total_errors();
+    return bench_errors + rasterizer.errors + memory.errors + output_checker.errors +
+           register_port.errors + port_monitor.errors;
+  endfunction
+
+  task automatic fail(input string message);
+    bench_errors++;
+    if (bench_errors <= 20) begin
+      if (message.substr(0, test_name.len() - 1) == test_name)
+        $display("ERROR %0.3f ns %s", $realtime, message);
+      else
+        $display("ERROR %0.3f ns %s: %s", $realtime, test_name, message);
+    end
+  endtask
+
+  task automatic finish_bench();
+    int total;
+    finishing = 1'b1;
+    total = total_errors();
+    $display("%s: %0d core cycles, %0.1f us simulated", test_name, core_cycle, $realtime / 1000.0);
+    $display("%s: errors: bench %0d, ports %0d, memory %0d, output %0d, registers %0d, rasterizer %0d",
+             test_name, bench_errors, port_monitor.errors, memory.errors, output_checker.errors,
+             register_port.errors, rasterizer.errors);
+    $display("%s: reads: index %0d, vertex %0d, most outstanding %0d index and %0d vertex",
+             test_name, memory.index_reads, memory.vertex_reads, memory.max_index_outstanding,
+             memory.max_vertex_outstanding);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+
+    // keep the caller from running on before the simulation stops
+    #1;
+  endtask
+
+  // Watchdog and error limit
+  always @(posedge clk_core) begin
+    if (!finishing && core_cycle > cycle_limit) begin
+      fail($sformatf("watchdog: %0d core cycles", cycle_limit));
+      finish_bench();
+    end
+    if (!finishing && total_errors() >= 40) begin
+      $display("%s: stopping after %0d errors", test_name, total_errors());
+      finish_bench();
+    end
+  end
+
+  // Cases
+
+  logic [39:0] config_lines [0:6];
+
+  // A missing file leaves the lines as they were, so they start as all ones
+  task automatic read_case(input string name, output case_info_t info);
+    info.name = name;
+    foreach (config_lines[line])
+      config_lines[line] = '1;
+    $readmemh(case_file(name, "config"), config_lines);
+    if (config_lines[6] === '1) begin
+      fail($sformatf("cannot read %s; the case is needed by this run", case_file(name, "config")));
+      finish_bench();
+    end
+    info.attr_count = int'(config_lines[0]);
+    info.index_base = config_lines[1];
+    info.vertex_base = config_lines[2];
+    info.tile_count = int'(config_lines[3]);
+    info.pixel_count = int'(config_lines[4]);
+    info.triangle_count = int'(config_lines[5]);
+    info.vertex_count = int'(config_lines[6]);
+    if (info.attr_count < 1 || info.attr_count > 12 || info.tile_count < 1 ||
+        info.tile_count > MAX_TILES || info.pixel_count < 1 || info.pixel_count > MAX_PIXELS ||
+        info.triangle_count < 1 || info.triangle_count > MAX_TRIANGLES ||
+        info.vertex_count < 1 || info.vertex_count > MAX_VERTICES) begin
+      fail($sformatf("case %s has a configuration this bench cannot hold", name));
+      finish_bench();
+    end
+    $display("case %s: N=%0d, %0d tiles, %0d pixels, %0d triangles, %0d vertices, bases %h %h",
+             name, info.attr_count, info.tile_count, info.pixel_count, info.triangle_count,
+             info.vertex_count, info.index_base, info.vertex_base);
+  endtask
+
+  task automatic prepare(input case_info_t info, input int region);
+    memory.load_case(region, info, info.index_base, info.vertex_base);
+    rasterizer.load(info);
+    output_checker.load_expected(0, info, info.attr_count);
+  endtask
+
+  // Register access
+
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] value);
+    register_port.reg_write(address, value);
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] value);
+    register_port.reg_read(address, value);
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] want,
+                                 input string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== want)
+      fail($sformatf("%s: register %h read %h, expected %h", what, address, value, want));
+  endtask
+
+  task automatic configure(input int attr_count, input logic [39:0] index_base,
+                           input logic [39:0] vertex_base);
+    reg_write(REGISTER_ATTR_COUNT, attr_count);
+    reg_write(REGISTER_INDEX_BASE_LO, index_base[31:0]);
+    reg_write(REGISTER_INDEX_BASE_HI, {24'd0, index_base[39:32]});
+    reg_write(REGISTER_VERTEX_BASE_LO, vertex_base[31:0]);
+    reg_write(REGISTER_VERTEX_BASE_HI, {24'd0, vertex_base[39:32]});
+  endtask
+
+  task automatic configure_case(input case_info_t info);
+    configure(info.attr_count, info.index_base, info.vertex_base);
+  endtask
+
+  task automatic wait_idle(input string label);
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    forever begin
+      reg_read(REGISTER_STATUS, status);
+      polls++;
+      if (status[STATUS_IDLE])
+        break;
+      if (polls >= 1500) begin
+        fail($sformatf("%s: IDLE still 0 after %0d status reads (STATUS %h)", label, polls,
+                       status));
+        finish_bench();
+      end
+    end
+    if (status[STATUS_CONFIG_WAITING])
+      fail($sformatf("%s: IDLE and CONFIG_WAITING both read 1", label));
+  endtask
+
+  // Expect a configuration write not yet applied
+  task automatic expect_waiting(input string label);
+    logic [31:0] status;
+    reg_read(REGISTER_STATUS, status);
+    if (status[STATUS_IDLE] || !status[STATUS_CONFIG_WAITING])
+      fail($sformatf("%s: STATUS %h, expected IDLE 0 and CONFIG_WAITING 1", label, status));
+  endtask
+
+  // Resets
+
+  task automatic core_reset(input int cycles);
+    @(negedge clk_core);
+    #(core_period_ns * 0.3);
+    rst_core_n = 1'b0;
+    #(core_period_ns * cycles);
+    rst_core_n = 1'b1;
+    $display("%0.3f ns: core reset of %0d cycles released", $realtime, cycles);
+  endtask
+
+  task automatic reg_reset_pulse(input int cycles);
+    rst_reg_n = 1'b0;
+    #(5.0 * cycles);
+    rst_reg_n = 1'b1;
+    $display("%0.3f ns: register reset of %0d cycles released", $realtime, cycles);
+  endtask
+
+  task automatic reg_reset(input int cycles);
+    @(posedge clk_reg);
+    #0.7;
+    reg_reset_pulse(cycles);
+  endtask
+
+  // Phases
+
+  task automatic begin_phase(input bit either_set);
+    memory.begin_phase();
+    output_checker.begin_phase(either_set);
+    rasterizer.begin_pass();
+  endtask
+
+  // Tiles that a pass does not send must produce nothing
+  task automatic forbid_tiles(input int first_tile, input int count);
+    for (int tile = first_tile; tile < first_tile + count; tile++)
+      output_checker.set_tile_state(rasterizer.origin_x(tile), rasterizer.origin_y(tile),
+                                    TILE_FORBIDDEN);
+    output_checker.refresh_required();
+  endtask
+
+  task automatic send_tiles(input int first_tile, input int count);
+    fork
+      rasterizer.send_tiles(first_tile, count);
+    join_none
+  endtask
+
+  // Classify the tiles of a pass at the end of a core reset
+  task automatic classify_tiles(input int first_tile, input int count);
+    int         accepted;
+    int         state;
+    logic [9:0] x;
+    logic [9:0] y;
+    for (int tile = first_tile; tile < first_tile + count; tile++) begin
+      accepted = rasterizer.tile_accepted[tile];
+      x = rasterizer.origin_x(tile);
+      y = rasterizer.origin_y(tile);
+      state = output_checker.state_of_tile(x, y);
+      if (accepted > 0 && accepted < 256)
+        output_checker.set_tile_state(x, y, TILE_FORBIDDEN);
+      else if (accepted >= 256 && state == TILE_REQUIRED)
+        output_checker.set_tile_state(x, y, TILE_OPTIONAL);
+    end
+    output_checker.refresh_required();
+    $display("%0.3f ns: after the reset %0d pixels are required, %0d of them arrived", $realtime,
+             output_checker.required_total, output_checker.required_received);
+  endtask
+
+  task automatic await_pixels(input string label);
+    longint last_beats;
+    longint last_change;
+    last_beats = -1;
+    last_change = core_cycle;
+    while (output_checker.required_received < output_checker.required_total ||
+           rasterizer.sending) begin
+      repeat (8) @(posedge clk_core);
+      if (output_checker.beats_received != last_beats || rasterizer.sending &&
+          rasterizer.last_accept_cycle > rasterizer.cycle - 8) begin
+        last_beats = output_checker.beats_received;
+        last_change = core_cycle;
+      end else if (core_cycle - last_change > 30000) begin
+        fail($sformatf("%s: no progress for 30000 cycles: %0d of %0d required pixels, %0d reads outstanding, rasterizer at tile %0d transfer %0d",
+                       label, output_checker.required_received, output_checker.required_total,
+                       memory.outstanding(), rasterizer.current_tile,
+                       rasterizer.current_transfer));
+        finish_bench();
+      end
+    end
+  endtask
+
+  task automatic end_phase(input string label);
+    output_checker.end_phase(label);
+  endtask
+
+  // Send tiles, wait for every pixel and for IDLE, and check the phase
+  task automatic run_pass(input string label, input int first_tile, input int count,
+                          input int tile_count);
+    begin_phase(1'b0);
+    forbid_tiles(0, first_tile);
+    forbid_tiles(first_tile + count, tile_count - first_tile - count);
+    $display("%s: sending tiles %0d to %0d, %0d pixels expected", label, first_tile,
+             first_tile + count - 1, output_checker.required_total);
+    send_tiles(first_tile, count);
+    await_pixels(label);
+    wait_idle(label);
+    end_phase(label);
+  endtask
+
+  function automatic int covered_quads(int first_tile, int count);
+    int quads;
+    quads = 0;
+    for (int tile = first_tile; tile < first_tile + count; tile++)
+      quads += rasterizer.covered_quads(tile);
+    return quads;
+  endfunction
+
+  // Cycles between the out_last of two pixels of the phase, per pixel
+  function automatic real cycles_per_pixel_between(int first, int last);
+    return real'(output_checker.leave_cycle[last] - output_checker.leave_cycle[first]) /
+           real'(last - first);
+  endfunction
+
+  task automatic check_counters(input string label, input int quads);
+    logic [31:0] issues;
+    logic [31:0] span;
+    reg_read(REGISTER_PERF_ISSUES, issues);
+    reg_read(REGISTER_PERF_SPAN, span);
+    $display("%s: PERF_ISSUES %0d, PERF_SPAN %0d, %0d covered quads sent", label, issues, span,
+             quads);
+    if (quads < 65535 && issues != quads)
+      fail($sformatf("%s: PERF_ISSUES %0d, expected %0d", label, issues, quads));
+    if (span < issues || span > 65535)
+      fail($sformatf("%s: PERF_SPAN %0d with %0d issues", label, span, issues));
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    case_info_t info;
+    int         pixels;
+    int         first;
+    int         last;
+    read_case("workload", info);
+    cycle_limit = 200000;
+    memory.set_timing(16, 48, 100, 0, 1'b1);
+    prepare(info, 0);
+    configure_case(info);
+    wait_idle("workload: configuration");
+    run_pass("workload", 0, info.tile_count, info.tile_count);
+    check_counters("workload", covered_quads(0, info.tile_count));
+
+    pixels = output_checker.received;
+    first = 1024;
+    last = pixels - 1025;
+    if (last - first < 64)
+      fail($sformatf("workload: %0d pixels are too few for the throughput figure", pixels));
+    else begin
+      $display("workload: pixels %0d to %0d left in %0d cycles", first, last,
+               output_checker.leave_cycle[last] - output_checker.leave_cycle[first]);
+      $display("FIGURE cycles_per_pixel %0.3f", cycles_per_pixel_between(first, last));
+    end
+  endtask
+
+  task automatic run_fills();
+    case_info_t  info;
+    logic [31:0] issues;
+    logic [31:0] span;
+    logic [31:0] status;
+    logic [39:0] shared_address;
+    int          shared_vertex;
+    int          quads;
+    int          reads_before;
+    int          uses;
+    int          first_triangle;
+    read_case("fills", info);
+    cycle_limit = 100000;
+    memory.set_timing(1, 1, 100, 0, 1'b1);
+    prepare(info, 0);
+    configure_case(info);
+    wait_idle("fills: configuration");
+
+    // A and B at once, the 16 fills of C_k held, then back to back
+    memory.hold_single_use_vertices(0, 16);
+    run_pass("fills", 0, info.tile_count, info.tile_count);
+    if (memory.release_cycle < 0)
+      fail("fills: the held vertex reads were never released");
+    quads = covered_quads(0, info.tile_count);
+    reg_read(REGISTER_PERF_ISSUES, issues);
+    reg_read(REGISTER_PERF_SPAN, span);
+    $display("fills: PERF_ISSUES %0d, PERF_SPAN %0d, %0d covered quads, %0d vertex reads outstanding at most",
+             issues, span, quads, memory.max_vertex_outstanding);
+    if (issues != quads)
+      fail($sformatf("fills: PERF_ISSUES %0d, expected %0d", issues, quads));
+    if (span == 0)
+      fail("fills: PERF_SPAN read 0");
+    else begin
+      $display("FIGURE issues_per_cycle %0.3f", real'(issues) / real'(span));
+      if (span != issues)
+        fail($sformatf("fills: %0d quads issued over %0d cycles, not on consecutive cycles",
+                       issues, span));
+    end
+
+    // SLVERR on the first fill of a vertex that every triangle shares
+    first_triangle = -1;
+    for (int index = 0; index < 256 && first_triangle < 0; index++)
+      if (rasterizer.quad_of(0, index) != 64'hFFFF_FFFF_FFFF_FFFF)
+        for (int sample = 3; sample >= 0; sample--)
+          if (rasterizer.quad_of(0, index)[16 * sample +: 16] != 16'hFFFF)
+            first_triangle = int'(rasterizer.quad_of(0, index)[16 * sample +: 16]);
+    shared_vertex = -1;
+    for (int corner = 0; corner < 3 && shared_vertex < 0 && first_triangle >= 0; corner++) begin
+      uses = 0;
+      for (int triangle = 0; triangle < info.triangle_count; triangle++)
+        for (int other = 0; other < 3; other++)
+          if (memory.triangle_vertex(0, triangle, other) ==
+              memory.triangle_vertex(0, first_triangle, corner))
+            uses++;
+      if (uses > 1)
+        shared_vertex = int'(memory.triangle_vertex(0, first_triangle, corner));
+    end
+    if (shared_vertex < 0) begin
+      fail("fills: no vertex is shared between triangles");
+      finish_bench();
+    end
+    shared_address = memory.vertex_address(0, shared_vertex);
+    reads_before = memory.reads_of(shared_address);
+    reg_write(REGISTER_CONTROL, 32'd1);
+    wait_idle("fills: INVALIDATE");
+    memory.plan_error(shared_address, RESPONSE_SLVERR, 1'b1);
+    begin_phase(1'b0);
+    for (int triangle = 0; triangle < info.triangle_count; triangle++)
+      for (int corner = 0; corner < 3; corner++)
+        if (int'(memory.triangle_vertex(0, triangle, corner)) == shared_vertex)
+          output_checker.excuse_triangle(triangle);
+    $display("fills: SLVERR on the first fill of vertex %0d", shared_vertex);
+    send_tiles(0, info.tile_count);
+    await_pixels("fills: error on a waited fill");
+    wait_idle("fills: error on a waited fill");
+    end_phase("fills: error on a waited fill");
+    reg_read(REGISTER_STATUS, status);
+    if (!status[STATUS_VERTEX_ERROR])
+      fail($sformatf("fills: STATUS %h after a failed fill, VERTEX_ERROR is 0", status));
+    run_pass("fills: after the failed fill", 0, info.tile_count, info.tile_count);
+    if (memory.reads_of(shared_address) < reads_before + 2)
+      fail($sformatf("fills: vertex %0d was not read again after its failed fill", shared_vertex));
+
+    // every fixed latency from 0 to 40 cycles, so that fills meet lookups and entry writes
+    for (int latency = 0; latency <= 40; latency++) begin
+      reg_write(REGISTER_CONTROL, 32'd1);
+      wait_idle("fills: INVALIDATE");
+      memory.set_timing(latency, latency, 100, 0, 1'b0);
+      run_pass($sformatf("fills: latency %0d", latency), 0, info.tile_count, info.tile_count);
+    end
+    reg_read(REGISTER_STATUS, status);
+    if (status[STATUS_VERTEX_ERROR] || status[STATUS_INDEX_ERROR])
+      fail($sformatf("fills: STATUS %h after the latency sweep", status));
+  endtask
+
+  // Median cycles between the last pixels of consecutive quads, taken where the later quad is
+  // wholly covered by one triangle; stalls on index misses then fall out of the figure
+  function automatic real median_full_quad_cycles(int first_tile, int count);
+    bit          full_quad [logic [31:0]];
+    logic [63:0] quad;
+    logic [15:0] x;
+    logic [15:0] y;
+    logic [31:0] run_quad;
+    logic [31:0] this_quad;
+    int          run_length;
+    longint      run_end;
+    longint      previous_end;
+    longint      deltas [$];
+    for (int tile = first_tile; tile < first_tile + count; tile++)
+      for (int index = 0; index < 256; index++) begin
+        quad = rasterizer.quad_of(tile, index);
+        x = 16'(32 * rasterizer.origin_x(tile) + 2 * (index % 16));
+        y = 16'(32 * rasterizer.origin_y(tile) + 2 * (index / 16));
+        if (quad[15:0] != 16'hFFFF && quad[15:0] == quad[31:16] && quad[15:0] == quad[47:32] &&
+            quad[15:0] == quad[63:48])
+          full_quad[{1'b0, y[15:1], 1'b0, x[15:1]}] = 1'b1;
+      end
+    run_quad = '1;
+    run_length = 0;
+    run_end = -1;
+    previous_end = -1;
+    for (int index = 0; index <= output_checker.received; index++) begin
+      if (index < output_checker.received)
+        this_quad = {1'b0, output_checker.leave_key[index][31:17], 1'b0,
+                     output_checker.leave_key[index][15:1]};
+      if (index == output_checker.received || this_quad != run_quad) begin
+        if (run_length == 4 && full_quad.exists(run_quad) && previous_end >= 0)
+          deltas.push_back(run_end - previous_end);
+        if (run_length > 0)
+          previous_end = run_end;
+        run_quad = this_quad;
+        run_length = 0;
+      end
+      if (index < output_checker.received) begin
+        run_length++;
+        run_end = output_checker.leave_cycle[index];
+      end
+    end
+    if (deltas.size() == 0)
+      return -1.0;
+    deltas.sort();
+    return real'(deltas[deltas.size() / 2]);
+  endfunction
+
+  task automatic run_lanes();
+    string      names [4];
+    case_info_t info;
+    int         tiles;
+    real        measured;
+    int         formula;
+    names = '{"attr1", "attr3", "workload", "attr12"};
+    cycle_limit = 300000;
+    memory.set_timing(16, 48, 100, 0, 1'b1);
+    foreach (names[n]) begin
+      read_case(names[n], info);
+      tiles = (info.tile_count < 2) ? info.tile_count : 2;
+      memory.clear();
+      prepare(info, 0);
+      configure_case(info);
+      wait_idle({"lanes: ", names[n]});
+      memory.index_inside_burst = info.attr_count > 8;
+      memory.index_inside_count = 0;
+      run_pass({"lanes: ", names[n]}, 0, tiles, info.tile_count);
+      if (memory.index_inside_burst) begin
+        $display("lanes: %0d index beats placed between beats 1 and 2 of a vertex burst",
+                 memory.index_inside_count);
+        if (memory.index_inside_count == 0)
+          fail("lanes: no index beat could be placed inside a vertex burst");
+        memory.index_inside_burst = 1'b0;
+      end
+      formula = 3 * ((4 * info.attr_count + 1) / 2);
+      measured = median_full_quad_cycles(0, tiles);
+      if (measured < 0)
+        fail($sformatf("lanes: %s has no fully covered quad to measure", names[n]));
+      else begin
+        $display("lanes: N=%0d, %0.1f cycles a fully covered quad (median), 3*ceil(E/LANES) = %0d with LANES = 2",
+                 info.attr_count, measured, formula);
+        $display("FIGURE cycles_per_quad_n%0d %0.1f", info.attr_count, measured);
+      end
+    end
+  endtask
+
+  // Check that every core port offers a transfer in the first cycle after a reset
+  task automatic check_first_cycle(input string label);
+    @(posedge clk_core);
+    if (!rast_valid || !out_ready || !axi_arready)
+      fail($sformatf("%s: not every port offered a transfer in the first cycle after the reset",
+                     label));
+  endtask
+
+  task automatic run_core_reset();
+    case_info_t  work;
+    case_info_t  dense;
+    case_info_t  multi;
+    int          tiles;
+    logic [31:0] status;
+    longint      release_cycle;
+    int          waited;
+    read_case("workload", work);
+    read_case("small", dense);
+    read_case("frame_b", multi);
+    cycle_limit = 300000;
+    memory.set_timing(16, 48, 100, 0, 1'b1);
+    prepare(work, 0);
+    configure_case(work);
+    wait_idle("core_reset: configuration");
+    tiles = (work.tile_count < 3) ? work.tile_count : 3;
+
+    // reset in mid-tile while the rasterizer keeps sending
+    begin_phase(1'b0);
+    forbid_tiles(tiles, work.tile_count - tiles);
+    send_tiles(0, tiles);
+    wait (rasterizer.current_tile == 1 && rasterizer.current_transfer >= 101);
+    $display("core_reset: reset at tile 1 transfer %0d", rasterizer.current_transfer);
+    fork
+      reg_read(REGISTER_STATUS, status);
+      core_reset(8);
+    join
+    release_cycle = core_cycle;
+    classify_tiles(0, tiles);
+    check_first_cycle("core_reset mid-tile");
+    await_pixels("core_reset mid-tile");
+    wait_idle("core_reset mid-tile");
+    end_phase("core_reset mid-tile");
+    if (rasterizer.last_accept_cycle - release_cycle < 0)
+      fail("core_reset: no transfer accepted after the reset");
+
+    // short reset while idle, with a status read across it
+    fork
+      reg_read(REGISTER_STATUS, status);
+      core_reset(4);
+    join
+    wait_idle("core_reset short");
+
+    // reset with reads outstanding, in a tile of many small triangles
+    memory.clear();
+    prepare(dense, 0);
+    configure_case(dense);
+    wait_idle("core_reset: small configuration");
+    memory.set_timing(120, 200, 100, 0, 1'b1);
+    begin_phase(1'b0);
+    forbid_tiles(1, dense.tile_count - 1);
+    send_tiles(0, 1);
+    waited = 0;
+    while (memory.outstanding() < 3 && waited < 40000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (memory.outstanding() < 3) begin
+      fail("core_reset: three reads were never outstanding");
+      finish_bench();
+    end
+    $display("core_reset: reset with %0d reads outstanding", memory.outstanding());
+    core_reset(6);
+    memory.set_timing(16, 48, 100, 0, 1'b1);
+    classify_tiles(0, 1);
+    await_pixels("core_reset with reads outstanding");
+    wait_idle("core_reset with reads outstanding");
+    end_phase("core_reset with reads outstanding");
+    run_pass("core_reset: configuration kept after reads were cut", 0, 1, dense.tile_count);
+    reg_read(REGISTER_STATUS, status);
+    if (status[STATUS_VERTEX_ERROR] || status[STATUS_INDEX_ERROR])
+      fail($sformatf("core_reset: STATUS %h shows errors", status));
+
+    // reset while a pixel of several beats is leaving
+    memory.clear();
+    prepare(multi, 0);
+    configure_case(multi);
+    wait_idle("core_reset: multi-beat configuration");
+    begin_phase(1'b0);
+    forbid_tiles(1, multi.tile_count - 1);
+    send_tiles(0, 1);
+    wait (output_checker.beat_count > 0);
+    core_reset(6);
+    if (output_checker.discarded_partial == 0)
+      fail("core_reset: the reset did not cut a pixel");
+    classify_tiles(0, 1);
+    await_pixels("core_reset mid-pixel");
+    wait_idle("core_reset mid-pixel");
+    end_phase("core_reset mid-pixel");
+    run_pass("core_reset: configuration kept", 0, 1, multi.tile_count);
+
+    // core reset after a register reset leaves no configuration to apply
+    reg_reset(6);
+    expect_register(REGISTER_ATTR_COUNT, 32'd1, "core_reset: ATTR_COUNT after a register reset");
+    core_reset(6);
+    begin_phase(1'b0);
+    send_tiles(0, 1);
+    repeat (2000) @(posedge clk_core);
+    if (rasterizer.pass_accepted != 0)
+      fail($sformatf("core_reset: %0d transfers accepted with no configuration applied",
+                     rasterizer.pass_accepted));
+    rasterizer.stop();
+    configure_case(multi);
+    wait_idle("core_reset: configuration written again");
+    run_pass("core_reset: after writing the configuration", 0, 1, multi.tile_count);
+  endtask
+
+  task automatic run_reg_reset();
+    case_info_t  work;
+    logic [39:0] other_index;
+    logic [39:0] other_vertex;
+    logic [39:0] far;
+    logic [31:0] value;
+    logic [7:0]  address [3];
+    logic [31:0] new_value [3];
+    string       register_name [3];
+    int          delays [6];
+    int          tiles;
+    int          which;
+    int          old_reads;
+    int          new_reads;
+    string       outcome;
+    read_case("workload", work);
+    cycle_limit = 300000;
+    tiles = (work.tile_count < 3) ? work.tile_count : 3;
+
+    // three copies: the original, one at another INDEX_BASE_HI, one at another VERTEX_BASE_LO
+    other_index = work.index_base ^ 40'h10_0000_0000;
+    other_vertex = work.vertex_base ^ 40'h00_0100_0000;
+    far = 40'h80_0000_0000;
+    memory.set_timing(16, 48, 100, 0, 1'b1);
+    memory.clear();
+    memory.load_case(0, work, work.index_base, work.vertex_base);
+    memory.load_case(1, work, other_index, work.vertex_base ^ far);
+    memory.load_case(2, work, work.index_base ^ far, other_vertex);
+    memory.allow_attr_count(0, 3);
+    memory.allow_attr_count(1, 3);
+    memory.allow_attr_count(2, 3);
+    rasterizer.load(work);
+    output_checker.load_expected(0, work, work.attr_count);
+    configure_case(work);
+    wait_idle("reg_reset: configuration");
+
+    // register reset in mid-traffic, across a status read
+    begin_phase(1'b0);
+    forbid_tiles(tiles, work.tile_count - tiles);
+    send_tiles(0, tiles);
+    wait (rasterizer.current_tile == 1 && rasterizer.current_transfer >= 50);
+    fork
+      reg_read(REGISTER_STATUS, value);
+      begin
+        wait (reg_req);
+        @(posedge clk_reg);
+        #0.7;
+        reg_reset_pulse(6);
+        expect_register(REGISTER_ID, BLOCK_ID, "reg_reset: first access after the reset");
+      end
+    join
+    expect_register(REGISTER_ATTR_COUNT, 32'd1, "reg_reset: ATTR_COUNT reset value");
+    expect_register(REGISTER_INDEX_BASE_LO, 32'd0, "reg_reset: INDEX_BASE_LO reset value");
+    expect_register(REGISTER_INDEX_BASE_HI, 32'd0, "reg_reset: INDEX_BASE_HI reset value");
+    expect_register(REGISTER_VERTEX_BASE_LO, 32'd0, "reg_reset: VERTEX_BASE_LO reset value");
+    expect_register(REGISTER_VERTEX_BASE_HI, 32'd0, "reg_reset: VERTEX_BASE_HI reset value");
+    expect_register(REGISTER_CONTROL, 32'd0, "reg_reset: CONTROL reset value");
+    await_pixels("reg_reset in mid-traffic");
+    wait_idle("reg_reset in mid-traffic");
+    end_phase("reg_reset in mid-traffic");
+    if (memory.region_index_reads[1] != 0 || memory.region_vertex_reads[2] != 0)
+      fail("reg_reset: reads left the programmed buffers");
+
+    // register reset at each phase of a configuration transfer
+    address = '{REGISTER_ATTR_COUNT, REGISTER_VERTEX_BASE_LO, REGISTER_INDEX_BASE_HI};
+    new_value = '{32'd3, other_vertex[31:0], {24'd0, other_index[39:32]}};
+    register_name = '{"ATTR_COUNT", "VERTEX_BASE_LO", "INDEX_BASE_HI"};
+    delays = '{2, 3, 4, 5, 7, 10};
+    output_checker.load_expected(1, work, 3);
+    foreach (delays[s]) begin
+      which = s % 3;
+      configure_case(work);
+      wait_idle("reg_reset: old configuration");
+      begin_phase(which == 0);
+      forbid_tiles(1, work.tile_count - 1);
+      fork
+        reg_write(address[which], new_value[which]);
+        begin
+          wait (reg_req);
+          repeat (delays[s]) @(negedge clk_reg);
+          #0.7;
+          reg_reset_pulse(5);
+          expect_register(REGISTER_ID, BLOCK_ID, "reg_reset: first access after the reset");
+        end
+      join
+      expect_register(REGISTER_ATTR_COUNT, 32'd1, "reg_reset: ATTR_COUNT reset value");
+      expect_register(REGISTER_VERTEX_BASE_LO, 32'd0, "reg_reset: VERTEX_BASE_LO reset value");
+      wait_idle("reg_reset: after the reset");
+      send_tiles(0, 1);
+      await_pixels("reg_reset in a transfer");
+      wait_idle("reg_reset in a transfer");
+      end_phase($sformatf("reg_reset %s, %0d cycles after reg_req", register_name[which],
+                          delays[s]));
+
+      if (memory.region_vertex_reads[1] != 0 || memory.region_index_reads[2] != 0)
+        fail("reg_reset: reads from a copy that no configuration names");
+      if (which == 0) begin
+        outcome = output_checker.set_matches[0] ? "old" :
+                  output_checker.set_matches[1] ? "new" : "mixed";
+      end else begin
+        old_reads = (which == 1) ? memory.region_vertex_reads[0] : memory.region_index_reads[0];
+        new_reads = (which == 1) ? memory.region_vertex_reads[2] : memory.region_index_reads[1];
+        outcome = (old_reads > 0 && new_reads > 0) ? "mixed" : new_reads > 0 ? "new" : "old";
+        if (which == 1 && memory.region_index_reads[1] != 0 ||
+            which == 2 && memory.region_vertex_reads[2] != 0)
+          outcome = "mixed";
+      end
+      $display("reg_reset: %s written, register reset %0d cycles after reg_req rose: %s configuration",
+               register_name[which], delays[s], outcome);
+      if (outcome == "mixed")
+        fail($sformatf("reg_reset: %s, reset %0d cycles after reg_req: the core mixed two configurations",
+                       register_name[which], delays[s]));
+    end
+  endtask
+
+  task automatic run_config();
+    case_info_t  frame_a;
+    case_info_t  frame_b;
+    logic [31:0] status;
+    realtime     last_pixel_time;
+    read_case("frame_a", frame_a);
+    read_case("frame_b", frame_b);
+    cycle_limit = 300000;
+    memory.set_timing(16, 48, 100, 0, 1'b1);
+    memory.clear();
+    memory.load_case(0, frame_a, frame_a.index_base, frame_a.vertex_base);
+    memory.load_case(1, frame_b, frame_b.index_base, frame_b.vertex_base);
+
+    // writes during a core reset wait for the core
+    @(negedge clk_core);
+    #(core_period_ns * 0.3);
+    rst_core_n = 1'b0;
+    configure_case(frame_a);
+    expect_waiting("config: written during a core reset");
+    expect_waiting("config: written during a core reset");
+    rst_core_n = 1'b1;
+    wait_idle("config: frame_a configuration");
+
+    // frame_a, then frame_b after IDLE
+    rasterizer.load(frame_a);
+    output_checker.load_expected(0, frame_a, frame_a.attr_count);
+    run_pass("config: frame_a", 0, frame_a.tile_count, frame_a.tile_count);
+    reg_write(REGISTER_ATTR_COUNT, frame_b.attr_count);
+    expect_waiting("config: after the first write");
+    reg_write(REGISTER_INDEX_BASE_LO, frame_b.index_base[31:0]);
+    reg_write(REGISTER_INDEX_BASE_HI, {24'd0, frame_b.index_base[39:32]});
+    reg_write(REGISTER_VERTEX_BASE_LO, frame_b.vertex_base[31:0]);
+    reg_write(REGISTER_VERTEX_BASE_HI, {24'd0, frame_b.vertex_base[39:32]});
+    expect_waiting("config: after the last write");
+    wait_idle("config: frame_b configuration");
+    memory.enable_region(0, 1'b0);
+    rasterizer.load(frame_b);
+    output_checker.load_expected(0, frame_b, frame_b.attr_count);
+    run_pass("config: frame_b", 0, frame_b.tile_count, frame_b.tile_count);
+    memory.enable_region(0, 1'b1);
+
+    // a write while frame_a is in flight waits until the core is idle
+    configure_case(frame_a);
+    wait_idle("config: frame_a again");
+    memory.enable_region(1, 1'b0);
+    rasterizer.load(frame_a);
+    output_checker.load_expected(0, frame_a, frame_a.attr_count);
+    begin_phase(1'b0);
+    $display("config: frame_a with frame_b written while its tiles are in flight");
+    rasterizer.send_tiles(0, frame_a.tile_count);
+    output_checker.hold_ready = 1'b1;
+    configure_case(frame_b);
+    repeat (3)
+      expect_waiting("config: written while tiles are in flight");
+    rasterizer.load(frame_b);
+    rasterizer.begin_pass();
+    send_tiles(0, frame_b.tile_count);
+    repeat (200) @(posedge clk_core);
+    if (rasterizer.pass_accepted != 0)
+      fail("config: a frame_b transfer was accepted while frame_a was in flight");
+    output_checker.hold_ready = 1'b0;
+    wait (output_checker.required_received == output_checker.required_total ||
+          core_cycle > cycle_limit - 100);
+    last_pixel_time = $realtime;
+    end_phase("config: frame_a with a write in flight");
+    if (rasterizer.first_accept_cycle >= 0 && rasterizer.first_accept_time <= last_pixel_time)
+      fail("config: frame_b tiles were accepted before frame_a had left");
+    memory.enable_region(1, 1'b1);
+    memory.enable_region(0, 1'b0);
+    output_checker.load_expected(0, frame_b, frame_b.attr_count);
+    output_checker.begin_phase(1'b0);
+    await_pixels("config: frame_b after the held write");
+    wait_idle("config: frame_b after the held write");
+    end_phase("config: frame_b after the held write");
+  endtask
+
+  task automatic run_errors();
+    case_info_t  info;
+    int          tiles;
+    int          triangles [$];
+    bit          seen [int];
+    logic [31:0] key;
+    int          triangle;
+    logic [39:0] vertex_targets [$];
+    logic [39:0] pair_targets [$];
+    int          vertex_numbers [$];
+    int          pair_numbers [$];
+    logic [31:0] status;
+    logic [447:0] pixel;
+    read_case("attr3", info);
+    cycle_limit = 300000;
+    tiles = (info.tile_count < 2) ? info.tile_count : 2;
+    memory.set_timing(16, 48, 100, 0, 1'b1);
+    prepare(info, 0);
+    configure_case(info);
+    wait_idle("errors: configuration");
+
+    // targets from the triangles of tile 0, in the order their pixels are listed
+    for (int index = 0; index < info.pixel_count; index++) begin
+      pixel = output_checker.expected0[index];
+      if (pixel[447:437] == 11'(rasterizer.origin_y(0)) &&
+          pixel[431:421] == 11'(rasterizer.origin_x(0)))
+        if (!seen.exists(int'(pixel[415:400]))) begin
+          seen[int'(pixel[415:400])] = 1'b1;
+          triangles.push_back(int'(pixel[415:400]));
+        end
+    end
+    if (triangles.size() < 4) begin
+      fail($sformatf("errors: tile 0 has %0d triangles, 4 are needed", triangles.size()));
+      finish_bench();
+    end
+    vertex_numbers.push_back(int'(memory.triangle_vertex(0, triangles[triangles.size() / 5], 1)));
+    vertex_numbers.push_back(int'(memory.triangle_vertex(0, triangles[3 * triangles.size() / 5], 0)));
+    pair_numbers.push_back(triangles[2 * triangles.size() / 5] / 2);
+    pair_numbers.push_back(triangles[4 * triangles.size() / 5] / 2);
+    if (vertex_numbers[1] == vertex_numbers[0])
+      void'(vertex_numbers.pop_back());
+    if (pair_numbers[1] == pair_numbers[0])
+      void'(pair_numbers.pop_back());
+    foreach (vertex_numbers[v]) begin
+      vertex_targets.push_back(memory.vertex_address(0, vertex_numbers[v]));
+      memory.plan_error(vertex_targets[v], v == 0 ? RESPONSE_SLVERR : RESPONSE_DECERR, v == 0);
+    end
+    foreach (pair_numbers[p]) begin
+      pair_targets.push_back(memory.pair_address(0, 2 * pair_numbers[p]));
+      memory.plan_error(pair_targets[p], p == 0 ? RESPONSE_DECERR : RESPONSE_SLVERR, 1'b1);
+    end
+
+    // pass with the errors; pixels of triangles that used failed data are excused
+    begin_phase(1'b0);
+    forbid_tiles(tiles, info.tile_count - tiles);
+    for (int t = 0; t < info.triangle_count; t++)
+      for (int corner = 0; corner < 3; corner++)
+        foreach (vertex_numbers[v])
+          if (int'(memory.triangle_vertex(0, t, corner)) == vertex_numbers[v])
+            output_checker.excuse_triangle(t);
+    foreach (pair_numbers[p]) begin
+      output_checker.excuse_triangle(2 * pair_numbers[p]);
+      output_checker.excuse_triangle(2 * pair_numbers[p] + 1);
+    end
+    $display("errors: failing vertices %p and index pairs %p", vertex_numbers, pair_numbers);
+    send_tiles(0, tiles);
+    await_pixels("errors: pass with failed reads");
+    wait_idle("errors: pass with failed reads");
+    end_phase("errors: pass with failed reads");
+    if (memory.errors_injected != vertex_numbers.size() + pair_numbers.size())
+      fail($sformatf("errors: %0d error responses given, %0d planned", memory.errors_injected,
+                     vertex_numbers.size() + pair_numbers.size()));
+    reg_read(REGISTER_STATUS, status);
+    if (!status[STATUS_VERTEX_ERROR] || !status[STATUS_INDEX_ERROR])
+      fail($sformatf("errors: STATUS %h after failed reads, expected both error bits", status));
+
+    // the failed slots and pairs are read again, so every pixel is exact now
+    run_pass("errors: repeat pass", 0, tiles, info.tile_count);
+    foreach (vertex_targets[v])
+      if (memory.reads_of(vertex_targets[v]) < 2)
+        fail($sformatf("errors: vertex at %h was not read again after its error",
+                       vertex_targets[v]));
+    foreach (pair_targets[p])
+      if (memory.reads_of(pair_targets[p]) < 2)
+        fail($sformatf("errors: index pair at %h was not read again after its error",
+                       pair_targets[p]));
+    reg_read(REGISTER_STATUS, status);
+    if (!status[STATUS_VERTEX_ERROR] || !status[STATUS_INDEX_ERROR])
+      fail($sformatf("errors: STATUS %h, the error bits did not stay set", status));
+
+    // a core reset clears both bits
+    core_reset(6);
+    wait_idle("errors: after a core reset");
+    reg_read(REGISTER_STATUS, status);
+    if (status[STATUS_VERTEX_ERROR] || status[STATUS_INDEX_ERROR])
+      fail($sformatf("errors: STATUS %h after a core reset", status));
+
+    // an applied configuration clears them too
+    memory.plan_error(vertex_targets[0], RESPONSE_SLVERR, 1'b0);
+    begin_phase(1'b0);
+    forbid_tiles(1, info.tile_count - 1);
+    for (int t = 0; t < info.triangle_count; t++)
+      for (int corner = 0; corner < 3; corner++)
+        if (int'(memory.triangle_vertex(0, t, corner)) == vertex_numbers[0])
+          output_checker.excuse_triangle(t);
+    send_tiles(0, 1);
+    await_pixels("errors: one failed vertex read");
+    wait_idle("errors: one failed vertex read");
+    end_phase("errors: one failed vertex read");
+    reg_read(REGISTER_STATUS, status);
+    if (!status[STATUS_VERTEX_ERROR] || status[STATUS_INDEX_ERROR])
+      fail($sformatf("errors: STATUS %h after one failed vertex read", status));
+    reg_write(REGISTER_CONTROL, 32'd1);
+    wait_idle("errors: after INVALIDATE");
+    reg_read(REGISTER_STATUS, status);
+    if (status[STATUS_VERTEX_ERROR] || status[STATUS_INDEX_ERROR])
+      fail($sformatf("errors: STATUS %h after an applied configuration", status));
+  endtask
+
+  task automatic run_random();
+    case_info_t  info;
+    int          partial_tile;
+    int          partial_count;
+    logic [31:0] status;
+    read_case("small", info);
+    cycle_limit = 300000;
+    memory.set_seed(seed);
+    rasterizer.set_seed(seed);
+    output_checker.set_seed(seed);
+    prepare(info, 0);
+    configure_case(info);
+    wait_idle("random: configuration");
+
+    // everything random, after a tile cut short
+    memory.set_timing(1, 80, 60, 20, 1'b1);
+    memory.exokay_percent = 20;
+    rasterizer.gap_percent = 20;
+    output_checker.set_stalls(30, 12);
+    begin_phase(1'b0);
+    partial_tile = rasterizer.random_below(info.tile_count);
+    partial_count = 1 + rasterizer.random_below(255);
+    $display("random: tile %0d cut after %0d transfers, then all %0d tiles", partial_tile,
+             partial_count, info.tile_count);
+    fork
+      begin
+        rasterizer.send_partial(partial_tile, partial_count);
+        rasterizer.send_tiles(0, info.tile_count);
+      end
+    join_none
+    await_pixels("random");
+    wait_idle("random");
+    end_phase("random");
+    reg_read(REGISTER_STATUS, status);
+    if (status[STATUS_VERTEX_ERROR] || status[STATUS_INDEX_ERROR])
+      fail($sformatf("random: STATUS %h, EXOKAY was taken as an error", status));
+
+    // every vertex read held until the reorder buffer is full, with long stalls
+    reg_write(REGISTER_CONTROL, 32'd1);
+    wait_idle("random: INVALIDATE");
+    memory.set_timing(1, 4, 100, 0, 1'b0);
+    memory.exokay_percent = 0;
+    memory.hold_all = 1'b1;
+    memory.hold_all_releases = 0;
+    memory.max_vertex_outstanding = 0;
+    rasterizer.gap_percent = 40;
+    output_checker.set_stalls(50, 40);
+    run_pass("random: reorder buffer full", 0, 1, info.tile_count);
+    memory.hold_all = 1'b0;
+    $display("random: held vertex reads released %0d times, at most %0d outstanding",
+             memory.hold_all_releases, memory.max_vertex_outstanding);
+  endtask
+
+  task automatic run_invalidate();
+    case_info_t original;
+    case_info_t rewritten;
+    int         sweep [4];
+    sweep = '{0, 2, 5, 9};
+    read_case("rewrite_a", original);
+    read_case("rewrite_b", rewritten);
+    cycle_limit = 300000;
+    if (original.attr_count != rewritten.attr_count || original.index_base != rewritten.index_base ||
+        original.vertex_base != rewritten.vertex_base)
+      fail("invalidate: rewrite_a and rewrite_b differ in configuration");
+    memory.set_timing(16, 48, 100, 0, 1'b1);
+    prepare(original, 0);
+    configure_case(original);
+    wait_idle("invalidate: configuration");
+    run_pass("invalidate: rewrite_a", 0, original.tile_count, original.tile_count);
+
+    // rewrite memory in place, then invalidate
+    memory.clear();
+    prepare(rewritten, 0);
+    reg_write(REGISTER_CONTROL, 32'd1);
+    wait_idle("invalidate: INVALIDATE");
+    run_pass("invalidate: rewrite_b", 0, rewritten.tile_count, rewritten.tile_count);
+
+    // back and forth at fixed latencies, two-beat fills meeting lookups at other offsets
+    foreach (sweep[n]) begin
+      memory.clear();
+      if (n % 2 == 0)
+        prepare(original, 0);
+      else
+        prepare(rewritten, 0);
+      reg_write(REGISTER_CONTROL, 32'd1);
+      wait_idle("invalidate: INVALIDATE");
+      memory.set_timing(sweep[n], sweep[n], 100, 0, 1'b0);
+      run_pass($sformatf("invalidate: %s at latency %0d", n % 2 == 0 ? "rewrite_a" : "rewrite_b",
+                         sweep[n]), 0, original.tile_count, original.tile_count);
+    end
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] masks [4];
+    logic [7:0]  addresses [4];
+    case_info_t  info;
+    int          quads;
+    cycle_limit = 200000;
+
+    // identifier and reset values
+    expect_register(REGISTER_ID, BLOCK_ID, "ID");
+    for (int offset = 1; offset < 4; offset++)
+      expect_register(REGISTER_ID + 8'(offset), BLOCK_ID, "ID with low address bits set");
+    expect_register(REGISTER_ATTR_COUNT, 32'd1, "ATTR_COUNT reset value");
+    expect_register(REGISTER_INDEX_BASE_LO, 32'd0, "INDEX_BASE_LO reset value");
+    expect_register(REGISTER_INDEX_BASE_HI, 32'd0, "INDEX_BASE_HI reset value");
+    expect_register(REGISTER_VERTEX_BASE_LO, 32'd0, "VERTEX_BASE_LO reset value");
+    expect_register(REGISTER_VERTEX_BASE_HI, 32'd0, "VERTEX_BASE_HI reset value");
+    expect_register(REGISTER_CONTROL, 32'd0, "CONTROL reset value");
+    expect_register(REGISTER_PERF_ISSUES, 32'd0, "PERF_ISSUES reset value");
+    expect_register(REGISTER_PERF_SPAN, 32'd0, "PERF_SPAN reset value");
+    reg_read(REGISTER_STATUS, status);
+    if (status[31:4] != 0 || status[STATUS_VERTEX_ERROR] || status[STATUS_INDEX_ERROR])
+      fail($sformatf("STATUS read %h after reset", status));
+    for (int address = 'h28; address < 256; address += 4)
+      expect_register(8'(address), 32'd0, "unmapped address");
+
+    // every bit of every read-write register
+    addresses = '{REGISTER_INDEX_BASE_LO, REGISTER_INDEX_BASE_HI, REGISTER_VERTEX_BASE_LO,
+                  REGISTER_VERTEX_BASE_HI};
+    masks = '{32'hFFFF_FFF0, 32'h0000_00FF, 32'hFFFF_FFC0, 32'h0000_00FF};
+    foreach (addresses[r]) begin
+      for (int bit_number = 0; bit_number < 32; bit_number++) begin
+        reg_write(addresses[r], 32'd1 << bit_number);
+        expect_register(addresses[r], (32'd1 << bit_number) & masks[r], "walking one");
+      end
+      reg_write(addresses[r], 32'hFFFF_FFFF);
+      expect_register(addresses[r], masks[r], "all ones");
+      reg_write(addresses[r], 32'h1234_567B);
+      expect_register(addresses[r], 32'h1234_567B & masks[r], "unaligned value");
+    end
+    for (int count = 0; count < 16; count++) begin
+      reg_write(REGISTER_ATTR_COUNT, 32'hFFFF_FFF0 | count);
+      expect_register(REGISTER_ATTR_COUNT, count == 0 ? 32'd1 : count > 12 ? 32'd12 : count,
+                      "ATTR_COUNT saturation");
+    end
+    reg_write(REGISTER_ATTR_COUNT + 8'd3, 32'd9);
+    expect_register(REGISTER_ATTR_COUNT + 8'd1, 32'd9, "ATTR_COUNT with low address bits set");
+
+    // read-only, write-only and unmapped registers ignore writes
+    reg_write(REGISTER_CONTROL, 32'hFFFF_FFFF);
+    expect_register(REGISTER_CONTROL, 32'd0, "CONTROL reads 0");
+    reg_write(REGISTER_ID, 32'h0);
+    expect_register(REGISTER_ID, BLOCK_ID, "ID after a write");
+    reg_write(REGISTER_PERF_ISSUES, 32'hFFFF);
+    expect_register(REGISTER_PERF_ISSUES, 32'd0, "PERF_ISSUES after a write");
+    reg_write(REGISTER_PERF_SPAN, 32'hFFFF);
+    expect_register(REGISTER_PERF_SPAN, 32'd0, "PERF_SPAN after a write");
+    reg_write(REGISTER_STATUS, 32'hFFFF_FFFF);
+    reg_read(REGISTER_STATUS, status);
+    if (status[31:4] != 0 || status[STATUS_VERTEX_ERROR] || status[STATUS_INDEX_ERROR])
+      fail($sformatf("STATUS read %h after a write to it", status));
+    for (int address = 'h28; address < 256; address += 36) begin
+      reg_write(8'(address), 32'hFFFF_FFFF);
+      expect_register(8'(address), 32'd0, "unmapped address after a write");
+    end
+    wait_idle("registers: after the writes");
+
+    // issue counters, span saturation and their core reset
+    read_case("fills", info);
+    memory.set_timing(4, 12, 100, 0, 1'b1);
+    prepare(info, 0);
+    configure_case(info);
+    wait_idle("registers: fills configuration");
+    quads = covered_quads(0, info.tile_count);
+    run_pass("registers: counters", 0, info.tile_count, info.tile_count);
+    check_counters("registers", quads);
+    $display("registers: waiting 66000 cycles so that PERF_SPAN saturates");
+    repeat (66000) @(posedge clk_core);
+    run_pass("registers: counters after a pause", 0, info.tile_count, info.tile_count);
+    expect_register(REGISTER_PERF_ISSUES, 2 * quads, "PERF_ISSUES after two passes");
+    expect_register(REGISTER_PERF_SPAN, 32'hFFFF, "PERF_SPAN saturated");
+    core_reset(6);
+    wait_idle("registers: after a core reset");
+    expect_register(REGISTER_PERF_ISSUES, 32'd0, "PERF_ISSUES after a core reset");
+    expect_register(REGISTER_PERF_SPAN, 32'd0, "PERF_SPAN after a core reset");
+  endtask
+
+  // Main sequence
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 1.25;
+    $display("%s: seed %0d, clk_core period %0.3f ns, clk_reg period 5.000 ns", test_name, seed,
+             core_period_ns);
+
+    // start both clocks; clk_reg has an odd phase so that no edges meet
+    fork
+      forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+      begin
+        #1.37;
+        forever #2.5 clk_reg = ~clk_reg;
+      end
+    join_none
+
+    // both resets from time zero
+    #(core_period_ns * 24.3);
+    rst_reg_n = 1'b1;
+    #(core_period_ns * 3.0);
+    rst_core_n = 1'b1;
+    repeat (8) @(posedge clk_core);
+
+    case (test_name)
+      "workload":   run_workload();
+      "fills":      run_fills();
+      "lanes":      run_lanes();
+      "core_reset": run_core_reset();
+      "reg_reset":  run_reg_reset();
+      "config":     run_config();
+      "errors":     run_errors();
+      "random":     run_random();
+      "invalidate": run_invalidate();
+      "registers":  run_registers();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule

@@ -1,0 +1,20 @@
+// Clock gate cell model
+
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latched;
+
+  // latch the enable while the clock is low
+  always_latch begin
+    if (!CLK)
+      enable_latched = ENA || SE;
+  end
+
+  assign GCLK = CLK && enable_latched;
+
+endmodule

@@ -91,6 +91,7 @@
       "+test=config",
       "+test=errors",
       "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=invalidate",
       "+test=registers"
     ]

@@ -397,11 +397,15 @@ module aiu_tb;
              output_checker.required_total, output_checker.required_received);
   endtask
 
+  // Wait for the required pixels; an idle block with pixels missing ends the wait early
   task automatic await_pixels(input string label);
-    longint last_beats;
-    longint last_change;
+    longint      last_beats;
+    longint      last_change;
+    logic [31:0] status;
+    bit          asked;
     last_beats = -1;
     last_change = core_cycle;
+    asked = 1'b0;
     while (output_checker.required_received < output_checker.required_total ||
            rasterizer.sending) begin
       repeat (8) @(posedge clk_core);
@@ -409,6 +413,15 @@ module aiu_tb;
           rasterizer.last_accept_cycle > rasterizer.cycle - 8) begin
         last_beats = output_checker.beats_received;
         last_change = core_cycle;
+        asked = 1'b0;
+      end else if (!asked && !rasterizer.sending && core_cycle - last_change > 4000) begin
+        asked = 1'b1;
+        reg_read(REGISTER_STATUS, status);
+        if (status[STATUS_IDLE]) begin
+          $display("%s: the block is idle with %0d of %0d required pixels", label,
+                   output_checker.required_received, output_checker.required_total);
+          break;
+        end
       end else if (core_cycle - last_change > 30000) begin
         fail($sformatf("%s: no progress for 30000 cycles: %0d of %0d required pixels, %0d reads outstanding, rasterizer at tile %0d transfer %0d",
                        label, output_checker.required_received, output_checker.required_total,

@@ -281,6 +281,7 @@ module aiu_tb_output_checker
   task automatic show_mismatch(input int set, input int index);
     logic [447:0] pixel;
     logic [31:0]  got;
+    string        marker;
     pixel = expected_pixel(set, index);
     $display("  pixel X=%0d Y=%0d against %s, %0d beats received, %0d expected", pixel[431:416],
              pixel[447:432], expected_name[set], beat_count, beats_of(expected_attr_count[set]));
@@ -291,9 +292,9 @@ module aiu_tb_output_checker
     $display("    LOD             %4h      %4h", pixel[399:384], beat_buffer[0][143:128]);
     for (int scalar = 0; scalar < 12; scalar++) begin
       got = (scalar / 4 < beat_count) ? beat_buffer[scalar / 4][32 * (scalar % 4) +: 32] : '0;
+      marker = (got != pixel[32 * scalar +: 32]) ? "  <" : "";
       if (scalar < 4 * beat_count || pixel[32 * scalar +: 32] != 0)
-        $display("    scalar %2d   %8h  %8h%s", scalar, pixel[32 * scalar +: 32], got,
-                 got != pixel[32 * scalar +: 32] ? "  <" : "");
+        $display("    scalar %2d   %8h  %8h%s", scalar, pixel[32 * scalar +: 32], got, marker);
     end
   endtask
 

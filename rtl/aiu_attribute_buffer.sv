@@ -1,10 +1,10 @@
-// Attribute buffer of the group in the lanes
+// Lane attribute buffer
 
 module aiu_attribute_buffer (
   input  logic                         clk,
   input  logic                         scan_enable,
   input  logic [3:0]                   attr_count,
-  // copy one operand slot when a group enters the lanes
+  // copy of one operand slot
   input  logic                         load,
   input  logic                         load_slot,
   input  logic [1:0][2:0][11:0][31:0]  operand_attr,
@@ -15,7 +15,7 @@ module aiu_attribute_buffer (
 
   logic [2:0][31:0] scalar_data [12];
 
-  // gate each scalar, and copy only the scalars below N
+  // gate each scalar below N
   for (genvar scalar = 0; scalar < 12; scalar++) begin : g_scalar
     logic             gated_clk;
     logic [2:0][31:0] value;

@@ -1,4 +1,4 @@
-// Back end: barycentrics, interpolation, derivatives and output
+// Interpolator back end
 
 module aiu_back #(
   parameter int LANES = 2
@@ -35,7 +35,7 @@ module aiu_back #(
   // owns a weight bank from acceptance until its last evaluation issues, and its
   // operand slot until it enters the lanes, where its scalars are copied.
 
-  // group queue
+  // queue the groups
   logic [2:0] accept_pointer;
   logic [2:0] start_pointer;
   logic [2:0] output_pointer;
@@ -73,7 +73,7 @@ module aiu_back #(
     assign queue[entry] = value;
   end
 
-  // weight banks in turn, each busy until its group's last evaluation issues
+  // assign weight banks in turn
   logic [1:0] accept_bank;
   logic [1:0] start_bank;
   logic [2:0] bank_busy;
@@ -120,7 +120,7 @@ module aiu_back #(
     end
   end
 
-  // barycentric unit
+  // compute the weights
   logic       weight_written;
   logic [1:0] written_bank;
   logic [1:0] written_position;
@@ -148,11 +148,11 @@ module aiu_back #(
     .read_weights     (weights)
   );
 
-  // A group may enter the lanes when the weights of one sample are written by the end
-  // of the cycle. Weights arrive one sample every two cycles, so the lanes must not
-  // overtake them: with N > 1 they need a new sample at most every two cycles and
-  // sample 0 suffices, but with N = 1 they need one every 1.5 cycles (two lanes) or
-  // every cycle (three lanes) and must wait for sample 1 or 2.
+  // A group enters the lanes once the weights of one sample are written. Weights arrive
+  // one sample every two cycles, and the lanes must not overtake them. With N > 1 they
+  // reach a new sample at most every two cycles, so sample 0 suffices. With N = 1 they
+  // reach one every 1.5 cycles with two lanes, or every cycle with three, and wait for
+  // sample 1 or 2.
   localparam logic [1:0] SINGLE_POSITION = (LANES == 3) ? 2'd2 : ((LANES == 2) ? 2'd1 : 2'd0);
 
   logic [1:0] needed_position;
@@ -176,7 +176,7 @@ module aiu_back #(
     end
   end
 
-  // evaluation order
+  // sequence the evaluations
   logic       row_released;
   logic [1:0] issue_lane;
   logic [3:0] issue_scalar;
@@ -208,7 +208,7 @@ module aiu_back #(
     .issue_derivative   (issue_derivative)
   );
 
-  // copy the scalars and free the operand slot as the group enters the lanes
+  // copy the scalars, free the slot
   logic [2:0][31:0] scalars;
 
   aiu_attribute_buffer u_attributes (
@@ -230,7 +230,7 @@ module aiu_back #(
     end
   end
 
-  // lanes
+  // interpolate in the lanes
   logic [LANES-1:0][31:0] lane_result;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -244,7 +244,7 @@ module aiu_back #(
     );
   end
 
-  // evaluation tags until the result leaves its lane
+  // carry the evaluation tags
   typedef struct packed {
     logic       valid;
     logic [1:0] lane;
@@ -278,7 +278,8 @@ module aiu_back #(
     end
   end
 
-  // result bus: the lanes finish in distinct cycles
+  // select the finishing lane
+  // Lanes finish in distinct cycles, so one bus carries every result.
   tag_t        result_tag;
   logic [31:0] result;
 
@@ -292,7 +293,7 @@ module aiu_back #(
     end
   end
 
-  // result store
+  // store the results
   logic [4:0]       read_row;
   logic [3:0][31:0] read_data;
 
@@ -309,7 +310,7 @@ module aiu_back #(
     .read_data    (read_data)
   );
 
-  // derivative unit and the LOD of each group
+  // form the LOD of each group
   logic        lod_valid;
   logic [15:0] lod;
   logic [15:0] lod_store [QUEUE];
@@ -348,7 +349,7 @@ module aiu_back #(
     end
   end
 
-  // output stage
+  // send the pixels
   logic output_empty;
 
   aiu_output_stage #(

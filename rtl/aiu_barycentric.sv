@@ -28,7 +28,7 @@ module aiu_barycentric (
   // leave the setup one every two cycles, so g multiplications fall on odd cycles,
   // b multiplications on even cycles, and the two additions of s alternate too.
 
-  // Position tag stages, counted from the cycle a position enters the conversion
+  // position tag stages
   localparam int STAGE_MULTIPLY = 3;
   localparam int STAGE_WRITE_G = 7;
   localparam int STAGE_SECOND_ADD = 12;
@@ -36,7 +36,7 @@ module aiu_barycentric (
   localparam int STAGE_MULTIPLY_B = 24;
   localparam int STAGE_WRITE_B = 28;
 
-  // start spacing
+  // space the starts
   logic       even_cycle;
   logic [2:0] busy_count;
 
@@ -56,7 +56,7 @@ module aiu_barycentric (
 
   assign start_ready = even_cycle & (busy_count == 3'd0);
 
-  // group header
+  // hold the group header
   logic        header_slot;
   logic [15:0] header_x;
   logic [15:0] header_y;
@@ -86,31 +86,34 @@ module aiu_barycentric (
     end
   end
 
-  // Edge 0 is formed straight from the start inputs while edges 1 and 2 come from the
-  // held header, so that start only selects between finished differences.
-  logic [24:0] start_span_x;
-  logic [24:0] start_span_y;
-  logic [25:0] start_offset_x;
-  logic [25:0] start_offset_y;
-  logic [24:0] held_span_x;
-  logic [24:0] held_span_y;
-  logic [25:0] held_offset_x;
-  logic [25:0] held_offset_y;
+  // Edge 0 is formed straight from the start inputs for both slots, while edges 1 and
+  // 2 come from the held header. The slot and start then only select between finished
+  // differences, which keeps their fan-out off the subtractors.
+  logic [1:0][24:0] start_span_x;
+  logic [1:0][24:0] start_span_y;
+  logic [1:0][25:0] start_offset_x;
+  logic [1:0][25:0] start_offset_y;
+  logic [24:0]      held_span_x;
+  logic [24:0]      held_span_y;
+  logic [25:0]      held_offset_x;
+  logic [25:0]      held_offset_y;
 
-  aiu_edge_setup u_start_setup (
-    .pixel_x  (start_x),
-    .pixel_y  (start_y),
-    .first_x  (operand_x[start_slot][1]),
-    .first_y  (operand_y[start_slot][1]),
-    .second_x (operand_x[start_slot][2]),
-    .second_y (operand_y[start_slot][2]),
-    .span_x   (start_span_x),
-    .span_y   (start_span_y),
-    .offset_x (start_offset_x),
-    .offset_y (start_offset_y)
-  );
+  for (genvar slot = 0; slot < 2; slot++) begin : g_start
+    aiu_edge_setup u_start_setup (
+      .pixel_x  (start_x),
+      .pixel_y  (start_y),
+      .first_x  (operand_x[slot][1]),
+      .first_y  (operand_y[slot][1]),
+      .second_x (operand_x[slot][2]),
+      .second_y (operand_y[slot][2]),
+      .span_x   (start_span_x[slot]),
+      .span_y   (start_span_y[slot]),
+      .offset_x (start_offset_x[slot]),
+      .offset_y (start_offset_y[slot])
+    );
+  end
 
-  // edge 1 is E(v2, v0), edge 2 is E(v0, v1)
+  // select E(v2, v0) or E(v0, v1)
   logic [23:0] held_first_x;
   logic [23:0] held_first_y;
   logic [23:0] held_second_x;
@@ -134,47 +137,47 @@ module aiu_barycentric (
     .offset_y (held_offset_y)
   );
 
-  // stage D
-  logic        edge_valid_d;
-  logic [1:0]  edge_index_d;
-  logic [24:0] span_x_d;
-  logic [24:0] span_y_d;
-  logic [25:0] offset_x_d;
-  logic [25:0] offset_y_d;
+  // register the differences
+  logic        setup_valid;
+  logic [1:0]  setup_index;
+  logic [24:0] setup_span_x;
+  logic [24:0] setup_span_y;
+  logic [25:0] setup_offset_x;
+  logic [25:0] setup_offset_y;
 
   always_ff @(posedge clk) begin
     if (logic_reset) begin
-      edge_valid_d <= 1'b0;
+      setup_valid <= 1'b0;
     end else begin
-      edge_valid_d <= start | setup_active;
+      setup_valid <= start | setup_active;
     end
   end
 
   always_ff @(posedge clk) begin
-    edge_index_d <= start ? 2'd0 : setup_edge;
-    span_x_d <= start ? start_span_x : held_span_x;
-    span_y_d <= start ? start_span_y : held_span_y;
-    offset_x_d <= start ? start_offset_x : held_offset_x;
-    offset_y_d <= start ? start_offset_y : held_offset_y;
+    setup_index <= start ? 2'd0 : setup_edge;
+    setup_span_x <= start ? start_span_x[start_slot] : held_span_x;
+    setup_span_y <= start ? start_span_y[start_slot] : held_span_y;
+    setup_offset_x <= start ? start_offset_x[start_slot] : held_offset_x;
+    setup_offset_y <= start ? start_offset_y[start_slot] : held_offset_y;
   end
 
-  // exact edge function in carry-save form
+  // multiply out the edge function
   logic [25:0]      edge_low;
   logic             edge_carry;
   logic [1:0][24:0] edge_high;
 
   aiu_edge_product u_edge_product (
     .clk       (clk),
-    .a         (span_x_d),
-    .b         (offset_y_d),
-    .c         (span_y_d),
-    .d         (offset_x_d),
+    .a         (setup_span_x),
+    .b         (setup_offset_y),
+    .c         (setup_span_y),
+    .d         (setup_offset_x),
     .low_sum   (edge_low),
     .low_carry (edge_carry),
     .high_sums (edge_high)
   );
 
-  // carry the edge and its steps beside the product
+  // carry the edge index and steps
   logic [1:0]       edge_valid_pipe;
   logic [1:0][1:0]  edge_index_pipe;
   logic [1:0][24:0] span_x_pipe;
@@ -184,17 +187,17 @@ module aiu_barycentric (
     if (logic_reset) begin
       edge_valid_pipe <= '0;
     end else begin
-      edge_valid_pipe <= {edge_valid_pipe[0], edge_valid_d};
+      edge_valid_pipe <= {edge_valid_pipe[0], setup_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    edge_index_pipe <= {edge_index_pipe[0], edge_index_d};
-    span_x_pipe <= {span_x_pipe[0], span_x_d};
-    span_y_pipe <= {span_y_pipe[0], span_y_d};
+    edge_index_pipe <= {edge_index_pipe[0], setup_index};
+    span_x_pipe <= {span_x_pipe[0], setup_span_x};
+    span_y_pipe <= {span_y_pipe[0], setup_span_y};
   end
 
-  // resolve each edge into its own register with its steps
+  // resolve each edge
   logic [50:0]      edge_sum;
   logic [2:0][50:0] edge_base;
   logic [2:0][24:0] edge_step_x;
@@ -259,7 +262,7 @@ module aiu_barycentric (
       end
     end
 
-    // edge 2 of sample (0,0) is taken from its adder in the cycle it resolves
+    // Edge 2 at sample (0,0) bypasses its register, as it resolves just before the conversion.
     if (vertex == 2) begin : g_bypass
       always_ff @(posedge clk) begin
         position_value[vertex] <= start_delay[4] ? edge_sum : edge_base[vertex] + position_step[vertex];
@@ -296,7 +299,7 @@ module aiu_barycentric (
     end
   end
 
-  // f = float(e), then g = f*w on odd cycles and b = g*r on even cycles
+  // convert, then form g and b
   logic [2:0][31:0] converted;
   logic [2:0][31:0] weight_product;
   logic [2:0][31:0] stored_g;
@@ -323,7 +326,8 @@ module aiu_barycentric (
     );
   end
 
-  // s = (g0 + g1) + g2 on one adder, the second sum one cycle after an odd slot
+  // sum g on one adder
+  // The second addition is held one cycle, so that it falls on an even cycle.
   logic [4:0][31:0] delayed_g2;
   logic [31:0]      first_sum;
   logic [31:0]      adder_a;
@@ -351,19 +355,19 @@ module aiu_barycentric (
     .result (reciprocal)
   );
 
-  // weight banks: each word holds g until b replaces it
+  // store g, then b
   logic [31:0] bank_word [3][4][3];
 
   for (genvar bank = 0; bank < 3; bank++) begin : g_bank
-    for (genvar slot = 0; slot < 4; slot++) begin : g_position
+    for (genvar sample = 0; sample < 4; sample++) begin : g_position
       logic write_g;
       logic write_b;
       logic gated_clk;
 
       assign write_g = tag[STAGE_WRITE_G].valid & (tag[STAGE_WRITE_G].bank == 2'(bank)) &
-                       (tag[STAGE_WRITE_G].position == 2'(slot));
+                       (tag[STAGE_WRITE_G].position == 2'(sample));
       assign write_b = tag[STAGE_WRITE_B].valid & (tag[STAGE_WRITE_B].bank == 2'(bank)) &
-                       (tag[STAGE_WRITE_B].position == 2'(slot));
+                       (tag[STAGE_WRITE_B].position == 2'(sample));
 
       aiu_clock_gate u_gate (
         .clk         (clk),
@@ -379,7 +383,7 @@ module aiu_barycentric (
           word <= weight_product[vertex];
         end
 
-        assign bank_word[bank][slot][vertex] = word;
+        assign bank_word[bank][sample][vertex] = word;
       end
     end
   end

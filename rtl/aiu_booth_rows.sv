@@ -20,7 +20,7 @@ module aiu_booth_rows #(
   localparam int PRODUCT_WIDTH = OPERAND_WIDTH + 1;
   localparam int SPAN = WIDTH + PRODUCT_WIDTH + 2 * DIGITS;
 
-  // fold the sign extension of every row into one constant
+  // fold the sign extensions
   function automatic logic [WIDTH-1:0] extension_constant();
     logic [SPAN-1:0] total = '0;
     for (int digit = 0; digit < DIGITS; digit++) begin
@@ -58,7 +58,7 @@ module aiu_booth_rows #(
     assign term = (magnitude ^ {PRODUCT_WIDTH{negative[digit]}}) ^ (PRODUCT_WIDTH'(1) << (PRODUCT_WIDTH - 1));
     assign placed = WIDTH'({term, {(2 * digit){1'b0}}});
 
-    // carry the negation bit of the previous digit in the free low bits
+    // place the previous negation bit
     if (digit == 0) begin : g_first
       assign rows[digit] = placed;
     end else begin : g_next
@@ -66,7 +66,7 @@ module aiu_booth_rows #(
     end
   end
 
-  // add the last negation bit to the constant, which may overlap it
+  // add the last negation bit
   localparam logic [WIDTH-1:0] CONSTANT = extension_constant();
   localparam logic [WIDTH-1:0] CONSTANT_PLUS = CONSTANT + (WIDTH'(1) << (2 * DIGITS - 2));
 

@@ -68,7 +68,7 @@ module aiu_carry_save_tree #(
     end
   end
 
-  // emit rows, padding with zeros
+  // emit rows and zero padding
   for (genvar row = 0; row < OUTPUT_ROWS; row++) begin : g_output
     if (row < rows_at(LEVELS)) begin : g_row
       assign reduced[row] = g_level[LEVELS].current[row];

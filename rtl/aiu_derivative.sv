@@ -13,7 +13,7 @@ module aiu_derivative (
   output logic [15:0] lod
 );
 
-  // sample_kind: 0 u(0,0), 1 v(0,0), 2 u(1,0), 3 v(1,0), 4 u(0,1), 5 v(0,1)
+  // sample kinds: 0 u(0,0), 1 v(0,0), 2 u(1,0), 3 v(1,0), 4 u(0,1), 5 v(0,1)
   localparam logic [2:0] KIND_U00 = 3'd0;
   localparam logic [2:0] KIND_V00 = 3'd1;
 
@@ -30,7 +30,7 @@ module aiu_derivative (
     end
   end
 
-  // differences: dux, dvx, duy, dvy in arrival order
+  // subtract the values at (0,0)
   logic        difference_start;
   logic [31:0] origin;
   logic [31:0] difference;
@@ -45,7 +45,7 @@ module aiu_derivative (
     .sum (difference)
   );
 
-  // squares
+  // square the differences
   logic [31:0] square;
 
   aiu_fp_mul u_squarer (
@@ -55,7 +55,7 @@ module aiu_derivative (
     .product (square)
   );
 
-  // tags beside the adder and the multiplier: valid, v, y
+  // carry the tags
   logic [7:0] difference_valid;
   logic [7:0] difference_v;
   logic [7:0] difference_y;
@@ -70,7 +70,8 @@ module aiu_derivative (
     difference_y <= {difference_y[6:0], sample_kind[2]};
   end
 
-  // sum the squares of u and v along x and along y; without v, add +0
+  // sum the squares
+  // With N = 1 there is no v, and each square of u gets +0 added.
   logic        square_valid;
   logic        sum_start;
   logic [31:0] held_square;
@@ -104,7 +105,7 @@ module aiu_derivative (
     sum_y <= {sum_y[2:0], difference_y[7]};
   end
 
-  // larger of the two sums, then the LOD
+  // form the LOD
   logic [30:0] sum_x;
   logic        lod_start;
   logic [1:0]  lod_delay;

@@ -1,4 +1,4 @@
-// Edge function product a*b - c*d, low half resolved, two stages
+// Edge function product
 
 module aiu_edge_product (
   input  logic        clk,
@@ -11,7 +11,7 @@ module aiu_edge_product (
   output logic [1:0][24:0] high_sums
 );
 
-  // both products in one tree, the second with negated digits
+  // form a*b - c*d in one tree
   logic [13:0][50:0] positive_rows;
   logic [13:0][50:0] negative_rows;
   logic [5:0][50:0]  partial_sums;
@@ -50,7 +50,7 @@ module aiu_edge_product (
     .reduced (partial_sums)
   );
 
-  // stage 1
+  // register stage 1
   logic [5:0][50:0] partial_sums_1;
 
   always_ff @(posedge clk) begin
@@ -67,12 +67,12 @@ module aiu_edge_product (
     .reduced (final_sums)
   );
 
-  // resolve the low 26 bits; the caller adds the high rows and the carry
+  // resolve the low half
   logic [26:0] low_total;
 
   assign low_total = {1'b0, final_sums[0][25:0]} + {1'b0, final_sums[1][25:0]};
 
-  // stage 2
+  // register stage 2
   always_ff @(posedge clk) begin
     low_sum <= low_total[25:0];
     low_carry <= low_total[26];

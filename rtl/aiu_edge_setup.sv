@@ -1,4 +1,4 @@
-// Edge function operands at sample (0,0)
+// Edge function operands
 
 module aiu_edge_setup (
   input  logic [15:0] pixel_x,
@@ -13,7 +13,8 @@ module aiu_edge_setup (
   output logic [25:0] offset_y
 );
 
-  // E(a, b, p) = span_x * offset_y - span_y * offset_x with p = 256 * pixel + 128
+  // form the differences
+  // E(a, b, p) = span_x*offset_y - span_y*offset_x, with p = 256*pixel + 128 at sample (0,0).
   assign span_x = {second_x[23], second_x} - {first_x[23], first_x};
   assign span_y = {second_y[23], second_y} - {first_y[23], first_y};
   assign offset_x = {2'b00, pixel_x, 8'h80} - {{2{first_x[23]}}, first_x};

@@ -1,4 +1,4 @@
-// FP32 adder, four stages
+// FP32 adder
 
 module aiu_fp_add (
   input  logic        clk,
@@ -35,7 +35,7 @@ module aiu_fp_add (
   assign distance = swap ? b_minus_a : a_minus_b;
   assign shift = (distance > 8'd26) ? 5'd26 : distance[4:0];
 
-  // stage 1
+  // register stage 1
   logic        sign_1;
   logic [7:0]  exponent_1;
   logic [23:0] large_1;
@@ -62,7 +62,7 @@ module aiu_fp_add (
     zero_sign_1 <= a[31] & b[31];
   end
 
-  // align the smaller operand, keeping guard, round and sticky bits
+  // align the smaller operand
   logic [49:0] shifted;
   logic [26:0] aligned;
   logic [27:0] total;
@@ -72,7 +72,7 @@ module aiu_fp_add (
   assign total = subtract_1 ? {1'b0, large_1, 3'd0} - {1'b0, aligned}
                             : {1'b0, large_1, 3'd0} + {1'b0, aligned};
 
-  // stage 2
+  // register stage 2
   logic [27:0] total_2;
   logic        sign_2;
   logic [7:0]  exponent_2;
@@ -93,7 +93,7 @@ module aiu_fp_add (
     zero_sign_2 <= zero_sign_1;
   end
 
-  // normalize so the leading one sits in bit 27
+  // normalize to bit 27
   logic [4:0]  leading;
   logic [26:0] normalized;
 
@@ -106,7 +106,7 @@ module aiu_fp_add (
 
   assign normalized = total_2[26:0] << leading;
 
-  // stage 3
+  // register stage 3
   logic [22:0] fraction_3;
   logic        guard_3;
   logic        sticky_3;
@@ -133,7 +133,7 @@ module aiu_fp_add (
     zero_sign_3 <= zero_sign_2;
   end
 
-  // round to nearest even and apply the exponent range
+  // round to nearest even
   logic        round_up;
   logic [23:0] rounded;
   logic        overflow;
@@ -151,7 +151,8 @@ module aiu_fp_add (
     .sum      (rounded)
   );
 
-  // check the exponent range before the rounding carry is added
+  // check the exponent range
+  // Compare before adding the rounding carry, to keep the carry off the compare path.
   assign overflow = ~exponent_3[9] & ((exponent_3 >= 10'd255) | ((exponent_3 == 10'd254) & rounded[23]));
   assign underflow = exponent_3[9] | ((exponent_3 == 10'd0) & ~rounded[23]);
 
@@ -182,7 +183,7 @@ module aiu_fp_add (
     end
   end
 
-  // stage 4
+  // register stage 4
   always_ff @(posedge clk) begin
     sum <= packed_result;
   end

@@ -1,4 +1,4 @@
-// FP32 multiplier, four stages
+// FP32 multiplier
 
 module aiu_fp_mul (
   input  logic        clk,
@@ -30,9 +30,9 @@ module aiu_fp_mul (
   assign zero = a_zero | b_zero;
   assign exponent_sum = {2'b00, a[30:23]} + {2'b00, b[30:23]} - 10'd127;
 
-  // form partial products and reduce to three rows
+  // form partial products and reduce to two rows
   logic [13:0][47:0] partial_rows;
-  logic [2:0][47:0]  partial_sums;
+  logic [1:0][47:0]  partial_sums;
 
   aiu_booth_rows #(
     .MULTIPLICAND_WIDTH (24),
@@ -45,16 +45,15 @@ module aiu_fp_mul (
   );
 
   aiu_carry_save_tree #(
-    .ROWS        (14),
-    .WIDTH       (48),
-    .OUTPUT_ROWS (3)
+    .ROWS  (14),
+    .WIDTH (48)
   ) u_tree (
     .rows    (partial_rows),
     .reduced (partial_sums)
   );
 
-  // stage 1
-  logic [2:0][47:0] sums_1;
+  // register stage 1
+  logic [1:0][47:0] sums_1;
   logic [9:0]       exponent_1;
   logic             sign_1;
   logic             nan_1;
@@ -73,12 +72,9 @@ module aiu_fp_mul (
   // resolve the product
   logic [47:0] full_product;
 
-  assign full_product = (sums_1[0] ^ sums_1[1] ^ sums_1[2]) +
-                        {(sums_1[0][46:0] & sums_1[1][46:0]) |
-                         (sums_1[0][46:0] & sums_1[2][46:0]) |
-                         (sums_1[1][46:0] & sums_1[2][46:0]), 1'b0};
+  assign full_product = sums_1[0] + sums_1[1];
 
-  // stage 2
+  // register stage 2
   logic [47:0] product_2;
   logic [9:0]  exponent_2;
   logic        sign_2;
@@ -128,7 +124,7 @@ module aiu_fp_mul (
     .sum      (normalized_exponent)
   );
 
-  // stage 3
+  // register stage 3
   logic [9:0]  exponent_3;
   logic        carry_3;
   logic [22:0] fraction_3;
@@ -147,7 +143,8 @@ module aiu_fp_mul (
     zero_3 <= zero_2;
   end
 
-  // apply the exponent range, checked before the rounding carry is added
+  // check the exponent range
+  // Compare before adding the rounding carry, to keep the carry off the compare path.
   logic        overflow;
   logic        underflow;
   logic [7:0]  exponent_field;
@@ -177,7 +174,7 @@ module aiu_fp_mul (
     end
   end
 
-  // stage 4
+  // register stage 4
   always_ff @(posedge clk) begin
     product <= packed_result;
   end

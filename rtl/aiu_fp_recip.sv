@@ -1,4 +1,4 @@
-// FP32 reciprocal, eight stages
+// FP32 reciprocal
 
 module aiu_fp_recip (
   input  logic        clk,
@@ -7,7 +7,7 @@ module aiu_fp_recip (
 );
 
   // The significand d = D/2^23 gets a seed y0 = Y0/2^10 from a 128-entry table, then
-  // e = 1 - d*y0, z = y0*(1 + e) and y = z*(1 + e^2), which is within 0.1 of
+  // e = 1 - d*y0, z = y0*(1 + e) and y = z*(1 + e^2), which is within 0.15 of
   // T = 2^48/D in units of 2^-25. One exact product A1*D then picks floor(T) from
   // two neighbours, and the significand is (floor(T) + 1) >> 1. No quotient is a
   // tie, because only a power of two has a finite reciprocal. The approximation
@@ -17,7 +17,7 @@ module aiu_fp_recip (
 
   typedef logic [9:0] seed_table_t [SEEDS];
 
-  // round 2^18 over the midpoint of each interval
+  // build the seed table
   function automatic seed_table_t seed_table();
     seed_table_t table_value;
     for (int index = 0; index < SEEDS; index++) begin
@@ -65,7 +65,8 @@ module aiu_fp_recip (
     end
   end
 
-  // -D*Y0 modulo 2^27 equals e*2^33 because |e| < 2^-7
+  // form e
+  // Only -D*Y0 modulo 2^27 is formed, which equals e*2^33 because |e| < 2^-7.
   logic [6:0][26:0] error_rows;
   logic [3:0][26:0] error_partial;
 
@@ -89,7 +90,7 @@ module aiu_fp_recip (
     .reduced (error_partial)
   );
 
-  // stage 1
+  // register stage 1
   logic [3:0][26:0] error_partial_1;
   logic [23:0]      divisor_1;
   logic [9:0]       seed_1;
@@ -117,7 +118,7 @@ module aiu_fp_recip (
     .reduced (error_sums)
   );
 
-  // stage 2
+  // register stage 2
   logic [26:0] error_2;
   logic [23:0] divisor_2;
   logic [9:0]  seed_2;
@@ -134,7 +135,7 @@ module aiu_fp_recip (
     exponent_2 <= exponent_1;
   end
 
-  // z = y0*(2^33 + e) and e^2 from the top sixteen bits of e
+  // form z and e squared
   logic [33:0]      one_plus_error;
   logic [6:0][43:0] estimate_rows;
   logic [1:0][43:0] estimate_sums;
@@ -181,7 +182,7 @@ module aiu_fp_recip (
     .reduced (square_sums)
   );
 
-  // stage 3
+  // register stage 3
   logic [1:0][43:0] estimate_sums_3;
   logic [1:0][31:0] square_sums_3;
   logic [23:0]      divisor_3;
@@ -198,16 +199,16 @@ module aiu_fp_recip (
     exponent_3 <= exponent_2;
   end
 
-  // resolve z and e^2
-  logic [43:0] estimate;
-  logic [17:0] square;
+  // resolve z and e squared
+  logic [31:0] estimate;
+  logic [14:0] square;
 
-  assign estimate = estimate_sums_3[0] + estimate_sums_3[1];
-  assign square = 18'((square_sums_3[0] + square_sums_3[1]) >> 12);
+  assign estimate = 32'((estimate_sums_3[0] + estimate_sums_3[1]) >> 12);
+  assign square = 15'((square_sums_3[0] + square_sums_3[1]) >> 14);
 
-  // stage 4
-  logic [43:0] estimate_4;
-  logic [17:0] square_4;
+  // register stage 4
+  logic [31:0] estimate_4;
+  logic [14:0] square_4;
   logic [23:0] divisor_4;
   logic        sign_4;
   logic [2:0]  class_4;
@@ -222,33 +223,27 @@ module aiu_fp_recip (
     exponent_4 <= exponent_3;
   end
 
-  // y*2^12 = z*2^12 + z_high*e^2, plus half a unit of A1
-  logic [10:0][55:0] refine_rows;
-  logic [12:0][55:0] refine_all;
-  logic [1:0][55:0]  refine_sums;
+  // refine y
+  // y*2^31 = floor(z*2^31) + floor(z_high*e_high^2 / 2^14). The product uses a plain
+  // AND array, whose rows never wrap, so that its floor can be taken from carry-save form.
+  logic [14:0][31:0] refine_rows;
+  logic [1:0][31:0]  refine_sums;
 
-  aiu_booth_rows #(
-    .MULTIPLICAND_WIDTH (24),
-    .MULTIPLIER_WIDTH   (18),
-    .WIDTH              (56)
-  ) u_refine_rows (
-    .multiplicand (estimate_4[43:20]),
-    .multiplier   (square_4),
-    .rows         (refine_rows)
-  );
-
-  assign refine_all = {{estimate_4, 12'd0}, 56'(1) << 29, refine_rows};
+  for (genvar row = 0; row < 15; row++) begin : g_refine
+    assign refine_rows[row] = {16'd0, estimate_4[31:16] & {16{square_4[row]}}} << row;
+  end
 
   aiu_carry_save_tree #(
-    .ROWS  (13),
-    .WIDTH (56)
+    .ROWS  (15),
+    .WIDTH (32)
   ) u_refine_tree (
-    .rows    (refine_all),
+    .rows    (refine_rows),
     .reduced (refine_sums)
   );
 
-  // stage 5
-  logic [1:0][55:0] refine_sums_5;
+  // register stage 5
+  logic [1:0][31:0] refine_sums_5;
+  logic [31:0]      base_5;
   logic [23:0]      divisor_5;
   logic             sign_5;
   logic [2:0]       class_5;
@@ -256,18 +251,36 @@ module aiu_fp_recip (
 
   always_ff @(posedge clk) begin
     refine_sums_5 <= refine_sums;
+    base_5 <= estimate_4;
     divisor_5 <= divisor_4;
     sign_5 <= sign_4;
     class_5 <= class_4;
     exponent_5 <= exponent_4;
   end
 
-  // A1 = floor(T) or floor(T) + 1
-  logic [25:0] candidate;
+  // round y to A1, which is floor(T) or floor(T) + 1
+  logic             low_carry;
+  logic [3:0][33:0] candidate_rows;
+  logic [1:0][33:0] candidate_sums;
+  logic [25:0]      candidate;
 
-  assign candidate = 26'((refine_sums_5[0] + refine_sums_5[1]) >> 30);
+  assign low_carry = 1'(({1'b0, refine_sums_5[0][13:0]} + {1'b0, refine_sums_5[1][13:0]}) >> 14);
+  assign candidate_rows = {{2'b00, base_5},
+                           {16'd0, refine_sums_5[0][31:14]},
+                           {16'd0, refine_sums_5[1][31:14]},
+                           {28'd0, 1'b1, 4'd0, low_carry}};
 
-  // stage 6
+  aiu_carry_save_tree #(
+    .ROWS  (4),
+    .WIDTH (34)
+  ) u_candidate_tree (
+    .rows    (candidate_rows),
+    .reduced (candidate_sums)
+  );
+
+  assign candidate = 26'((candidate_sums[0] + candidate_sums[1]) >> 6);
+
+  // register stage 6
   logic [25:0] candidate_6;
   logic [23:0] divisor_6;
   logic        sign_6;
@@ -282,7 +295,9 @@ module aiu_fp_recip (
     exponent_6 <= exponent_5;
   end
 
-  // A1*D - 2^48 - 1 fits in 27 bits, so its sign tells whether A1*D <= 2^48
+  // check A1 against T
+  // A1*D - 2^48 - 1 is below 2^25 in magnitude, so only its low 27 bits are formed, and
+  // their sign tells whether A1*D <= 2^48.
   logic [13:0][26:0] check_rows;
   logic [14:0][26:0] check_all;
   logic [3:0][26:0]  check_partial;
@@ -300,7 +315,7 @@ module aiu_fp_recip (
 
   assign check_all = {{27{1'b1}}, check_rows};
 
-  // (A1 + 1) >> 1
+  // form the upper candidate
   aiu_increment #(
     .WIDTH     (23),
     .CARRY_OUT (1'b0)
@@ -319,7 +334,7 @@ module aiu_fp_recip (
     .reduced (check_partial)
   );
 
-  // stage 7
+  // register stage 7
   logic [3:0][26:0] check_partial_7;
   logic [22:0]      lower_7;
   logic [22:0]      upper_7;
@@ -361,7 +376,7 @@ module aiu_fp_recip (
     endcase
   end
 
-  // stage 8
+  // register stage 8
   always_ff @(posedge clk) begin
     result <= packed_result;
   end

@@ -1,4 +1,4 @@
-// Incrementer with a Kogge-Stone carry tree
+// Prefix incrementer
 
 module aiu_increment #(
   parameter int WIDTH = 24,
@@ -10,11 +10,11 @@ module aiu_increment #(
   output logic [SUM_WIDTH-1:0] sum
 );
 
-  // Written as an explicit prefix tree, because a plain a + b with a one-bit operand
+  // This is an explicit Kogge-Stone tree, because a plain a + b with a one-bit operand
   // is rebuilt as a chain of half adders by the full-adder extraction in synthesis.
   localparam int LEVELS = $clog2(SUM_WIDTH);
 
-  // carries: all-ones prefixes of {value, carry_in}
+  // build the carry prefixes
   for (genvar level = 0; level <= LEVELS; level++) begin : g_level
     logic [SUM_WIDTH-1:0] prefix;
 

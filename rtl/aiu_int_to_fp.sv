@@ -1,4 +1,4 @@
-// Signed 51-bit integer to FP32, three stages
+// Integer to FP32 conversion
 
 module aiu_int_to_fp (
   input  logic        clk,
@@ -6,7 +6,7 @@ module aiu_int_to_fp (
   output logic [31:0] result
 );
 
-  // take the magnitude and count the leading sign bits
+  // take the magnitude
   logic        negative;
   logic [50:0] magnitude;
   logic [5:0]  leading;
@@ -21,7 +21,7 @@ module aiu_int_to_fp (
     .count (leading)
   );
 
-  // stage 1
+  // register stage 1
   logic [50:0] magnitude_1;
   logic [5:0]  shift_1;
   logic        negative_1;
@@ -34,14 +34,16 @@ module aiu_int_to_fp (
     zero_1 <= value == 51'd0;
   end
 
-  // normalize; a negative value may need one more position
+  // normalize the magnitude
+  // A negative value may need one more position, since -v can have one leading zero
+  // fewer than ~v, whose count is taken.
   logic [50:0] coarse;
   logic [7:0]  exponent;
 
   assign coarse = magnitude_1 << shift_1;
   assign exponent = 8'd177 - {2'd0, shift_1} - {7'd0, ~coarse[50]};
 
-  // stage 2
+  // register stage 2
   logic [22:0] fraction_2;
   logic        guard_2;
   logic        sticky_2;
@@ -83,7 +85,7 @@ module aiu_int_to_fp (
     .sum      (exponent_field)
   );
 
-  // stage 3
+  // register stage 3
   always_ff @(posedge clk) begin
     if (zero_2) begin
       result <= 32'd0;

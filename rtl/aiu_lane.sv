@@ -15,7 +15,7 @@ module aiu_lane (
   // lane loads at most every three cycles, so the adder slots t+6 and t+10 of
   // successive evaluations never meet.
 
-  // time the second addition and the product-2 register
+  // time the second addition
   logic [9:0] load_delay;
 
   always_ff @(posedge clk) begin
@@ -52,7 +52,7 @@ module aiu_lane (
     .product (product)
   );
 
-  // hold product 0 for one cycle and product 2 for three
+  // hold products 0 and 2
   logic [31:0] first_product;
   logic [31:0] last_product;
 
@@ -63,7 +63,7 @@ module aiu_lane (
     end
   end
 
-  // (b0*a0 + b1*a1) + b2*a2
+  // add the products
   logic [31:0] adder_a;
   logic [31:0] adder_b;
 

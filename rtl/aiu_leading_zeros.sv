@@ -13,14 +13,14 @@ module aiu_leading_zeros #(
 
   logic [PADDED-1:0] padded;
 
-  // pad below with ones so the count saturates at WIDTH
+  // pad below with ones
   if (PADDED == WIDTH) begin : g_exact
     assign padded = value;
   end else begin : g_pad
     assign padded = {value, {(PADDED - WIDTH){1'b1}}};
   end
 
-  // merge pairs of blocks, upper block first
+  // merge pairs of blocks
   for (genvar level = 0; level <= LEVELS; level++) begin : g_level
     localparam int BLOCKS = PADDED >> level;
 

@@ -1,4 +1,4 @@
-// Texture LOD from two squared lengths, two stages
+// Texture LOD
 
 module aiu_lod (
   input  logic        clk,
@@ -7,14 +7,14 @@ module aiu_lod (
   output logic [15:0] lod
 );
 
-  // take the larger magnitude, the inputs being never negative
+  // take the larger magnitude
   logic first_nan;
   logic second_nan;
 
   assign first_nan = (first[30:23] == 8'hFF) & (first[22:0] != 23'd0);
   assign second_nan = (second[30:23] == 8'hFF) & (second[22:0] != 23'd0);
 
-  // stage 1, keeping the exponent and the top fraction bits
+  // register stage 1
   logic [7:0] exponent_1;
   logic [7:0] fraction_1;
 
@@ -31,12 +31,12 @@ module aiu_lod (
     end
   end
 
-  // half of the piecewise-linear log2, rounded half up
+  // halve the piecewise-linear log2
   logic [15:0] scaled;
 
   assign scaled = {{1'b0, exponent_1} - 9'd127, fraction_1[7:1]} + {15'd0, fraction_1[0]};
 
-  // stage 2
+  // register stage 2
   always_ff @(posedge clk) begin
     if (exponent_1 == 8'hFF) begin
       lod <= 16'h7FFF;

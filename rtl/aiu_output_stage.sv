@@ -27,12 +27,12 @@ module aiu_output_stage #(
   output logic             empty
 );
 
-  // beats per pixel
+  // count beats per pixel
   logic [1:0] last_beat;
 
   assign last_beat = (attr_count > 4'd8) ? 2'd2 : ((attr_count > 4'd4) ? 2'd1 : 2'd0);
 
-  // group being formatted
+  // hold the group being sent
   logic        active;
   logic [15:0] x;
   logic [15:0] y;
@@ -57,7 +57,7 @@ module aiu_output_stage #(
   assign push = active & push_ready;
   assign pixel_end = beat == last_beat;
 
-  // covered samples after the current one
+  // find the next covered sample
   always_comb begin
     later = covered & ~((4'b0010 << sample) - 4'd1);
     next_sample = later[0] ? 2'd0 : (later[1] ? 2'd1 : (later[2] ? 2'd2 : 2'd3));
@@ -104,7 +104,7 @@ module aiu_output_stage #(
   assign read_row = row;
   assign row_released = push;
 
-  // format the beat; scalars at or above N read as zero
+  // mask scalars at or above N
   logic [191:0] beat_data;
   logic [3:0]   column_valid;
 
@@ -112,6 +112,7 @@ module aiu_output_stage #(
     assign column_valid[column] = ({2'b00, beat, 2'(column)} < {2'b00, attr_count});
   end
 
+  // format the beat
   assign beat_data = {y + {15'd0, sample[1]}, x + {15'd0, sample[0]}, triangle, lod,
                       read_data[3] & {32{column_valid[3]}},
                       read_data[2] & {32{column_valid[2]}},

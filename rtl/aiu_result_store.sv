@@ -22,7 +22,7 @@ module aiu_result_store #(
       logic        gated_clk;
       logic [31:0] word;
 
-      // gate each word; a word is written once per group at most
+      // gate each word
       aiu_clock_gate u_gate (
         .clk         (clk),
         .enable      (write_enable & (write_row == 5'(row)) & (write_column == 2'(column))),

@@ -31,7 +31,7 @@ module aiu_sequencer #(
   // each covered sample. Lane l takes the evaluations issued in cycles with phase l,
   // and a group starts only at phase 0, so it costs 3*ceil(E/LANES) cycles.
 
-  // lane phase
+  // count the lane phase
   logic [1:0] phase;
 
   always_ff @(posedge clk) begin
@@ -42,7 +42,7 @@ module aiu_sequencer #(
     end
   end
 
-  // sizes that follow from N
+  // derive sizes from N
   logic       single_scalar;
   logic       wide;
   logic [1:0] beats;
@@ -53,7 +53,7 @@ module aiu_sequencer #(
   assign beats = (attr_count > 4'd8) ? 2'd3 : ((attr_count > 4'd4) ? 2'd2 : 2'd1);
   assign last_scalar = attr_count - 4'd1;
 
-  // rows of the waiting group: one per covered sample and beat
+  // count the rows of the next group
   logic [2:0] next_count;
   logic [3:0] next_rows;
 
@@ -62,7 +62,7 @@ module aiu_sequencer #(
   assign next_rows = (beats == 2'd1) ? {1'b0, next_count} :
                      ((beats == 2'd2) ? {next_count, 1'b0} : {1'b0, next_count} + {next_count, 1'b0});
 
-  // row offset of each sample: its rank among covered samples times the beats
+  // rank the covered samples
   logic [3:0][3:0] next_offset;
 
   for (genvar sample = 0; sample < 4; sample++) begin : g_offset
@@ -83,7 +83,7 @@ module aiu_sequencer #(
                                  ((beats == 2'd2) ? {1'b0, rank, 1'b0} : {2'b00, rank} + {1'b0, rank, 1'b0});
   end
 
-  // state of the group in the lanes
+  // hold the lane group
   logic            active;
   logic            second_part;
   logic [1:0]      position;
@@ -95,7 +95,7 @@ module aiu_sequencer #(
   logic [4:0]      write_row;
   logic [4:0]      used_rows;
 
-  // next evaluation in order
+  // find the next evaluation
   logic       part_end;
   logic       group_end;
   logic [3:0] later;
@@ -116,7 +116,7 @@ module aiu_sequencer #(
     end
   end
 
-  // issue in lane phases while a group is active
+  // issue in lane phases
   logic finishing;
   logic room;
 
@@ -174,7 +174,7 @@ module aiu_sequencer #(
     end
   end
 
-  // result row of this evaluation
+  // place the result row
   logic [5:0] row_sum;
 
   assign row_sum = {1'b0, base_row} + {2'b00, offset[position]} + {4'd0, scalar[3:2]};

@@ -1,7 +1,7 @@
 // Indigirka-AIU top
 
 module aiu #(
-  parameter int LANES = 2
+  parameter int LANES = 3
 ) (
   input  logic         clk_core,
   input  logic         clk_reg,

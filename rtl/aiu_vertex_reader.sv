@@ -86,7 +86,9 @@ module aiu_vertex_reader (
   // read one vertex a cycle into the next operand slot
   assign read = busy && (vertex != 2'd0 || !slot_used[target_slot]) && !write_busy;
   assign quad_done = read && vertex == 2'd2 && group == last_group;
-  assign issue_pop = issue_valid && (!busy || quad_done);
+  // take the next entry only once the reader is free, which keeps the fill write out of the
+  // issue-queue pop and the entry select
+  assign issue_pop = issue_valid && !busy;
   assign read_enable = read;
 
   assign read_select = entry_select;

@@ -1,0 +1,56 @@
+# Power grid
+
+source $::env(FLOW_DIR)/settings.tcl
+read_db $::env(INPUT)
+
+# connect supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# standard cell grid
+# Rails on M1 and M2 rise through M5, M6 and M7 to a mesh on M8 and M9 that carries power
+# only. Its M9 straps are the block's supply pins. Most of the drop is in the thin M5 and M6
+# straps and in M7, so M5 and M6 run at twice the kit's density and M7 every 5.4 um, while M8
+# and M9, which carry no signals, are wide. The upper straps start 1 um inside the core, because
+# the port registers along the edges draw the most current.
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 10.8 -offset 1.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# vias above M6
+# Default via arrays between M6 and M7 break the V6 spacing rule, and those between M8 and M9
+# break the GDS wire check, so both get an explicit cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SRAM grid
+# The SRAM supply pins run east-west on M4. M5 straps cross them and M6 straps join those
+# to the M7 straps of the core grid. The grid's halo stays inside the rows' halo, because a
+# wider one takes the vias off the rails of the first row beside the SRAM.
+define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram7_64x256} -voltage_domains CORE \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen
+
+# check the grid
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
+
+write_db $::env(OUTPUT)

@@ -1,0 +1,26 @@
+# Physical flow settings
+
+# floorplan
+set utilization 0.56
+set aspect_ratio 1.6
+set sram_channel 25.0
+set vertex_channel 30.0
+set channel_density 50
+set macro_halo 2.0
+set tap_distance 30
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# power grid
+set supply_pin_layer M9
+
+# placement
+set place_density 0.65
+set scan_chains_core 7
+set scan_chains_reg 1
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7

@@ -1,0 +1,122 @@
+# Physical flow through placement
+
+FLOW_OUT ?= $(BUILD)/aiu
+FLOW_THREADS ?= 8
+PYTHON_EXE ?= python3
+ORFS_WORK := $(FLOW_OUT)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/aiu/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/aiu/base
+
+SYNTH_NETLIST := $(FLOW_OUT)/synth.v
+FLOORPLAN_ODB := $(FLOW_OUT)/floorplan.odb
+POWER_ODB := $(FLOW_OUT)/power.odb
+GLOBAL_ODB := $(FLOW_OUT)/global.odb
+PLACED_ODB := $(FLOW_OUT)/placed.odb
+FUNC_SDC := flow/aiu_func.sdc
+
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+FLOW_SETTINGS := flow/settings.tcl flow/kit.tcl
+
+# Yosys must not pick scan flip-flops, clock gates or DFFHQx4, which has no scan twin. The platform
+# sets this list itself, so it is given on make's command line.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+OPENROAD_RUN = FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/$(FUNC_SDC) \
+  openroad -no_init -exit -threads $(FLOW_THREADS)
+
+# rerun a stage only when the content of its inputs differs from its stamp
+# $(1): input files, $(2): command, run from the project's root, $(3): settings that count too
+define stage
+@mkdir -p $(@D)
+@stamp=$$( (cat $(1); echo "$(3)") | sha256sum | cut -c1-64); \
+	if [ -f $@ ] && [ "$$(cat $@.sha256 2> /dev/null)" = "$$stamp" ]; then \
+	  echo "flow: $@ is up to date"; \
+	else \
+	  rm -f $@ $@.sha256; \
+	  echo "flow: making $@"; \
+	  start=$$(date +%s); \
+	  $(2); \
+	  test -f $@; \
+	  echo $$stamp > $@.sha256; \
+	  echo "flow: $@ took $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+.PHONY: synth floorplan power global place congestion picture ci-flow FORCE
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOORPLAN_ODB)
+power: $(POWER_ODB)
+global: $(GLOBAL_ODB)
+place: $(PLACED_ODB)
+
+# synthesize with ORFS
+$(SYNTH_NETLIST): $(RTL_FILES) flow/config.mk FORCE
+	$(call stage,$(RTL_FILES) flow/config.mk,\
+	  rm -rf $(ORFS_WORK) && \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	    WORK_HOME=$(abspath $(ORFS_WORK)) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" $(if $(LANES),LANES=$(LANES)) \
+	    synth > $(FLOW_OUT)/synth.log 2>&1 && \
+	  cp $(ORFS_REPORTS)/synth_stat.txt $(FLOW_OUT)/synth_stat.txt && \
+	  grep -E "Chip area|cells$$" $(FLOW_OUT)/synth_stat.txt && \
+	  cp $(ORFS_RESULTS)/1_2_yosys.v $@,LANES=$(LANES))
+
+# floorplan, SRAMs, pins, taps and scan flip-flops
+$(FLOORPLAN_ODB): $(SYNTH_NETLIST) FORCE
+	$(call stage,$(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_SETTINGS) $(FUNC_SDC),\
+	  SYNTH_NETLIST=$(SYNTH_NETLIST) OUTPUT=$@ $(OPENROAD_RUN) flow/floorplan.tcl > $(FLOW_OUT)/floorplan.log 2>&1 && \
+	  grep -E "^(outline|threshold|macro|channel|scan)" $(FLOW_OUT)/floorplan.log)
+
+# power grid
+$(POWER_ODB): $(FLOORPLAN_ODB) FORCE
+	$(call stage,$(FLOORPLAN_ODB) flow/power.tcl $(FLOW_SETTINGS),\
+	  INPUT=$(FLOORPLAN_ODB) OUTPUT=$@ $(OPENROAD_RUN) flow/power.tcl > $(FLOW_OUT)/power.log 2>&1)
+
+# global placement and scan chains
+$(GLOBAL_ODB): $(POWER_ODB) FORCE
+	$(call stage,$(POWER_ODB) flow/global.tcl flow/scan_chains.tcl $(FLOW_SETTINGS) $(FUNC_SDC),\
+	  INPUT=$(POWER_ODB) OUTPUT=$@ $(OPENROAD_RUN) flow/global.tcl > $(FLOW_OUT)/global.log 2>&1 && \
+	  grep -E "^(chain|stitched)" $(FLOW_OUT)/global.log)
+
+# repair, detailed placement and the timing report
+$(PLACED_ODB): $(GLOBAL_ODB) FORCE
+	$(call stage,$(GLOBAL_ODB) flow/place.tcl $(FLOW_SETTINGS) $(FUNC_SDC),\
+	  INPUT=$(GLOBAL_ODB) OUTPUT=$@ REPORT=$(FLOW_OUT)/placed_timing.txt $(OPENROAD_RUN) flow/place.tcl \
+	    > $(FLOW_OUT)/place.log 2>&1 && \
+	  head -2 $(FLOW_OUT)/placed_timing.txt)
+
+# hold the globally placed design to its constraints, macros and supplies
+ci-flow: $(GLOBAL_ODB)
+	INPUT=$(GLOBAL_ODB) $(OPENROAD_RUN) flow/check_global.tcl 2>&1 | tee $(FLOW_OUT)/check_global.log
+	signoff run signoff/aiu.toml --early $(GLOBAL_ODB) 2>&1 | tee $(FLOW_OUT)/early.log
+	tail -1 $(FLOW_OUT)/early.log | grep -q "SIGNOFF PARTIAL"
+
+FORCE:
+
+# trial global route of the placed design
+congestion: $(PLACED_ODB)
+	INPUT=$(PLACED_ODB) REPORT=$(FLOW_OUT)/congestion.rpt $(OPENROAD_RUN) flow/congestion.tcl 2>&1 | \
+	  tee $(FLOW_OUT)/congestion.log | grep -E "^(Layer|M[0-9]|Total)|GRT-0096|overflow"
+
+# picture of the placed layout
+picture: $(PLACED_ODB)
+	$(PYTHON_EXE) flow/picture.py $(FLOW_OUT)/placed.def runs/placed.png
+
+# floorplan and scan check, and a broken case that it must fail
+FLOORPLAN_CHECK_ODB ?= $(GLOBAL_ODB)
+FLOORPLAN_FAULT := tests/cases/flow/mirrored_vertex.tcl
+
+.PHONY: check-floorplan check-floorplan-fault
+
+check-floorplan: $(FLOORPLAN_CHECK_ODB)
+	CHECK_ODB=$(FLOORPLAN_CHECK_ODB) FLOW_DIR=flow openroad -no_init -exit tests/flow/check_floorplan.tcl
+
+check-floorplan-fault: $(FLOORPLAN_CHECK_ODB)
+	@echo "check-floorplan-fault: checking $(FLOORPLAN_FAULT)"
+	@if CHECK_ODB=$(FLOORPLAN_CHECK_ODB) FLOW_DIR=flow FAULT=$(FLOORPLAN_FAULT) \
+	    openroad -no_init -exit tests/flow/check_floorplan.tcl > $(FLOW_OUT)/check_floorplan_fault.log 2>&1; then \
+	  echo "check-floorplan-fault: the check passed a mirrored u_vertex1"; exit 1; \
+	fi
+	@grep "^FAIL u_vertex1" $(FLOW_OUT)/check_floorplan_fault.log
+	@tail -1 $(FLOW_OUT)/check_floorplan_fault.log
+	@echo "check-floorplan-fault: the check failed as it must"

@@ -6,26 +6,26 @@ end, the back end and the five SRAM wrappers. Every unit below the top is clocke
 ``clk_core`` except the register block. All resets inside the block are synchronous and active
 high. Each unit gets ``port_reset`` for its port registers and ``logic_reset`` for the rest.
 
-================= ===================== ====================================================
-Instance          Module                Contents
-================= ===================== ====================================================
-``u_core_reset``  ``aiu_reset_sync``    reset synchronizer of ``clk_core``
-``u_reg_reset``   ``aiu_reset_sync``    reset synchronizer of ``clk_reg``
-``u_registers``   ``aiu_register_block`` register port, registers, configuration sender,
-                                        status receiver (``clk_reg``)
-``u_control``     ``aiu_core_control``  configuration receiver and shadow, apply at idle,
-                                        status sender, error bits, issue counters
-``u_front``       ``aiu_front``         tile store control, walker, index cache, vertex
-                                        tags, gather, fetch unit, reorder buffer, issue
-                                        queue, vertex reader, operand store
-``u_back``        ``aiu_back``          barycentric unit, lanes, derivative unit, result
-                                        store, output stage
-``u_tile0``       ``aiu_sram_256x64``   tile buffer 0
-``u_tile1``       ``aiu_sram_256x64``   tile buffer 1
-``u_index``       ``aiu_sram_256x64``   index cache data
-``u_vertex0``     ``aiu_sram_64x256``   vertex words 0 to 7
-``u_vertex1``     ``aiu_sram_64x256``   vertex words 8 to 15
-================= ===================== ====================================================
+================= ======================= ====================================================
+Instance          Module                  Contents
+================= ======================= ====================================================
+``u_core_reset``  ``aiu_reset_sync``      reset synchronizer of ``clk_core``
+``u_reg_reset``   ``aiu_reset_sync``      reset synchronizer of ``clk_reg``
+``u_registers``   ``aiu_register_block``  register port, registers, configuration sender,
+                                          status receiver (``clk_reg``)
+``u_control``     ``aiu_core_control``    configuration receiver and shadow, apply at idle,
+                                          status sender, error bits, issue counters
+``u_front``       ``aiu_front``           tile store control, walker, index cache, vertex
+                                          tags, gather, fetch unit, reorder buffer, issue
+                                          queue, vertex reader, operand store
+``u_back``        ``aiu_back``            barycentric unit, lanes, derivative unit, result
+                                          store, output stage
+``u_tile0``       ``aiu_sram_256x64``     tile buffer 0
+``u_tile1``       ``aiu_sram_256x64``     tile buffer 1
+``u_index``       ``aiu_sram_256x64``     index cache data
+``u_vertex0``     ``aiu_sram_64x256``     vertex words 0 to 7
+``u_vertex1``     ``aiu_sram_64x256``     vertex words 8 to 15
+================= ======================= ====================================================
 
 Wrappers
 --------

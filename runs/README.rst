@@ -1,0 +1,77 @@
+Runs
+====
+
+Every run that decided something has a record in this folder. The table lists each run with the
+stage it reached. Timing is setup at the slow corner on ``clk_core`` with placement parasitics,
+ideal clocks, 5% OCV and 38 ps of uncertainty. Hold, DRC and routed figures come once the clock
+tree and routing run. Area is the placed cell area, macros left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - LANES
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``synthesis.rst``
+     - 1, 2, 3
+     - synthesis
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 15,589 to 17,088 (synthesized)
+   * - ``floorplan.rst``
+     - 2
+     - floorplan
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not placed
+   * - ``placement.rst``
+     - 2
+     - placement
+     - -122.6
+     - -1,050.4
+     - not run
+     - 0 (trial route)
+     - not run
+     - 23,784
+   * - ``power_grid.rst``
+     - 2
+     - placement, grid sizing
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 23,784
+   * - ``placement_lanes3.rst``, first run
+     - 3
+     - placement
+     - -104.3
+     - -706.0
+     - not run
+     - 0 (trial route)
+     - not run
+     - not recorded
+   * - ``placement_lanes3.rst``, second run
+     - 3
+     - placement
+     - +81.8
+     - 0
+     - not run
+     - 0 (trial route)
+     - not run
+     - 24,619
+
+Bench figures (``signoff run signoff/aiu.toml --only design,bench``) and the lane decision are in
+``lanes.rst``. ``placed.png`` is the placed layout of the last row (commit 48a220e).

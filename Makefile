@@ -15,4 +15,6 @@ include mk/*.mk
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
-ci: ci-signoff ci-flow check-floorplan check-floorplan-fault $(CI_TARGETS)
+# everything that CI runs, with a summary line
+ci:
+	bash tests/run_ci.sh

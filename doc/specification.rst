@@ -131,3 +131,67 @@ the number of pixels between them.
 
 ``issues_per_cycle`` is ``PERF_ISSUES / PERF_SPAN`` after a run at N = 1 in which 16 reorder
 entries wait on 16 distinct slots and the 16 one-beat fills then return on consecutive cycles.
+
+Clocking and resets
+-------------------
+
+``clk_core`` (1.25 ns) clocks the core logic and the five SRAMs. ``clk_reg`` (5.0 ns) clocks
+only the register block, and the two are asynchronous. Two crossings join them, the
+configuration transfer and the status update, both four-phase handshakes on two-flop
+synchronizers with the data held in the sending domain (see the unit document). They are
+bounded in the constraints to one period of the receiving clock, with no hold check. Each reset
+has its own synchronizer of three flops, which synchronizes both edges, so the port registers
+enter reset on a clock edge, one cycle before the logic behind them. ``scan_mode`` bypasses both
+synchronizers.
+
+Wide registers that load rarely (operand slots, reorder payload, tags, results, weights) are
+clock gated through ICG cells, whose test enable is ``scan_en``. The scan flops form eight
+chains: seven on ``clk_core`` of about 3,470 flops each and one of 270 on ``clk_reg``. Only the
+six reset synchronizer flops stay off the chains.
+
+The timing budget at the slow corner (SS, 0.63 V, 100 C) takes 38 ps of setup uncertainty on
+``clk_core`` and 150 ps on ``clk_reg``, 8 ps for hold, 5% OCV on cells and nets and 10% on the
+SRAMs, which have only a typical view. Port delays count from the mean clock arrival. With the
+rasterizer's 560 ps, the AXI port's 625 ps and the output's 500 ps, at most about 600 to 700 ps
+remain inside the block, so every port is registered at the pin. The only input that drives
+logic ahead of its first flop is ``axi_arready``, which selects the load of the AR registers,
+and ``out_ready``, which loads the output and skid registers.
+
+Floorplan
+---------
+
+The plan's estimate of 50,000 cells gave a core of 186 x 116 um. The first synthesis gave
+121,204 cells at three lanes, mostly because the block holds 24,546 flops against the 10,000 of
+the estimate, so the outline is derived from the synthesized area instead:
+
+.. code-block:: text
+
+   (17,107 um2 of cells + 5,219 um2 of SRAMs) / 0.56 = 39,868 um2
+   height = sqrt(39,868 / 1.6) = 157.9 um, rounded to 73 x 2.16 = 157.68 um
+   width  = 39,868 / 157.68 = 252.8 um
+
+The height is a multiple of 2.16 um, which is a whole number of rows (0.27 um) and of M4 tracks
+(0.048 um), so the SRAMs on the north edge keep their pins on track. The outline is fixed at RTL
+freeze.
+
+Every SRAM abuts a core edge, because rows under 14 um beside a macro get no taps, and faces its
+pin edge (all pins on M4) toward the logic that uses it:
+
+============= ====== ===================== =========================================
+SRAM          Orient Edge                  Pin edge faces
+============= ====== ===================== =========================================
+``u_tile0``   MY     west, south corner    east, the quad walker
+``u_tile1``   MY     west, north corner    east, the tile store fill
+``u_index``   MY     south, east of the    east, the index cache
+                     tile0 channel
+``u_vertex0`` MY     north                 east, the shared vertex channel
+``u_vertex1`` R0     north                 west, the shared vertex channel
+============= ====== ===================== =========================================
+
+Each pin edge has a channel of 25 um (30 um shared between the vertex SRAMs) at 50% placement
+density, which leaves room for the hold buffers that the SRAM inputs need and keeps the read
+data registers next to the pins. The rasterizer pins lie on M4 in the west gap between the tile
+SRAMs, the output pins on M4 on the east edge, the AXI pins on M5 on the north edge near the
+vertex channel, and the register, clock, reset and scan pins on M5 on the south edge. Signals
+route on M2 to M7. M8 and M9 carry only the power mesh, whose top straps are the block's supply
+pins, and the SRAM supply pins on M4 are strapped by M5 and M6.

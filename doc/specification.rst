@@ -180,8 +180,8 @@ pin edge (all pins on M4) toward the logic that uses it:
 ============= ====== ===================== =========================================
 SRAM          Orient Edge                  Pin edge faces
 ============= ====== ===================== =========================================
-``u_tile0``   MY     west, south corner    east, the quad walker
-``u_tile1``   MY     west, north corner    east, the tile store fill
+``u_tile0``   MY     west, south corner    east, the tile store and walker
+``u_tile1``   MY     west, north corner    east, the tile store and walker
 ``u_index``   MY     south, east of the    east, the index cache
                      tile0 channel
 ``u_vertex0`` MY     north                 east, the shared vertex channel

@@ -703,6 +703,7 @@ module aiu_tb;
     logic [31:0] status;
     longint      release_cycle;
     int          waited;
+    int          stall_checks;
     read_case("workload", work);
     read_case("small", dense);
     read_case("frame_b", multi);
@@ -778,7 +779,21 @@ module aiu_tb;
     forbid_tiles(1, multi.tile_count - 1);
     send_tiles(0, 1);
     wait (output_checker.beat_count > 0);
+
+    // stall the next beat, which must stay in place through the first edges of the reset
+    output_checker.hold_ready = 1'b1;
+    waited = 0;
+    do begin
+      @(negedge clk_core);
+      #(core_period_ns * 0.1);
+      waited++;
+    end while (!(out_valid && !out_ready) && waited < 200);
+    stall_checks = output_checker.reset_stall_checks;
     core_reset(6);
+    output_checker.hold_ready = 1'b0;
+    if (output_checker.reset_stall_checks - stall_checks < 3)
+      fail($sformatf("core_reset: a stalled beat was checked at %0d edges of the reset, not 3",
+                     output_checker.reset_stall_checks - stall_checks));
     if (output_checker.discarded_partial == 0)
       fail("core_reset: the reset did not cut a pixel");
     classify_tiles(0, 1);
@@ -1117,6 +1132,7 @@ module aiu_tb;
     case_info_t  info;
     int          partial_tile;
     int          partial_count;
+    int          latencies [2];
     logic [31:0] status;
     read_case("small", info);
     cycle_limit = 300000;
@@ -1164,6 +1180,23 @@ module aiu_tb;
     memory.hold_all = 1'b0;
     $display("random: held vertex reads released %0d times, at most %0d outstanding",
              memory.hold_all_releases, memory.max_vertex_outstanding);
+
+    // Thrash the vertex cache with every tile at long vertex latencies. Each tile has more than
+    // 64 vertices, so slots are taken over while quads still wait on others.
+    if (seed % 2 == 1)
+      latencies = '{600, 1200};
+    else
+      latencies = '{700, 1000};
+    rasterizer.gap_percent = 0;
+    output_checker.set_stalls(0, 1);
+    foreach (latencies[n]) begin
+      reg_write(REGISTER_CONTROL, 32'd1);
+      wait_idle("random: INVALIDATE");
+      memory.set_timing(latencies[n], latencies[n], 100, 0, 1'b1);
+      memory.set_index_timing(2, 6);
+      run_pass($sformatf("random: vertex cache thrash at latency %0d", latencies[n]), 0,
+               info.tile_count, info.tile_count);
+    end
   endtask
 
   task automatic run_invalidate();

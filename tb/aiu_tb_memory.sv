@@ -46,6 +46,8 @@ module aiu_tb_memory
   // settings
   int          latency_min;
   int          latency_max;
+  int          index_latency_min;
+  int          index_latency_max;
   int          arready_percent;
   int          gap_percent;
   int          exokay_percent;
@@ -114,6 +116,8 @@ module aiu_tb_memory
     rlast = 1'b0;
     latency_min = 16;
     latency_max = 48;
+    index_latency_min = -1;
+    index_latency_max = -1;
     arready_percent = 100;
     gap_percent = 0;
     exokay_percent = 0;
@@ -183,6 +187,14 @@ module aiu_tb_memory
     arready_percent = ready_percent;
     gap_percent = valid_gap_percent;
     interleave = interleave_ids;
+    index_latency_min = -1;
+    index_latency_max = -1;
+  endtask
+
+  // Index reads get their own latency until the next set_timing
+  task automatic set_index_timing(input int minimum, input int maximum);
+    index_latency_min = minimum;
+    index_latency_max = maximum;
   endtask
 
   task automatic flush();
@@ -410,7 +422,10 @@ module aiu_tb_memory
     slot = (queue_head[q] + queue_count[q]) % DEPTH;
     queue_address[q][slot] = address;
     queue_length[q][slot] = int'(arlen);
-    latency = latency_min + random_below(latency_max - latency_min + 1);
+    if (q == 1 && index_latency_min >= 0)
+      latency = index_latency_min + random_below(index_latency_max - index_latency_min + 1);
+    else
+      latency = latency_min + random_below(latency_max - latency_min + 1);
     queue_due[q][slot] = cycle + longint'(latency);
     queue_response[q][slot] = response;
     queue_error_all[q][slot] = error_all;

@@ -54,6 +54,8 @@ module aiu_tb_output_checker
   logic [191:0] stalled_data;
   logic         stalled_last;
   int           high_cycles;
+  int           low_cycles;
+  int           reset_stall_checks;
   longint       cycle;
   int           errors;
 
@@ -87,6 +89,8 @@ module aiu_tb_output_checker
     stalled_data = '0;
     stalled_last = 1'b0;
     high_cycles = 0;
+    low_cycles = 0;
+    reset_stall_checks = 0;
     cycle = 0;
     errors = 0;
   end
@@ -389,9 +393,25 @@ module aiu_tb_output_checker
       if (beat_count > 0)
         discarded_partial++;
       beat_count = 0;
-      stalled = 1'b0;
       high_cycles = 0;
+      low_cycles++;
+
+      // The port register enters reset two or three cycles after the pin falls, so a stalled
+      // beat stays unchanged through the second edge of the reset.
+      if (low_cycles <= 3 && stalled) begin
+        reset_stall_checks++;
+        if (!valid)
+          report($sformatf("out_valid fell at edge %0d of a core reset while out_ready was low",
+                           low_cycles - 1));
+        else if (data != stalled_data || last != stalled_last)
+          report($sformatf("out_data changed at edge %0d of a core reset while out_ready was low",
+                           low_cycles - 1));
+      end
+      stalled = low_cycles <= 2 && valid && !ready;
+      stalled_data = data;
+      stalled_last = last;
     end else begin
+      low_cycles = 0;
       high_cycles++;
       if (stalled && high_cycles > 1) begin
         if (!valid)
@@ -409,12 +429,12 @@ module aiu_tb_output_checker
 
   // Drive on the falling edge
   always @(negedge clk) begin
-    if (!reset_n) begin
+    if (hold_ready)
+      ready = 1'b0;
+    else if (!reset_n) begin
       ready = 1'b1;
       stall_left = 0;
-    end else if (hold_ready)
-      ready = 1'b0;
-    else if (stall_left > 0) begin
+    end else if (stall_left > 0) begin
       ready = 1'b0;
       stall_left--;
     end else if (stall_percent > 0 && random_below(100) < stall_percent) begin

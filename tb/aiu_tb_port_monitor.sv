@@ -16,6 +16,7 @@ module aiu_tb_port_monitor (
 
   int core_low_edges;
   int core_high_edges;
+  bit core_running;
   int reg_low_edges;
   int core_resets_seen;
   int reg_resets_seen;
@@ -27,6 +28,7 @@ module aiu_tb_port_monitor (
   initial begin
     core_low_edges = 0;
     core_high_edges = 0;
+    core_running = 1'b0;
     reg_low_edges = 0;
     core_resets_seen = 0;
     reg_resets_seen = 0;
@@ -48,9 +50,17 @@ module aiu_tb_port_monitor (
       if (core_low_edges == 0) begin
         core_resets_seen++;
         core_reported = '0;
+        core_running = core_high_edges > 8;
       end
       core_low_edges++;
       core_high_edges = 0;
+
+      // still out of reset after the second edge
+      if (core_running && core_low_edges >= 2 && core_low_edges <= 3 && !axi_rready &&
+          !core_reported[3]) begin
+        core_reported[3] = 1'b1;
+        report($sformatf("axi_rready fell at edge %0d of a core reset", core_low_edges - 1));
+      end
       if (core_low_edges >= 4) begin
         if (rast_ready && !core_reported[0]) begin
           core_reported[0] = 1'b1;

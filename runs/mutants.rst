@@ -1,0 +1,67 @@
+Mutants
+=======
+
+The sign-off mutant check (``signoff run signoff/aiu.toml --only mutants``) draws 30 mutants over
+all modules and 20 more in control logic, and the bench must catch 26 and 14 of them. It first
+ran on commit eea08ad (LANES = 2) and passed both bars, in 805 s on six cores, with seven
+survivors. The bench then got three new checks, and the check ran again on the RTL of commit
+48a220e with the bench of the next bench commit.
+
+Survivors of the first run
+--------------------------
+
+=== ==================================================== ============================================
+#   Mutant                                               Outcome
+=== ==================================================== ============================================
+0   ``tile0_write_enable`` stuck at 1 at the SRAM        survives; see below
+6   ``!hold_seq`` inverted in the register block's       survives; see below
+    next ``seq``
+16  pin count decrement of a slot stuck on               killed by ``test=random`` (seed 2), in the
+                                                         new vertex-cache thrash at 700 and 1,000
+                                                         cycles of vertex latency
+19  one bit of the fill-mask decode inverted             killed by ``test=random`` (seed 2), same
+                                                         phase
+91  ``victim_valid`` resets to 1                         survives; see below
+92  ``scan_mode`` stuck at 1 in the core reset           killed by ``test=errors`` and
+    synchronizer                                         ``test=core_reset``: a port register fell at
+                                                         the first edge of a core reset
+109 the gather's idle flag stuck at 1                    survives; see below
+=== ==================================================== ============================================
+
+The new checks are: no port register of the core may change at the first two clock edges after
+``rst_core_n`` falls, because the interface document puts the port reset two or three cycles
+after the pin (``out_valid`` and ``out_data`` of a stalled beat, and ``axi_rready``); and both
+``random`` runs end with two passes over the three tiles of ``small`` at vertex latencies of 600
+to 1,200 cycles, so slots are reused while quads still wait and a quad woken by the wrong fill
+reads the vertex SRAM before its data lands. The kill of 16 depends on a one-cycle window lining
+up with an allocation, and other latency pairs missed it, so an RTL timing change can lose it.
+
+The four that remain change nothing that the specification defines at the ports:
+
+* 0: with the mutant, each walker read of tile buffer 0 also writes the word it reads. The
+  SRAM returns the old word, and the walker reads each address once per tile, after all 256
+  words were written again, so the written word is never read.
+* 6: while ``hold_loaded`` is 1, the copy in force equals the held copy after every finished
+  transfer, and the core reports the inverse of a waiting copy's ``seq``, so ``CONFIG_WAITING``
+  follows the waiting copy with either value of the bit. A register reset clears
+  ``hold_loaded``, and a core reset raises ``config_need``.
+* 91: it changes ``victim_valid`` only during reset and the cycle after, when nothing
+  allocates. The later effect is which slot takes the first vertex, and the specification does
+  not define the replacement order.
+* 109: whenever the gather is busy, the index cache's group queue or a reserved reorder entry
+  also holds ``front_idle`` low, so the flag never changes the idle status.
+
+Second run
+----------
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 834 s
+
+Over all modules 26 were caught, 3 proved equivalent and 4 survived, exactly at the bar of 26 of
+30. In control logic 18 were caught, 1 was equivalent and 2 survived. Besides 0, 6, 91 and 109,
+two mutants of the reciprocal's refinement tree survived that did not appear in the first draw
+(26, ``aiu_carry_save_tree.sv:59``, and 32, ``aiu_fp_recip.sv:252``). They were not analyzed;
+the unit test of the reciprocal sweeps every significand, but the bench reaches only the values
+that the workload's triangles give. They are open, and one more survivor over all modules would
+fail the bar.

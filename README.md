@@ -44,8 +44,8 @@ Open:
   review's row R1 holds at N = 4 and 12 but not at N = 1 and 3. The back-end unit test lists
   the 17 group shapes that miss it (`tests/unit/fp/listed_misses.txt`).
 - The placement estimate of the static drop is above 2% (`runs/power_grid.rst`).
-- Seven mutants survived the mutant check, within its bar. Each is being answered by a better
-  bench check.
+- The mutant check passes at exactly its bar (26 of 30 over all modules). Four survivors change
+  nothing at the ports, and two in the reciprocal are not yet analyzed (`runs/mutants.rst`).
 
 ## Tools
 

@@ -50,7 +50,7 @@ module control_tb;
   logic reg_logic_reset;
 
   logic        config_request;
-  logic [75:0] config_data;
+  logic [74:0] config_data;
   logic        config_ack;
   logic        config_need;
   logic        status_request;
@@ -420,7 +420,7 @@ module control_tb;
 
   // monitor: data held while the request is high
   logic        last_config_request = 1'b0;
-  logic [75:0] last_config_data;
+  logic [74:0] last_config_data;
   logic        last_status_request = 1'b0;
   logic [35:0] last_status_data;
 

@@ -17,6 +17,7 @@ set pin_layer_vertical M5
 set supply_pin_layer M9
 
 # placement
+# The global placer raises this target to the least density at which the padded cells fit.
 set place_density 0.65
 set scan_chains_core 7
 set scan_chains_reg 1

@@ -3,7 +3,7 @@ First floorplan from synthesis
 
 This run derived the outline from the synthesized netlist of commit ``8d977cf`` (LANES = 3, the
 RTL's default) and placed the SRAMs, channels, pins and taps with ``make floorplan``. It replaces
-the plan's estimate of 186 x 116 um, which assumed 50,000 cells.
+the first estimate of 186 x 116 um, which assumed 50,000 cells.
 
 Outline
 -------
@@ -47,7 +47,7 @@ SRAM           Orient  x (um)           y (um)           Pin edge  Core edges
 Each pin edge has a channel at 50% placement density: 25 um east of each 256x64 SRAM and the
 30 um shared channel between the vertex SRAMs. ``u_vertex1`` ends 25 um from the east edge, to
 leave room for the output registers. The gap between the tile SRAMs, which holds the 87
-rasterizer pins, is 73.68 um, against the plan's 32 um, because the core is taller.
+rasterizer pins, is 73.68 um, against the 32 um first estimated, because the core is taller.
 
 Pins, taps and scan
 -------------------

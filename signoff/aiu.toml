@@ -69,14 +69,14 @@ reason = "status word, held by the core while status_request is high and taken o
 [[allow]]
 what = "constant_output"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_arsize", "axi_arburst", "axi_arid[1]", "axi_arid[2]", "axi_arid[3]", "axi_arlen[2]", "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
-reason = "reads are 16-byte aligned INCR bursts of 16-byte beats and at most four beats, with arid 0 or 1, as the interface document fixes"
+reason = "reads are 16-byte aligned INCR bursts of at most four 16-byte beats with arid 0 or 1 (Indigirka-AIU interface, AXI4 read port)"
 
 [[allow]]
 what = "constant_output"
 names = ["out_data[175]", "out_data[191]"]
-reason = "bit 15 of the pixel column and row is always 0, because a 10-bit tile coordinate gives X and Y below 32768"
+reason = "bit 15 of the pixel column and row is always 0, because a 10-bit tile coordinate gives X and Y below 32768 (Indigirka-AIU interface, Rasterizer input)"
 
 [[allow]]
 what = "unread_input"
 names = ["axi_rresp[0]", "reg_addr[0]", "reg_addr[1]"]
-reason = "OKAY and EXOKAY are both a success, and reg_addr[1:0] is ignored, as the interface document says"
+reason = "OKAY and EXOKAY are both a success, and reg_addr[1:0] is ignored (Indigirka-AIU interface, AXI4 read port and Register port)"

@@ -72,6 +72,15 @@ tree and routing run. Area is the placed cell area, macros left out.
      - 0 (trial route)
      - not run
      - 24,619
+   * - ``placement_lanes3.rst``, third run
+     - 3
+     - placement
+     - +81.8
+     - 0
+     - not run
+     - 0 (trial route)
+     - not run
+     - 24,619
 
 Bench figures (``signoff run signoff/aiu.toml --only design,bench``) and the lane decision are in
-``lanes.rst``. ``placed.png`` is the placed layout of the last row (commit 48a220e).
+``lanes.rst``. ``placed.png`` is the placed layout of the last row (commit b33f1b0).

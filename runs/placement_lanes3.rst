@@ -62,9 +62,27 @@ edge with the rasterizer pins between them, the index SRAM on the south edge, th
 the north edge facing across their shared channel, and the hatched half-density channels at each
 pin edge.
 
+Third run, commit b33f1b0
+-------------------------
+
+This run repeated the second on a clean clone after the M5 power straps went to a 1.35 um pitch
+(``power_grid.rst``). Synthesis, placement and timing came out the same (121,204 cells, WNS
++81.8 ps, TNS 0), and the placement estimate of the static drop fell:
+
+.. code-block:: text
+
+   Worstcase IR drop: 1.68e-02 V
+   Percentage drop  : 2.66 %      (VDD)
+   Worstcase IR drop: 1.60e-02 V
+   Percentage drop  : 2.54 %      (VSS)
+   Total          4852434       1280761           26.39%             0 /  0 /  0
+
+The trial global route found no overflow with 26.4% of the tracks used. ``placed.png`` is this
+run's placed layout.
+
 Not checked
 -----------
 
 Hold, the clock tree, the fast corner and routing were not run. The placement estimate of the
-static drop in ``place.log`` read 4.46% on VDD with the grid of this commit and a uniform input
-activity of 0.2, above the specification's 2% (``power_grid.rst`` follows it).
+static drop in ``place.log`` read 4.46% on VDD in the second run and 2.66% in the third, with a
+uniform input activity of 0.2, above the specification's 2% (``power_grid.rst`` follows it).

@@ -7,9 +7,9 @@ perspective-correct barycentrics for every pixel, interpolates up to twelve FP32
 lanes and forms a texture LOD. It is one flat ASAP7 macro, `aiu`, at 800 MHz, with five SRAM
 macros.
 
-![Placed layout at commit 48a220e](runs/placed.png)
+![Placed layout at commit b33f1b0](runs/placed.png)
 
-The placed layout (run `runs/placement_lanes3.rst`, commit 48a220e): tile SRAMs on the west
+The placed layout (run `runs/placement_lanes3.rst`, commit b33f1b0): tile SRAMs on the west
 edge with the rasterizer pins between them, the index SRAM on the south edge, the vertex SRAMs
 on the north edge, and half-density channels (hatched) at each SRAM's pin edge.
 
@@ -17,14 +17,14 @@ on the north edge, and half-density channels (hatched) at each SRAM's pin edge.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at the slow corner | 1.25 ns | +81.8 ps worst setup slack after placement (estimated parasitics, ideal clocks, 5% OCV, 38 ps uncertainty) | `runs/placement_lanes3.rst` | 48a220e |
-| Reorder loop in one cycle | no exception | not among the 20 worst paths (more than 137 ps of slack) | `runs/placement_lanes3.rst` | 48a220e |
-| Size | about 50,000 placed cells | 123,081 placed cells, 121,204 synthesized | `runs/placement_lanes3.rst` | 48a220e |
+| Core clock at the slow corner | 1.25 ns | +81.8 ps worst setup slack after placement (estimated parasitics, ideal clocks, 5% OCV, 38 ps uncertainty) | `runs/placement_lanes3.rst` | b33f1b0 |
+| Reorder loop in one cycle | no exception | not among the 20 worst paths (more than 137 ps of slack) | `runs/placement_lanes3.rst` | b33f1b0 |
+| Size | about 50,000 placed cells | 123,081 placed cells, 121,204 synthesized | `runs/placement_lanes3.rst` | b33f1b0 |
 | Throughput at N = 4 (`bench_cycles_per_pixel`) | at most 6.0 | 5.437 | `runs/lanes.rst` | 48a220e |
 | Issue rate under back-to-back fills (`bench_issues_per_cycle`) | at least 1.0 | 1.0 (16 issues in 16 cycles) | `runs/lanes.rst` | 48a220e |
-| SLVT share | at most 25% | 12.9% of the synthesized cells | `runs/placement_lanes3.rst` | 48a220e |
-| Outline | 1.6:1 at 56% starting utilization | 252.8 x 157.7 um core from the synthesized area | `runs/placement_lanes3.rst` | 48a220e |
-| Static IR drop | at most 2% a rail | 4.46% estimated at placement with a uniform activity | `runs/placement_lanes3.rst` | 48a220e |
+| SLVT share | at most 25% | 12.9% of the synthesized cells | `runs/placement_lanes3.rst` | b33f1b0 |
+| Outline | 1.6:1 at 56% starting utilization | 252.8 x 157.7 um core from the synthesized area | `runs/placement_lanes3.rst` | b33f1b0 |
+| Static IR drop | at most 2% a rail | 2.66% (VDD) and 2.54% (VSS) estimated at placement with a uniform activity | `runs/placement_lanes3.rst` | b33f1b0 |
 
 ## What is closed and what is open
 

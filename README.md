@@ -31,7 +31,10 @@ on the north edge, and half-density channels (hatched) at each SRAM's pin edge.
 Closed at this stage: the specification and interface documents, the bit-exact reference model
 and its vectors, the two Murphi models of the fill protocol, the full RTL with all five SRAMs,
 the testbench (eleven runs, all passing, with the mutant bar met), the constraints for `func`
-and `shift`, and the flow through placement, where setup timing at the slow corner is met.
+and `shift`, and the flow through placement, where setup timing at the slow corner is met. `make ci` passed
+on a clean clone of commit cf4a8c8 in 13 min 40 s on this machine (8 passed, 0 failed: sign-off
+of lock, design, bench and mutants, the flow through global placement with `signoff --early`,
+both floorplan checks, the three unit tests and the vector check).
 
 Open:
 

@@ -18,3 +18,8 @@ ci-signoff:
 # everything that CI runs, with a summary line
 ci:
 	bash tests/run_ci.sh
+
+# every stage to GDS, the sign-off command and the own scripts
+.PHONY: signoff
+signoff:
+	bash tests/run_signoff.sh

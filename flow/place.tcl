@@ -87,9 +87,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     fakeram7_64x256 { set_pdnsim_inst_power -inst [$inst getName] -power 0.008 }
   }
 }
-report_power
+report_power -scene slow
 foreach net {VDD VSS} {
-  analyze_power_grid -net $net -source_type FULL
+  analyze_power_grid -net $net -corner slow -source_type FULL
 }
 write_db $::env(OUTPUT)
 write_def [file rootname $::env(OUTPUT)].def

@@ -76,6 +76,29 @@ proc by_x {insts} {
   return $sorted
 }
 
+# sort flip-flops group by group, each group on one clock net
+# Neighbours on one clock net share a branch of the tree, so the short shift paths between them
+# see little skew and need few hold buffers. Groups follow their centres from south to north.
+proc by_clock_net {insts} {
+  set groups {}
+  foreach inst $insts {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set centres {}
+  dict for {net members} $groups {
+    set sum 0
+    foreach inst $members {
+      incr sum [lindex [$inst getLocation] 1]
+    }
+    lappend centres [list $net [expr {$sum / [llength $members]}]]
+  }
+  set path {}
+  foreach centre [lsort -integer -index 1 $centres] {
+    lappend path {*}[snake [dict get $groups [lindex $centre 0]]]
+  }
+  return $path
+}
+
 # collect scan flip-flops by clock
 set core_flops {}
 set reg_flops {}
@@ -112,7 +135,7 @@ set chains {}
 for {set chain 0} {$chain < $scan_chains_core} {incr chain} {
   set first [expr {$chain * $count / $scan_chains_core}]
   set last [expr {($chain + 1) * $count / $scan_chains_core - 1}]
-  lappend chains [snake [lrange $leaders $first $last]]
+  lappend chains [by_clock_net [lrange $leaders $first $last]]
 }
 
 # put clk_reg into one chain
@@ -120,7 +143,7 @@ set leaders {}
 foreach inst $reg_flops {
   if {$inst ni $seconds} { lappend leaders $inst }
 }
-lappend chains [snake $leaders]
+lappend chains [by_clock_net $leaders]
 
 # stitch scan_in[i], chain i and scan_out[i]
 set scan_enable [[$block findBTerm scan_en] getNet]

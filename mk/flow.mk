@@ -12,6 +12,13 @@ FLOORPLAN_ODB := $(FLOW_OUT)/floorplan.odb
 POWER_ODB := $(FLOW_OUT)/power.odb
 GLOBAL_ODB := $(FLOW_OUT)/global.odb
 PLACED_ODB := $(FLOW_OUT)/placed.odb
+TREE_ODB := $(FLOW_OUT)/tree.odb
+CTS_ODB := $(FLOW_OUT)/cts.odb
+GRT_ODB := $(FLOW_OUT)/grt.odb
+ROUTED_ODB := $(FLOW_OUT)/routed.odb
+FINAL_ODB := $(FLOW_OUT)/final.odb
+FINAL_GDS := $(FLOW_OUT)/final.gds
+FLOW_REPORTS := $(FLOW_OUT)/reports
 FUNC_SDC := flow/aiu_func.sdc
 
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
@@ -42,13 +49,19 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan power global place congestion picture ci-flow FORCE
+.PHONY: synth floorplan power global place tree cts grt route final gds timing congestion picture ci-flow FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_ODB)
 power: $(POWER_ODB)
 global: $(GLOBAL_ODB)
 place: $(PLACED_ODB)
+tree: $(TREE_ODB)
+cts: $(CTS_ODB)
+grt: $(GRT_ODB)
+route: $(ROUTED_ODB)
+final: $(FINAL_ODB)
+gds: $(FINAL_GDS)
 
 # synthesize with ORFS
 $(SYNTH_NETLIST): $(RTL_FILES) flow/config.mk FORCE
@@ -84,6 +97,52 @@ $(PLACED_ODB): $(GLOBAL_ODB) FORCE
 	  INPUT=$(GLOBAL_ODB) OUTPUT=$@ REPORT=$(FLOW_OUT)/placed_timing.txt $(OPENROAD_RUN) flow/place.tcl \
 	    > $(FLOW_OUT)/place.log 2>&1 && \
 	  head -2 $(FLOW_OUT)/placed_timing.txt)
+
+# clock trees, with the SRAMs on the register tree
+$(TREE_ODB): $(PLACED_ODB) FORCE
+	$(call stage,$(PLACED_ODB) flow/tree.tcl $(FLOW_SETTINGS) $(FUNC_SDC),\
+	  INPUT=$(PLACED_ODB) OUTPUT=$@ $(OPENROAD_RUN) flow/tree.tcl > $(FLOW_OUT)/tree.log 2>&1 && \
+	  grep -E "^sram" $(FLOW_OUT)/tree.log)
+
+# timing repair against the built trees at both corners
+$(CTS_ODB): $(TREE_ODB) FORCE
+	$(call stage,$(TREE_ODB) flow/cts.tcl $(FLOW_SETTINGS) $(FUNC_SDC),\
+	  INPUT=$(TREE_ODB) OUTPUT=$@ $(OPENROAD_RUN) flow/cts.tcl > $(FLOW_OUT)/cts.log 2>&1 && \
+	  grep -E "^worst slack" $(FLOW_OUT)/cts.log)
+
+# global routing, repair on the routes and fill
+$(GRT_ODB): $(CTS_ODB) FORCE
+	$(call stage,$(CTS_ODB) flow/grt.tcl $(FLOW_SETTINGS) $(FUNC_SDC),\
+	  mkdir -p $(FLOW_REPORTS) && \
+	  INPUT=$(CTS_ODB) OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_RUN) flow/grt.tcl > $(FLOW_OUT)/grt.log 2>&1 && \
+	  grep -E "^worst slack|Total " $(FLOW_OUT)/grt.log)
+
+# detailed routing
+$(ROUTED_ODB): $(GRT_ODB) FORCE
+	$(call stage,$(GRT_ODB) flow/route.tcl $(FLOW_SETTINGS),\
+	  mkdir -p $(FLOW_REPORTS) && \
+	  INPUT=$(GRT_ODB) OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_RUN) flow/route.tcl > $(FLOW_OUT)/route.log 2>&1 && \
+	  grep -E "Number of violations|Total wire length" $(FLOW_OUT)/route.log | tail -2)
+
+# final database, DEF and netlists
+$(FINAL_ODB): $(ROUTED_ODB) FORCE
+	$(call stage,$(ROUTED_ODB) flow/final.tcl $(FLOW_SETTINGS),\
+	  INPUT=$(ROUTED_ODB) OUTPUT=$@ $(OPENROAD_RUN) flow/final.tcl > $(FLOW_OUT)/final.log 2>&1)
+
+# GDS from the final DEF
+$(FINAL_GDS): $(FINAL_ODB) FORCE
+	$(call stage,$(FINAL_ODB) flow/stream.py,\
+	  $(PYTHON_EXE) flow/stream.py $(FLOW_OUT)/final.def $@ > $(FLOW_OUT)/stream.log 2>&1 && \
+	  tail -1 $(FLOW_OUT)/stream.log)
+
+# routed timing, one corner a session
+timing: $(FINAL_ODB)
+	mkdir -p $(FLOW_REPORTS)
+	for corner in slow fast; do \
+	  KIT_CORNERS=$$corner INPUT=$(FINAL_ODB) SPEF=$(FLOW_OUT)/final_$$corner.spef $(OPENROAD_RUN) flow/timing.tcl \
+	    > $(FLOW_REPORTS)/timing_$$corner.txt 2>&1; \
+	  echo "$$corner:"; grep -E "^worst slack|^tns" $(FLOW_REPORTS)/timing_$$corner.txt; \
+	done
 
 # hold the globally placed design to its constraints, macros and supplies
 ci-flow: $(GLOBAL_ODB)

@@ -1,0 +1,73 @@
+# Timing ECO on the routed database
+
+source $::env(FLOW_DIR)/settings.tcl
+read_db $::env(INPUT)
+source $::env(FLOW_DIR)/kit.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+set block [ord::get_db_block]
+
+# annotate the routed wires at both corners
+# The kit has one set of extraction rules, so both corners read the same SPEF.
+set spef $::env(REPORT_DIR)/eco_routed.spef
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# note every cell's place and master
+proc cell_state {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  return $state
+}
+remove_fillers
+set before [cell_state]
+
+# repair setup, then hold with the test inputs free
+# Pin swaps, clones and removed buffers would change nets whose cells stay put, so repair is
+# kept to moves that the unrouting below can follow.
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+# Leave out the paths of scan_en and scan_mode themselves, which are constant in both sign-off
+# modes.
+set_false_path -from [get_ports {scan_en scan_mode}]
+repair_timing -hold -hold_margin 5 -allow_setup_violations
+detailed_placement
+
+# unroute every net of a new, moved or resized cell
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+
+# route the changed nets and fill again
+detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_db $::env(OUTPUT)

@@ -1,0 +1,55 @@
+# Global routing and repair
+
+source $::env(FLOW_DIR)/settings.tcl
+read_db $::env(INPUT)
+source $::env(FLOW_DIR)/kit.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+
+# route globally
+# Without -allow_congestion the router stops on any overflow that it cannot resolve.
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_route -congestion_iterations 30 -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
+
+# repair timing on the routes, hold with the test inputs free
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+# Leave out the paths of scan_en and scan_mode themselves, which are constant in both sign-off
+# modes, so that repair does not buffer them against the other clock's input delay.
+set_false_path -from [get_ports {scan_en scan_mode}]
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repaired.rpt
+
+# check antennas
+# The kit's technology LEF has no antenna rules, so the check finds nothing and no diode is needed.
+check_antennas
+
+# fill the rows ahead of detailed routing
+# The decap cells carry M1 shapes, which the router must see.
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# report both corners in functional mode
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+foreach corner {slow fast} {
+  puts "corner $corner"
+  report_checks -scenes $corner -path_delay min_max -format end
+}
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+report_design_area
+
+write_db $::env(OUTPUT)

@@ -1,0 +1,24 @@
+# Routed timing at one corner
+
+source $::env(FLOW_DIR)/settings.tcl
+read_db $::env(INPUT)
+source $::env(FLOW_DIR)/kit.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# extract the routed wires
+# The M8 and M9 straps carry no signal, so the kit's missing values there do not matter here.
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $::env(SPEF)
+
+# report
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_clock_skew

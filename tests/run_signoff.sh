@@ -46,7 +46,7 @@ step floorplan make check-floorplan
 step floorplan-fault make check-floorplan-fault
 step vt make check-vt
 step vt-fault make check-vt-fault
-step reorder-loop make report-reorder-loop
+step reorder-loop make report-reorder-loop SPEF_SLOW=build/aiu/final_slow.spef SPEF_FAST=build/aiu/final_fast.spef
 step reorder-loop-fault make report-reorder-loop-fault
 
 # four-state reset and scan flush simulations

@@ -1,11 +1,12 @@
 # Indigirka-AIU sign-off
 
-include = "signoff/aiu.limits.toml"
+include = ["signoff/aiu.limits.toml", "signoff/coverage.toml"]
 design = "design.json"
 
 [files]
 synth = "build/aiu/synth.v"
-odb = "build/aiu/placed.odb"
+odb = "build/aiu/final.odb"
+gds = "build/aiu/final.gds"
 
 # functional mode first
 [[mode]]

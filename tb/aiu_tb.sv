@@ -150,6 +150,7 @@ module aiu_tb;
     .clk_reg     (clk_reg),
     .rst_core_n  (rst_core_n),
     .rst_reg_n   (rst_reg_n),
+    .scan_mode   (scan_mode),
     .rast_ready  (rast_ready),
     .out_valid   (out_valid),
     .axi_arvalid (axi_arvalid),
@@ -816,6 +817,35 @@ module aiu_tb;
     configure_case(multi);
     wait_idle("core_reset: configuration written again");
     run_pass("core_reset: after writing the configuration", 0, 1, multi.tile_count);
+
+    // scan_mode bypasses the synchronizer, so the ports clear at the first edge of the reset
+    begin_phase(1'b0);
+    forbid_tiles(1, multi.tile_count - 1);
+    send_tiles(0, 1);
+    wait (rasterizer.current_tile == 0 && rasterizer.current_transfer >= 101);
+    $display("core_reset: reset with scan_mode high at tile 0 transfer %0d",
+             rasterizer.current_transfer);
+    scan_mode = 1'b1;
+    @(negedge clk_core);
+    #(core_period_ns * 0.3);
+    rst_core_n = 1'b0;
+    @(posedge clk_core);
+    #(core_period_ns * 0.1);
+    if (rast_ready || axi_rready)
+      fail($sformatf("core_reset: rast_ready %b and axi_rready %b after the first edge of a reset with scan_mode high",
+                     rast_ready, axi_rready));
+    #(core_period_ns * 6);
+    rst_core_n = 1'b1;
+
+    // lower scan_mode only once the synchronizer has caught up
+    repeat (4) @(posedge clk_core);
+    #(core_period_ns * 0.1);
+    scan_mode = 1'b0;
+    classify_tiles(0, 1);
+    await_pixels("core_reset in scan mode");
+    wait_idle("core_reset in scan mode");
+    end_phase("core_reset in scan mode");
+    run_pass("core_reset: after a reset in scan mode", 0, 1, multi.tile_count);
   endtask
 
   task automatic run_reg_reset();
@@ -931,6 +961,36 @@ module aiu_tb;
         fail($sformatf("reg_reset: %s, reset %0d cycles after reg_req: the core mixed two configurations",
                        register_name[which], delays[s]));
     end
+
+    // scan_mode bypasses the synchronizer, so reg_ack clears at the first edge of the reset
+    scan_mode = 1'b1;
+    fork
+      reg_read(REGISTER_ID, value);
+      begin
+        wait (reg_ack);
+        #0.7;
+        rst_reg_n = 1'b0;
+        @(posedge clk_reg);
+        #0.7;
+        if (reg_ack)
+          fail("reg_reset: reg_ack high after the first edge of a reset with scan_mode high");
+        #(5.0 * 5);
+        rst_reg_n = 1'b1;
+        $display("%0.3f ns: register reset with scan_mode high released", $realtime);
+
+        // lower scan_mode only once the synchronizer has caught up
+        repeat (4) @(posedge clk_reg);
+        #0.7;
+        scan_mode = 1'b0;
+      end
+    join
+    expect_register(REGISTER_ID, BLOCK_ID, "reg_reset: first access after a reset in scan mode");
+    expect_register(REGISTER_ATTR_COUNT, 32'd1, "reg_reset: ATTR_COUNT after a reset in scan mode");
+    expect_register(REGISTER_INDEX_BASE_LO, 32'd0,
+                    "reg_reset: INDEX_BASE_LO after a reset in scan mode");
+    configure_case(work);
+    wait_idle("reg_reset: configuration after a reset in scan mode");
+    run_pass("reg_reset: after a reset in scan mode", 0, 1, work.tile_count);
   endtask
 
   task automatic run_config();
@@ -1128,11 +1188,188 @@ module aiu_tb;
       fail($sformatf("errors: STATUS %h after an applied configuration", status));
   endtask
 
+  // Special values
+
+  localparam int WEIGHT_OVERFLOW = 0;
+  localparam int WEIGHT_HUGE     = 1;
+  localparam int WEIGHT_POWER    = 2;
+  localparam int WEIGHT_INVALID  = 3;
+
+  localparam logic [31:0] FP_NAN = 32'h7FC0_0000;
+
+  function automatic logic [31:0] random_scalar();
+    logic [31:0] specials [9];
+    specials = '{32'h7F80_0000, 32'hFF80_0000, 32'h7FC0_0000, 32'h7F80_0123, 32'hFFC0_0001,
+                 32'h0001_2345, 32'h8000_0077, 32'h0000_0000, 32'h8000_0000};
+    if (rasterizer.random_below(100) < 15)
+      return specials[rasterizer.random_below(9)];
+    return {16'(rasterizer.random_below(65536)), 16'(rasterizer.random_below(65536))};
+  endfunction
+
+  // The triangle has legs of 8 pixels and its corner v0 two pixels up and left of sample
+  // (0,0), so at all four samples s = e0 + e1 + e2 = 2^22 * 1/w for equal 1/w, and no g_i
+  // exceeds s/2. The weight class alone then fixes r = 1/s:
+  //   overflow  1/w in [1, 1.75) * 2^106, an addition overflows, s = +inf
+  //   huge      1/w in [1.2, 1.9) * 2^104, s between 2^126 and 2^128
+  //   power     1/w = 2^105 at all three, s = 2^127 exactly
+  //   invalid   one 1/w infinite or NaN, the others huge
+  // r is +0 in the first three, so every b_i is +0.
+  function automatic logic [31:0] special_weight(int kind);
+    logic [31:0] invalid [4];
+    invalid = '{32'h7F80_0000, 32'h7FC0_0000, 32'h7F81_2345, 32'hFFFF_FFFF};
+    case (kind)
+      WEIGHT_OVERFLOW: return {1'b0, 8'd233, 23'(rasterizer.random_below(32'h60_0000))};
+      WEIGHT_HUGE:     return {1'b0, 8'd231, 23'(32'h19_999A + rasterizer.random_below(32'h59_9999))};
+      WEIGHT_POWER:    return {1'b0, 8'd232, 23'd0};
+      default:         return invalid[rasterizer.random_below(4)];
+    endcase
+  endfunction
+
+  // With every b_i = +0, scalar k is NaN if some a_ik is infinite or NaN, else a zero that is
+  // negative only when all three a_ik are; u and v are then equal at the four samples.
+  function automatic logic [447:0] special_pixel(int attr_count, int kind,
+                                                 logic [31:0] scalars [3][12],
+                                                 logic [15:0] x, logic [15:0] y,
+                                                 logic [15:0] triangle);
+    logic [447:0] pixel;
+    logic [31:0]  value;
+    logic [15:0]  lod;
+    pixel = '0;
+    for (int k = 0; k < attr_count; k++) begin
+      if (kind == WEIGHT_INVALID || scalars[0][k][30:23] == 8'hFF ||
+          scalars[1][k][30:23] == 8'hFF || scalars[2][k][30:23] == 8'hFF)
+        value = FP_NAN;
+      else if (scalars[0][k][31] && scalars[1][k][31] && scalars[2][k][31])
+        value = 32'h8000_0000;
+      else
+        value = 32'h0000_0000;
+      pixel[32 * k +: 32] = value;
+    end
+    lod = (pixel[31:0] == FP_NAN || attr_count > 1 && pixel[63:32] == FP_NAN) ? 16'h7FFF
+                                                                                : 16'h8000;
+    pixel[447:384] = {y, x, triangle, lod};
+    return pixel;
+  endfunction
+
+  // One tile of quads that each hold one or two such triangles, and their pixels
+  task automatic build_special_scene(input int attr_count, input int quads,
+                                     input logic [39:0] index_base,
+                                     input logic [39:0] vertex_base);
+    bit          quad_used [int];
+    bit          triangle_used [int];
+    bit          vertex_used [int];
+    int          index;
+    int          groups;
+    int          owner [4];
+    int          triangles [2];
+    int          kinds [2];
+    int          vertices [3];
+    int          kind;
+    int          pixels;
+    logic [9:0]  tile_x;
+    logic [9:0]  tile_y;
+    logic [15:0] x0;
+    logic [15:0] y0;
+    logic [31:0] corner_x;
+    logic [31:0] corner_y;
+    logic [31:0] weights [3];
+    logic [31:0] scalars [2][3][12];
+    logic [511:0] record;
+    logic [63:0] quad;
+    int          counts [4];
+    counts = '{0, 0, 0, 0};
+    pixels = 0;
+
+    // tile away from the screen edge, so corners stay inside 24 bits
+    tile_x = 10'(1 + rasterizer.random_below(1000));
+    tile_y = 10'(1 + rasterizer.random_below(1000));
+    memory.clear();
+    memory.open_region(0, "special", attr_count, index_base, vertex_base);
+    rasterizer.open_tiles("special", 1);
+    rasterizer.put_origin(0, tile_x, tile_y);
+    output_checker.open_expected("special", attr_count);
+
+    for (int q = 0; q < quads; q++) begin
+      do
+        index = rasterizer.random_below(256);
+      while (quad_used.exists(index));
+      quad_used[index] = 1'b1;
+      x0 = 16'(32 * int'(tile_x) + 2 * (index % 16));
+      y0 = 16'(32 * int'(tile_y) + 2 * (index / 16));
+
+      // give each sample to one of the groups or leave it uncovered
+      groups = 1 + rasterizer.random_below(2);
+      do begin
+        for (int s = 0; s < 4; s++)
+          owner[s] = rasterizer.random_below(groups + 1) - 1;
+      end while (!(owner[0] == 0 || owner[1] == 0 || owner[2] == 0 || owner[3] == 0) ||
+                 groups == 2 && !(owner[0] == 1 || owner[1] == 1 || owner[2] == 1 ||
+                                  owner[3] == 1));
+
+      for (int g = 0; g < groups; g++) begin
+        do
+          triangles[g] = rasterizer.random_below(65535);
+        while (triangle_used.exists(triangles[g]));
+        triangle_used[triangles[g]] = 1'b1;
+        kind = rasterizer.random_below(4);
+        kinds[g] = kind;
+        counts[kind]++;
+        for (int corner = 0; corner < 3; corner++)
+          weights[corner] = special_weight(kind == WEIGHT_INVALID ? WEIGHT_HUGE : kind);
+        if (kind == WEIGHT_INVALID)
+          weights[rasterizer.random_below(3)] = special_weight(WEIGHT_INVALID);
+
+        // corners v0, v0 + (8, 0) and v0 + (0, 8) pixels, with bits 31:24 of x and y ignored
+        for (int corner = 0; corner < 3; corner++) begin
+          do
+            vertices[corner] = rasterizer.random_below(65536);
+          while (vertex_used.exists(vertices[corner]));
+          vertex_used[vertices[corner]] = 1'b1;
+          corner_x = 32'(256 * (int'(x0) - 2) + 128 + (corner == 1 ? 2048 : 0));
+          corner_y = 32'(256 * (int'(y0) - 2) + 128 + (corner == 2 ? 2048 : 0));
+          record = '0;
+          record[31:0] = {8'(rasterizer.random_below(256)), corner_x[23:0]};
+          record[63:32] = {8'(rasterizer.random_below(256)), corner_y[23:0]};
+          record[95:64] = weights[corner];
+          for (int k = 0; k < 12; k++) begin
+            scalars[g][corner][k] = random_scalar();
+            record[96 + 32 * k +: 32] = scalars[g][corner][k];
+          end
+          record[511:480] = random_scalar();
+          memory.put_vertex(0, vertices[corner], record);
+        end
+        memory.put_triangle(0, triangles[g], 16'(vertices[0]), 16'(vertices[1]),
+                            16'(vertices[2]));
+      end
+
+      // write the quad and expect its covered samples
+      quad = '1;
+      for (int s = 0; s < 4; s++)
+        if (owner[s] >= 0)
+          quad[16 * s +: 16] = 16'(triangles[owner[s]]);
+      rasterizer.put_quad(0, index, quad);
+      for (int s = 0; s < 4; s++)
+        if (owner[s] >= 0) begin
+          output_checker.add_expected(special_pixel(attr_count, kinds[owner[s]],
+                                                    scalars[owner[s]], x0 + 16'(s % 2),
+                                                    y0 + 16'(s / 2),
+                                                    16'(triangles[owner[s]])));
+          pixels++;
+        end
+    end
+    $display("special values: N=%0d, tile (%0d, %0d), %0d quads, %0d pixels; triangles by class: overflow %0d, huge %0d, power %0d, invalid %0d",
+             attr_count, tile_x, tile_y, quads, pixels, counts[WEIGHT_OVERFLOW],
+             counts[WEIGHT_HUGE], counts[WEIGHT_POWER], counts[WEIGHT_INVALID]);
+  endtask
+
   task automatic run_random();
     case_info_t  info;
     int          partial_tile;
     int          partial_count;
     int          latencies [2];
+    int          attr_count;
+    logic [39:0] index_base;
+    logic [39:0] vertex_base;
     logic [31:0] status;
     read_case("small", info);
     cycle_limit = 300000;
@@ -1197,6 +1434,24 @@ module aiu_tb;
       run_pass($sformatf("random: vertex cache thrash at latency %0d", latencies[n]), 0,
                info.tile_count, info.tile_count);
     end
+
+    // special values at a small and a large N, with random bases and timing
+    memory.set_timing(1, 80, 60, 20, 1'b1);
+    memory.exokay_percent = 20;
+    rasterizer.gap_percent = 20;
+    output_checker.set_stalls(30, 12);
+    for (int pass = 0; pass < 2; pass++) begin
+      attr_count = 6 * pass + 1 + rasterizer.random_below(6);
+      index_base = {8'h5A, 28'(rasterizer.random_below(1 << 20)), 4'h0};
+      vertex_base = {8'hC3, 26'(rasterizer.random_below(1 << 24)), 6'h00};
+      build_special_scene(attr_count, 48, index_base, vertex_base);
+      configure(attr_count, index_base, vertex_base);
+      wait_idle("random: special values configuration");
+      run_pass($sformatf("random: special values at N=%0d", attr_count), 0, 1, 1);
+    end
+    reg_read(REGISTER_STATUS, status);
+    if (status[STATUS_VERTEX_ERROR] || status[STATUS_INDEX_ERROR])
+      fail($sformatf("random: STATUS %h after the special values", status));
   endtask
 
   task automatic run_invalidate();

@@ -267,6 +267,39 @@ module aiu_tb_memory
     region_enabled[region] = enable;
   endtask
 
+  // Buffers that the bench fills itself, triangle by triangle and vertex by vertex
+  task automatic open_region(input int region, input string name, input int attr_count,
+                             input logic [39:0] index_base, input logic [39:0] vertex_base);
+    if (index_base[3:0] != 0 || vertex_base[5:0] != 0)
+      report($sformatf("%s has unaligned bases %h %h", name, index_base, vertex_base));
+    region_enabled[region] = 1'b1;
+    region_name[region] = name;
+    region_index_base[region] = index_base;
+    region_index_end[region] = index_base + 40'(8 * MAX_TRIANGLES);
+    region_vertex_base[region] = vertex_base;
+    region_vertex_end[region] = vertex_base + 40'(64 * MAX_VERTICES);
+    region_triangles[region] = MAX_TRIANGLES;
+    region_vertices[region] = MAX_VERTICES;
+    region_arlen_allowed[region] = 4'(1 << (vertex_beats_of(attr_count) - 1));
+  endtask
+
+  task automatic put_triangle(input int region, input int triangle, input logic [15:0] v0,
+                              input logic [15:0] v1, input logic [15:0] v2);
+    logic [39:0]  address;
+    logic [127:0] word;
+    address = region_index_base[region] + 40'(8 * triangle);
+    word = words.exists(address[39:4]) ? words[address[39:4]] : '0;
+    word[64 * address[3] +: 64] = {16'hA5A5, v2, v1, v0};
+    words[address[39:4]] = word;
+  endtask
+
+  task automatic put_vertex(input int region, input int vertex, input logic [511:0] record);
+    logic [39:0] address;
+    address = vertex_address(region, vertex);
+    for (int beat = 0; beat < 4; beat++)
+      words[address[39:4] + 36'(beat)] = record[128 * beat +: 128];
+  endtask
+
   task automatic allow_attr_count(input int region, input int attr_count);
     region_arlen_allowed[region][vertex_beats_of(attr_count) - 1] = 1'b1;
   endtask

@@ -170,6 +170,25 @@ module aiu_tb_output_checker
     expected_name[set] = $sformatf("%s N=%0d", info.name, attr_count);
   endtask
 
+  // Pixels that the bench predicts itself, in set 0
+  task automatic open_expected(input string name, input int attr_count);
+    key_index0.delete();
+    expected_size[0] = 0;
+    expected_attr_count[0] = attr_count;
+    expected_name[0] = $sformatf("%s N=%0d", name, attr_count);
+  endtask
+
+  task automatic add_expected(input logic [447:0] pixel);
+    logic [31:0] key;
+    key = key_of(pixel);
+    if (key_index0.exists(key))
+      report($sformatf("%s lists pixel X=%0d Y=%0d twice", expected_name[0], key[15:0],
+                       key[31:16]));
+    expected0[expected_size[0]] = pixel;
+    key_index0[key] = expected_size[0];
+    expected_size[0]++;
+  endtask
+
   function automatic logic [447:0] expected_pixel(int set, int index);
     return (set == 0) ? expected0[index] : expected1[index];
   endfunction

@@ -7,6 +7,7 @@ module aiu_tb_port_monitor (
   input logic clk_reg,
   input logic rst_core_n,
   input logic rst_reg_n,
+  input logic scan_mode,
   input logic rast_ready,
   input logic out_valid,
   input logic axi_arvalid,
@@ -18,6 +19,8 @@ module aiu_tb_port_monitor (
   int core_high_edges;
   bit core_running;
   int reg_low_edges;
+  bit core_bypassed;
+  bit reg_bypassed;
   int core_resets_seen;
   int reg_resets_seen;
   bit [3:0] core_reported;
@@ -30,6 +33,8 @@ module aiu_tb_port_monitor (
     core_high_edges = 0;
     core_running = 1'b0;
     reg_low_edges = 0;
+    core_bypassed = 1'b0;
+    reg_bypassed = 1'b0;
     core_resets_seen = 0;
     reg_resets_seen = 0;
     core_reported = '0;
@@ -44,24 +49,26 @@ module aiu_tb_port_monitor (
       $display("ERROR %0.3f ns ports: %s", $realtime, message);
   endtask
 
-  // Port registers enter reset two or three cycles after the pin falls
+  // Port registers enter reset two or three cycles after the pin falls, or at the first edge
+  // when scan_mode bypasses the synchronizer
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
       if (core_low_edges == 0) begin
         core_resets_seen++;
         core_reported = '0;
         core_running = core_high_edges > 8;
+        core_bypassed = scan_mode;
       end
       core_low_edges++;
       core_high_edges = 0;
 
       // still out of reset after the second edge
-      if (core_running && core_low_edges >= 2 && core_low_edges <= 3 && !axi_rready &&
-          !core_reported[3]) begin
+      if (!core_bypassed && core_running && core_low_edges >= 2 && core_low_edges <= 3 &&
+          !axi_rready && !core_reported[3]) begin
         core_reported[3] = 1'b1;
         report($sformatf("axi_rready fell at edge %0d of a core reset", core_low_edges - 1));
       end
-      if (core_low_edges >= 4) begin
+      if (core_low_edges >= (core_bypassed ? 2 : 4)) begin
         if (rast_ready && !core_reported[0]) begin
           core_reported[0] = 1'b1;
           report("rast_ready high during a core reset");
@@ -94,9 +101,10 @@ module aiu_tb_port_monitor (
       if (reg_low_edges == 0) begin
         reg_resets_seen++;
         reg_reported = 1'b0;
+        reg_bypassed = scan_mode;
       end
       reg_low_edges++;
-      if (reg_low_edges >= 4 && reg_ack && !reg_reported) begin
+      if (reg_low_edges >= (reg_bypassed ? 2 : 4) && reg_ack && !reg_reported) begin
         reg_reported = 1'b1;
         report("reg_ack high during a register reset");
       end

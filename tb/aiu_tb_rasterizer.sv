@@ -90,6 +90,22 @@ module aiu_tb_rasterizer
     case_name = info.name;
   endtask
 
+  // Tiles that the bench builds itself, all quads uncovered until set
+  task automatic open_tiles(input string name, input int count);
+    for (int line = 0; line < count * 257; line++)
+      tile_lines[line] = (line % 257 == 0) ? '0 : '1;
+    tile_count = count;
+    case_name = name;
+  endtask
+
+  task automatic put_origin(input int tile, input logic [9:0] x, input logic [9:0] y);
+    tile_lines[tile * 257] = {38'd0, y, 6'd0, x};
+  endtask
+
+  task automatic put_quad(input int tile, input int index, input logic [63:0] quad);
+    tile_lines[tile * 257 + 1 + index] = quad;
+  endtask
+
   function automatic logic [9:0] origin_x(int tile);
     return tile_lines[tile * 257][9:0];
   endfunction

@@ -35,8 +35,8 @@ step() {
 
 
 # start the bench and mutants, which need only the sources
-echo "ci: starting signoff --only lock,design,bench,mutants"
-signoff run signoff/aiu.toml --only lock,design,bench,mutants -j 6 > build/ci/signoff.log 2>&1 &
+echo "ci: starting signoff --only lock,design,bench,mutants,coverage"
+signoff run signoff/aiu.toml --only lock,design,bench,mutants,coverage -j 6 > build/ci/signoff.log 2>&1 &
 signoff_pid=$!
 
 # flow through global placement, its checks and the early sign-off

@@ -239,6 +239,12 @@ does not change the copy that the core uses, and a transfer in progress still de
 copy, old or new. Software must write the configuration again after a register reset. Until it
 does, a later core reset leaves the core waiting for a configuration, with ``rast_ready`` low.
 
+At power-on the handshake flops of both domains hold unknown values until their own reset
+reaches them, and the core would take an unknown configuration request as a real one. Both
+resets must therefore be low together at power-on, and ``rst_core_n`` must stay low until
+``rst_reg_n`` has been low for at least four ``clk_reg`` cycles. A later reset of either
+domain alone needs no such order.
+
 In ``scan_mode`` both reset synchronizers are bypassed.
 
 Ordering where requests meet

@@ -50,6 +50,10 @@ step unit-control python3 tests/unit/control/run.py --build build/unit/control
 step unit-front python3 tests/unit/front/run.py --build build/unit/front
 step unit-fp python3 tests/unit/fp/run.py --build build/unit/fp --no-sweep --jobs 4
 
+# four-state reset check on the synthesized netlist, and its fault
+step xcheck make xcheck
+step xcheck-fault make xcheck-fault
+
 # collect the signoff run
 wait "$signoff_pid"
 code=$?

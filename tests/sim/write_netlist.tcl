@@ -1,0 +1,4 @@
+# Netlist from a database
+
+read_db $::env(ODB)
+write_verilog $::env(NETLIST)

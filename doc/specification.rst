@@ -149,6 +149,13 @@ clock gated through ICG cells, whose test enable is ``scan_en``. The scan flops 
 chains: seven on ``clk_core`` of about 3,470 flops each and one of 270 on ``clk_reg``. Only the
 six reset synchronizer flops stay off the chains.
 
+Each clock has its own tree of LVT buffers (BUFx12f), estimated on M5 and routed on M4 to M7.
+The SRAM clock pins are taken off ``clk_core`` before the tree is built and each is then
+connected to the nearest leaf buffer of the ungated register tree, so that the SRAMs are
+clocked with the flops that they talk to rather than on a macro tree of their own. The scan
+flops of a chain are ordered by clock net and then by location, because neighbours on one
+branch of the tree see little skew and their short shift paths then need few hold buffers.
+
 The timing budget at the slow corner (SS, 0.63 V, 100 C) takes 38 ps of setup uncertainty on
 ``clk_core`` and 150 ps on ``clk_reg``, 8 ps for hold, 5% OCV on cells and nets and 10% on the
 SRAMs, which have only a typical view. Port delays count from the mean clock arrival. With the

@@ -66,7 +66,13 @@ global_route -end_incremental
 
 # route the changed nets and fill again
 detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-filler_placement $fill_cells
+set fillers {}
+foreach cell $fill_cells {
+  foreach vt {L R SL} {
+    lappend fillers [regsub {_L$} $cell _$vt]
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 

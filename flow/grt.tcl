@@ -32,9 +32,6 @@ global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congest
 # The kit's technology LEF has no antenna rules, so the check finds nothing and no diode is needed.
 check_antennas
 
-# fill the rows ahead of detailed routing
-# The decap cells carry M1 shapes, which the router must see.
-filler_placement $fill_cells
 check_placement -verbose
 global_connect
 

@@ -7,6 +7,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 definition, picture = sys.argv[1:3]
+wires = "--wires" in sys.argv[3:]
 kit = os.environ["FLOW_HOME"] + "/platforms/asap7/lef/"
 
 # read the placed design with the kit's abstracts
@@ -49,6 +50,11 @@ styles = {
     "PLACEMENT_BLK": (0xe09020, 0xf0a030, 5),
     "PINS": (0xc01010, 0xd02020, 0),
 }
+# show the signal wires of a routed layout faintly, lower layers lightest
+if wires:
+    for name, color in [("M2", 0xd8e4f0), ("M3", 0xd0e8d0), ("M4", 0xc0d0e8), ("M5", 0xb0d8b0),
+                        ("M6", 0xa0b8e0), ("M7", 0x90c890)]:
+        styles[name] = (color, color, 1)
 nodes = view.begin_layers()
 while not nodes.at_end():
     node = nodes.current()

@@ -49,7 +49,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan power global place tree cts grt route final gds timing congestion picture ci-flow FORCE
+.PHONY: synth floorplan power global place tree cts grt route final gds timing views congestion picture ci-flow FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_ODB)
@@ -143,6 +143,17 @@ timing: $(FINAL_ODB)
 	    > $(FLOW_REPORTS)/timing_$$corner.txt 2>&1; \
 	  echo "$$corner:"; grep -E "^worst slack|^tns" $(FLOW_REPORTS)/timing_$$corner.txt; \
 	done
+
+# hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF and SDC
+FLOW_VIEWS := $(FLOW_OUT)/views
+views: $(FINAL_GDS) timing
+	mkdir -p $(FLOW_VIEWS)
+	for corner in slow fast; do \
+	  KIT_CORNERS=$$corner INPUT=$(FINAL_ODB) SPEF=$(FLOW_OUT)/final_$$corner.spef VIEWS=$(FLOW_VIEWS) \
+	    $(OPENROAD_RUN) flow/views.tcl > $(FLOW_VIEWS)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(FINAL_GDS) $(FLOW_OUT)/final.v $(FLOW_OUT)/final_slow.spef $(FLOW_OUT)/final_fast.spef $(FLOW_VIEWS)/
+	ls $(FLOW_VIEWS)
 
 # hold the globally placed design to its constraints, macros and supplies
 ci-flow: $(GLOBAL_ODB)

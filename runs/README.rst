@@ -2,9 +2,10 @@ Runs
 ====
 
 Every run that decided something has a record in this folder. The table lists each run with the
-stage it reached. Timing is setup at the slow corner on ``clk_core`` with placement parasitics,
-ideal clocks, 5% OCV and 38 ps of uncertainty. Hold, DRC and routed figures come once the clock
-tree and routing run. Area is the placed cell area, macros left out.
+stage it reached. Up to placement, timing is setup at the slow corner on ``clk_core`` with
+placement parasitics, ideal clocks, 5% OCV and 38 ps of uncertainty. From the clock tree on,
+clocks are propagated and both corners are timed, with estimated parasitics until routing and
+extracted ones after it. Area is the cell area, macros left out.
 
 .. list-table::
    :header-rows: 1
@@ -81,6 +82,24 @@ tree and routing run. Area is the placed cell area, macros left out.
      - 0 (trial route)
      - not run
      - 24,619
+   * - ``clock_tree.rst``, chains by location
+     - 3
+     - clock tree and repair
+     - +34.7 (both corners, estimated)
+     - 0
+     - -32.8 ps, 15,912 buffers
+     - not run
+     - not run
+     - not recorded
+   * - ``clock_tree.rst``, chains by clock net
+     - 3
+     - clock tree and repair
+     - +29.7 (both corners, estimated)
+     - 0
+     - +8.7 ps, 8,996 buffers
+     - not run
+     - not run
+     - 25,953
 
 Bench figures (``signoff run signoff/aiu.toml --only design,bench``) and the lane decision are in
 ``lanes.rst``. ``placed.png`` is the placed layout of the last row (commit b33f1b0).

@@ -3,6 +3,9 @@
 include = ["signoff/aiu.limits.toml", "signoff/coverage.toml"]
 design = "design.json"
 
+# time-outs for 150,000 placed cells
+patience = 3
+
 [files]
 synth = "build/aiu/synth.v"
 odb = "build/aiu/final.odb"

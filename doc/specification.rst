@@ -178,8 +178,20 @@ the estimate, so the outline is derived from the synthesized area instead:
    width  = 39,868 / 157.68 = 252.8 um
 
 The height is a multiple of 2.16 um, which is a whole number of rows (0.27 um) and of M4 tracks
-(0.048 um), so the SRAMs on the north edge keep their pins on track. The outline is fixed at RTL
-freeze.
+(0.048 um), so the SRAMs on the north edge keep their pins on track. The die adds a margin of
+2.16 um on each side.
+
+The RTL is frozen at commit 48a220e, and the outline with it:
+
+======== ========== =========== ==========
+Outline  Width (um) Height (um) Area (um2)
+======== ========== =========== ==========
+Core     252.828    157.680     39,866
+Die      257.148    162.000     41,658
+======== ========== =========== ==========
+
+From the freeze on, an RTL change needs a reason from a report, a review or a failing test,
+named in its commit message.
 
 Every SRAM abuts a core edge, because rows under 14 um beside a macro get no taps, and faces its
 pin edge (all pins on M4) toward the logic that uses it:

@@ -1,0 +1,65 @@
+Global and detailed routing
+===========================
+
+The flow of commit 09c172a routed the database of ``clock_tree.rst`` (RTL of commit 48a220e)
+on eight threads. Global routing, repair on its parasitics and filling took 24 minutes.
+
+Global routing
+--------------
+
+With a layer adjustment of 0.30 on M2 to M7, the router needed 14 extra iterations to clear
+its first overflow and then left none:
+
+.. code-block:: text
+
+   Total          4535144       1499731           33.07%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1112458 um
+
+Repair on the global routes fixed 11 setup endpoints by sizing and 1,223 hold endpoints with
+1,523 buffers, which brought the design to 136,293 cells (25,953 to 26,073 um2 of cells, 65%).
+After the incremental reroute, setup missed at the slow corner and hold by a little:
+
+.. code-block:: text
+
+   worst slack max -68.98
+   worst slack min -16.99
+   tns max -155.67
+
+   u_front.u_reader.read_select[3]/CLK         454.5 ps  (clkbuf_leaf_30_clk_core_regs)
+   u_vertex1.u_macro/clk                       312.8 ps  (clkbuf_leaf_26_clk_core, 48.7 um away,
+                                                          141 ps slew at the pin)
+   u_vertex1.u_macro/addr_in[5]  required 1474.84  arrival 1543.82  slack -68.98
+
+The cause is in the tree stage. Each SRAM was hung on the nearest leaf of ``clk_core`` itself,
+but the builder names two trees under that clock: the leaves of ``clk_core`` clock the 302
+clock gates, and those of ``clk_core_regs`` the 10,702 ungated flops. The gate tree ends about
+140 ps earlier, so the SRAMs are clocked ahead of the flops that drive their address and data,
+and the one leaf within reach lies up to 104 um away. The next run hangs each SRAM on the
+nearest leaf of the register tree, ``clk_core_regs``, which is denser and matches the flops.
+
+Detailed routing
+----------------
+
+Filler placement first failed with DPL-0050 (no fillers for RVTN), because only LVT fillers
+were offered. Every Vt's fillers are offered now, and 148,465 fillers and decaps were placed
+ahead of detailed routing so that the router sees the decaps' M1 shapes. The router then
+stopped at once on its deprecated ``-bottom_routing_layer`` option (DRT-0509), which
+``set_routing_layers`` replaced.
+
+The detailed router used 43 GB on eight threads in its first iteration, close to the machine's
+47 GB, so 24 GB of swap were added while it ran. Its first iteration took about 70 minutes and
+ended with about 39,000 violations. The 148,465 fillers ahead of routing add as many instances
+to the router's regions, which is a likely part of that memory. The next run can place the
+plain fillers after routing and keep only the decaps ahead of it, or route on fewer threads.
+
+Not done in this run: the end of detailed routing, the final database, the GDS, extraction and
+sign-off of the routed design.
+
+Static drop at placement
+------------------------
+
+With the chains ordered by clock net, the placement estimate of the static drop (uniform
+activity of 0.2, slow corner, 298 mW) rose to 3.29% on VDD and 3.08% on VSS, against 2.66% and
+2.54% at commit b33f1b0. That estimate toggles the scan nets as often as the data nets, which
+the workload will not. The drop is judged again by the sign-off command on the workload's
+power.

@@ -13,32 +13,43 @@ The placed layout (run `runs/placement_lanes3.rst`, commit b33f1b0): tile SRAMs 
 edge with the rasterizer pins between them, the index SRAM on the south edge, the vertex SRAMs
 on the north edge, and half-density channels (hatched) at each SRAM's pin edge.
 
+The design is not signed off. The RTL is frozen at commit 48a220e, with a core of 252.828 x
+157.680 um (39,866 um2) in a die of 257.148 x 162.000 um (41,658 um2), as the specification's
+section Floorplan derives.
+
 ## Targets and results
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at the slow corner | 1.25 ns | +81.8 ps worst setup slack after placement (estimated parasitics, ideal clocks, 5% OCV, 38 ps uncertainty) | `runs/placement_lanes3.rst` | b33f1b0 |
-| Reorder loop in one cycle | no exception | not among the 20 worst paths (more than 137 ps of slack) | `runs/placement_lanes3.rst` | b33f1b0 |
-| Size | about 50,000 placed cells | 123,081 placed cells, 121,204 synthesized | `runs/placement_lanes3.rst` | b33f1b0 |
+| Core clock at the slow corner | 1.25 ns | +29.7 ps worst setup slack after the clock tree and repair, both corners (estimated parasitics, propagated clocks, 5% OCV, 38 ps uncertainty); -69.0 ps at global route (`u_vertex1` address) | `runs/clock_tree.rst`, `runs/routing.rst` | 09c172a |
+| Hold at the fast corner | no violation | +8.7 ps after the clock tree; -17.0 ps at global route | `runs/clock_tree.rst`, `runs/routing.rst` | 09c172a |
+| Reorder loop in one cycle | no exception, report at both corners | worst setup +219.3 ps (slow) / +673.9 ps (fast), hold +68.4 / +29.6 ps, no exception (`make report-reorder-loop` on the first tree, with chains by location, estimated parasitics) | `runs/clock_tree.rst` | 4d28906 |
+| Size | about 50,000 placed cells | 121,204 synthesized; 136,293 placed at global route, of which 2,538 are clock buffers and 10,519 hold buffers | `runs/routing.rst` | 09c172a |
 | Throughput at N = 4 (`bench_cycles_per_pixel`) | at most 6.0 | 5.437 | `runs/lanes.rst` | 48a220e |
 | Issue rate under back-to-back fills (`bench_issues_per_cycle`) | at least 1.0 | 1.0 (16 issues in 16 cycles) | `runs/lanes.rst` | 48a220e |
-| SLVT share | at most 25% | 12.9% of the synthesized cells | `runs/placement_lanes3.rst` | b33f1b0 |
-| Outline | 1.6:1 at 56% starting utilization | 252.8 x 157.7 um core from the synthesized area | `runs/placement_lanes3.rst` | b33f1b0 |
-| Static IR drop | at most 2% a rail | 2.66% (VDD) and 2.54% (VSS) estimated at placement with a uniform activity | `runs/placement_lanes3.rst` | b33f1b0 |
+| SLVT share | at most 25% | 11.0% of the logic cells on the first tree (`make check-vt`) | `runs/clock_tree.rst` | 4d28906 |
+| Outline | 1.6:1 at 56% starting utilization | 252.8 x 157.7 um core from the synthesized area, frozen | `runs/placement_lanes3.rst` | b33f1b0 |
+| Static IR drop | at most 2% a rail | 3.29% (VDD) and 3.08% (VSS) estimated at placement with a uniform activity of 0.2 | `runs/routing.rst` | 15b3a21 |
+| Coverage | 90% of lines and branches | 100% of 1,296 lines and 604 branches, 4 exclusions | `doc/verification.rst` | 7c5bd1c |
 
 ## What is closed and what is open
 
-Closed at this stage: the specification and interface documents, the bit-exact reference model
-and its vectors, the two Murphi models of the fill protocol, the full RTL with all five SRAMs,
-the testbench (eleven runs, all passing, with the mutant bar met), the constraints for `func`
-and `shift`, and the flow through placement, where setup timing at the slow corner is met. `make ci` passed
-on a clean clone of commit cf4a8c8 in 13 min 40 s on this machine (8 passed, 0 failed: sign-off
-of lock, design, bench and mutants, the flow through global placement with `signoff --early`,
-both floorplan checks, the three unit tests and the vector check).
+Closed: the specification and interface documents, the bit-exact reference model and its
+vectors, the two Murphi models of the fill protocol, the full RTL with all five SRAMs (frozen),
+the testbench (eleven runs, all passing, with full coverage and the mutant bar met), the
+constraints for `func` and `shift`, and the flow from synthesis through clock trees, timing
+repair at both corners and global routing with no overflow. Sign-off's logic and function
+checks passed on the netlist after the tree (size, structure, equivalence, RTL match,
+crossings, and the bench on the synthesized and the tree netlists from four starts each).
 
 Open:
 
-- Nothing is signed off. The clock trees, routing, GDS and a whole `signoff run` have not run.
+- Nothing is signed off. Detailed routing, the GDS and a whole `signoff run` of the routed
+  design have not finished (`runs/routing.rst`), so `signoff/pending` is not yet filled from a
+  full run.
+- Setup at global route misses by 69 ps on the `u_vertex1` address pins, which take hold
+  buffers and are clocked early from their leaf, and hold misses by 17 ps. They are for the
+  routed ECO stage (`flow/eco.tcl`, not yet run).
 - The block is 2.4 times the planned 50,000 cells at every lane count (`runs/synthesis.rst`,
   `runs/lanes.rst`). Most of the excess is flip-flops: 24,546 against the plan's 10,000.
 - `LANES` is 3, not the count nearest 50,000 cells (that would be 1), because only three lanes
@@ -48,7 +59,13 @@ Open:
   the 17 group shapes that miss it (`tests/unit/fp/listed_misses.txt`).
 - The placement estimate of the static drop is above 2% (`runs/power_grid.rst`).
 - The mutant check passes at exactly its bar (26 of 30 over all modules). Four survivors change
-  nothing at the ports, and two in the reciprocal are not yet analyzed (`runs/mutants.rst`).
+  nothing at the ports, and two in the reciprocal are shown equivalent by a unit sweep
+  (`runs/mutants.rst`).
+- At power-on the core has no guard against the register domain's unknown handshake, so the
+  interface requires `rst_core_n` to stay low until `rst_reg_n` has been low for four `clk_reg`
+  cycles (`tests/sim/README.rst`).
+- The port-register skew and insertion delay are left to the sign-off command's clocks check,
+  which measures them, so the project has no script of its own for them.
 
 ## Tools
 
@@ -61,8 +78,12 @@ Python 3, and `rumur` for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs (`tests/run_ci.sh`): sign-off of lock, design, bench and mutants; the flow through global placement with its checks and `signoff run --early`; the floorplan check and its fault; the unit tests; the vector check |
+| `make ci` | the test command that CI runs (`tests/run_ci.sh`): sign-off of lock, design, bench, mutants and coverage; the flow through global placement with its checks and `signoff run --early`; the floorplan check and its fault; the unit tests; the vector check; the four-state reset check and its fault |
 | `make place` | synthesis, floorplan, power grid, global placement with scan chains, and placement, each stage rebuilt only when its inputs change |
+| `make gds` | the stages above, then the clock trees, repair, global and detailed routing, the final database and the GDS |
+| `make views` | the hand-off views in `build/aiu/views`: GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC |
+| `make signoff` | every stage to GDS, `signoff run signoff/aiu.toml`, and the project's own scripts with their faults (`tests/run_signoff.sh`) |
+| `make own-checks`, `make xcheck`, `make scan-flush` | the SLVT share and the reorder-loop report, the four-state reset simulation, and the scan flush of every chain |
 | `make model` | runs the two Murphi models of the fill and reorder protocol |
 | `make cases` | regenerates the test vectors in `tests/cases/` from the reference model |
 

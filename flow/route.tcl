@@ -3,9 +3,14 @@
 source $::env(FLOW_DIR)/settings.tcl
 read_db $::env(INPUT)
 
-# fill the rows ahead of detailed routing
-# A filler must match the implant of its neighbours, so each Vt has its own. The decap cells
-# carry M1 shapes, which the router must see.
+# route
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -output_drc $::env(REPORT_DIR)/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+check_antennas
+
+# fill the rows
+# A filler must match the implant of its neighbours, so each Vt has its own. The fillers carry
+# no metal, so they go in after routing and the router does not carry them.
 set fillers {}
 foreach cell $fill_cells {
   foreach vt {L R SL} {
@@ -15,10 +20,5 @@ foreach cell $fill_cells {
 filler_placement $fillers
 check_placement -verbose
 global_connect
-
-# route
-set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route -output_drc $::env(REPORT_DIR)/route_drc.rpt -drc_report_iter_step 5 -verbose 1
-check_antennas
 
 write_db $::env(OUTPUT)

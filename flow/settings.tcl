@@ -22,24 +22,19 @@ set place_density 0.65
 set scan_chains_core 7
 set scan_chains_reg 1
 
-# routing
-set signal_layers M2-M7
-set clock_layers M4-M7
-
 # clock trees
 # LVT gives the flops, so the tree uses LVT buffers as well.
 set clock_buffer BUFx12f_ASAP7_75t_L
 set clock_wire_layer M5
-set sink_cluster_size 20
-set sink_cluster_diameter 50
 
 # timing repair
 set setup_margin 10
 set hold_margin 15
 
 # routing
+set signal_layers M2-M7
+set clock_layers M4-M7
 set routing_adjustment 0.30
 
-# filler and decap cells, widest first
-set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# filler cells, widest first
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

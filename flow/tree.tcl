@@ -27,11 +27,13 @@ foreach inst [$block getInsts] {
 # build the trees
 # The builder's dummy loads stop it on a cell that it cannot find a layout for (CTS-0118), so
 # balancing is left to the clustering.
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -balance_levels \
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable \
   -dont_use_dummy_load
 repair_clock_nets
 
-# hang each SRAM on the nearest leaf buffer of its clock
+# hang each SRAM on the nearest leaf of its clock's register tree
+# The builder gives the clock gates a tree of their own, named after the clock, and the ungated
+# flops one named after the clock with _regs. The gates' leaves end well ahead of the flops.
 foreach {iterm clock_net} $sram_pins {
   set pin_box [$iterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -39,7 +41,7 @@ foreach {iterm clock_net} $sram_pins {
   set nearest ""
   set best 0
   foreach inst [$block getInsts] {
-    if {![string match "clkbuf_leaf_*_$clock_net" [$inst getName]]} continue
+    if {![string match "clkbuf_leaf_*_${clock_net}_regs" [$inst getName]]} continue
     lassign [$inst getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$nearest eq "" || $distance < $best} {
@@ -48,7 +50,7 @@ foreach {iterm clock_net} $sram_pins {
     }
   }
   if {$nearest eq ""} {
-    error "no leaf buffer of $clock_net for [[$iterm getInst] getName]"
+    error "no leaf buffer of ${clock_net}_regs for [[$iterm getInst] getName]"
   }
   set leaf_net [[$nearest findITerm Y] getNet]
   $iterm connect $leaf_net

@@ -46,14 +46,25 @@ ahead of detailed routing so that the router sees the decaps' M1 shapes. The rou
 stopped at once on its deprecated ``-bottom_routing_layer`` option (DRT-0509), which
 ``set_routing_layers`` replaced.
 
-The detailed router used 43 GB on eight threads in its first iteration, close to the machine's
-47 GB, so 24 GB of swap were added while it ran. Its first iteration took about 70 minutes and
-ended with about 39,000 violations. The 148,465 fillers ahead of routing add as many instances
-to the router's regions, which is a likely part of that memory. The next run can place the
-plain fillers after routing and keep only the decaps ahead of it, or route on fewer threads.
+The detailed router used up to 46 GB on eight threads in its first iteration, against the
+machine's 47 GB, so 24 GB of swap were added while it ran. Its first iteration took 70 minutes
+and ended with 65,730 violations:
 
-Not done in this run: the end of detailed routing, the final database, the GDS, extraction and
-sign-off of the routed design.
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 65730.
+   [INFO DRT-0267] cpu time = 09:06:45, elapsed time = 01:10:35, memory = 45147.16 (MB), peak = 46208.40 (MB)
+
+The run was stopped there, because its tree had the SRAM fault above and could not reach
+sign-off. The 148,465 fillers and decaps ahead of routing add as many instances to the router's
+regions. The next run places only plain fillers, which carry no metal, after routing, and gives
+up the decaps.
+
+Second run
+----------
+
+Commit 1b5fd1e hangs each SRAM on the nearest leaf of the register tree and fills after routing,
+and reruns every stage from the floorplan.
 
 Static drop at placement
 ------------------------

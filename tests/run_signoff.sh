@@ -29,8 +29,8 @@ step() {
   fi
 }
 
-# rebuild every stage to GDS
-step flow make gds timing FLOW_THREADS=${FLOW_THREADS:-8}
+# rebuild every stage to GDS and the hand-off views
+step flow make views FLOW_THREADS=${FLOW_THREADS:-8}
 if [ ! -f build/aiu/final.gds ]; then
   echo "signoff-run: no GDS, so nothing can be signed off"
   exit 1

@@ -63,7 +63,7 @@ up the decaps.
 Second run
 ----------
 
-Commit 1b5fd1e hangs each SRAM on the nearest leaf of the register tree and fills after routing,
+Commit c8b45f4 hangs each SRAM on the nearest leaf of the register tree and fills after routing,
 and reruns every stage from the floorplan.
 
 Static drop at placement

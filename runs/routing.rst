@@ -64,7 +64,41 @@ Second run
 ----------
 
 Commit c8b45f4 hangs each SRAM on the nearest leaf of the register tree and fills after routing,
-and reruns every stage from the floorplan.
+and reruns every stage from the floorplan. The SRAMs now sit 5 to 17 um from their leaves, and
+the setup miss at the SRAM address pins is gone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SRAMs on the gate tree
+     - SRAMs on the register tree
+   * - Hold buffers after the tree
+     - 8,996
+     - 9,024
+   * - Worst setup, hold after the tree (estimated)
+     - +29.7 ps, +8.7 ps
+     - +33.5 ps, +8.7 ps
+   * - Hold buffers at global route
+     - 1,523
+     - 1,076
+   * - Global route overflow, tracks used
+     - 0, 33.07%
+     - 0, 33.34%
+   * - Cells at global route
+     - 136,293
+     - 135,896
+   * - Worst setup at global route
+     - -68.98 ps (``u_vertex1`` address)
+     - -12.87 ps (clock gate enable in ``u_back.u_attributes``)
+   * - Setup TNS at global route
+     - -155.67 ps
+     - -18.83 ps
+   * - Worst hold at global route
+     - -16.99 ps
+     - -17.34 ps (scan input in ``u_front.u_reorder``)
+
+The detailed route of this database started on 14 threads, with nothing else running.
 
 Static drop at placement
 ------------------------

@@ -21,10 +21,10 @@ section Floorplan derives.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at the slow corner | 1.25 ns | +29.7 ps worst setup slack after the clock tree and repair, both corners (estimated parasitics, propagated clocks, 5% OCV, 38 ps uncertainty); -69.0 ps at global route (`u_vertex1` address) | `runs/clock_tree.rst`, `runs/routing.rst` | 09c172a |
-| Hold at the fast corner | no violation | +8.7 ps after the clock tree; -17.0 ps at global route | `runs/clock_tree.rst`, `runs/routing.rst` | 09c172a |
+| Core clock at the slow corner | 1.25 ns | -12.9 ps worst setup slack at global route, TNS -18.8 ps (a clock-gate enable); +33.5 ps after the clock tree (estimated parasitics, propagated clocks, 5% OCV, 38 ps uncertainty) | `runs/routing.rst` | c8b45f4 |
+| Hold at the fast corner | no violation | -17.3 ps at global route (a scan input); +8.7 ps after the clock tree | `runs/routing.rst` | c8b45f4 |
 | Reorder loop in one cycle | no exception, report at both corners | worst setup +219.3 ps (slow) / +673.9 ps (fast), hold +68.4 / +29.6 ps, no exception (`make report-reorder-loop` on the first tree, with chains by location, estimated parasitics) | `runs/clock_tree.rst` | 4d28906 |
-| Size | about 50,000 placed cells | 121,204 synthesized; 136,293 placed at global route, of which 2,538 are clock buffers and 10,519 hold buffers | `runs/routing.rst` | 09c172a |
+| Size | about 50,000 placed cells | 121,204 synthesized; 135,896 placed at global route, of which 2,538 are clock-tree buffers and 10,100 hold buffers | `runs/routing.rst` | c8b45f4 |
 | Throughput at N = 4 (`bench_cycles_per_pixel`) | at most 6.0 | 5.437 | `runs/lanes.rst` | 48a220e |
 | Issue rate under back-to-back fills (`bench_issues_per_cycle`) | at least 1.0 | 1.0 (16 issues in 16 cycles) | `runs/lanes.rst` | 48a220e |
 | SLVT share | at most 25% | 11.0% of the logic cells on the first tree (`make check-vt`) | `runs/clock_tree.rst` | 4d28906 |
@@ -47,8 +47,7 @@ Open:
 - Nothing is signed off. Detailed routing, the GDS and a whole `signoff run` of the routed
   design have not finished (`runs/routing.rst`), so `signoff/pending` is not yet filled from a
   full run.
-- Setup at global route misses by 69 ps on the `u_vertex1` address pins, which take hold
-  buffers and are clocked early from their leaf, and hold misses by 17 ps. They are for the
+- At global route setup misses by 12.9 ps (TNS -18.8 ps) and hold by 17.3 ps. They are for the
   routed ECO stage (`flow/eco.tcl`, not yet run).
 - The block is 2.4 times the planned 50,000 cells at every lane count (`runs/synthesis.rst`,
   `runs/lanes.rst`). Most of the excess is flip-flops: 24,546 against the plan's 10,000.

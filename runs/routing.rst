@@ -98,7 +98,20 @@ the setup miss at the SRAM address pins is gone:
      - -16.99 ps
      - -17.34 ps (scan input in ``u_front.u_reorder``)
 
-The detailed route of this database started on 14 threads, with nothing else running.
+The project's own checks on this globally routed database (commit f9d2fb4, parasitics estimated
+from placement) gave:
+
+.. code-block:: text
+
+   PASS SLVT at most 25% of logic cells          11.46% (15580 of 135896)
+   slow: PASS setup slack not negative           worst 211.7 ps    (reorder loop, 1110 endpoints)
+         PASS hold slack not negative            worst 68.0 ps
+   fast: PASS setup slack not negative           worst 671.4 ps
+         PASS hold slack not negative            worst 29.4 ps
+         PASS no exception applies to the loop   11 checked
+
+The detailed route of this database started on 14 threads, with nothing else running. Without
+the fillers its pin access took 3.5 GB instead of 15 GB.
 
 Static drop at placement
 ------------------------

@@ -23,11 +23,11 @@ section Floorplan derives.
 |---|---|---|---|---|
 | Core clock at the slow corner | 1.25 ns | -12.9 ps worst setup slack at global route, TNS -18.8 ps (a clock-gate enable); +33.5 ps after the clock tree (estimated parasitics, propagated clocks, 5% OCV, 38 ps uncertainty) | `runs/routing.rst` | c8b45f4 |
 | Hold at the fast corner | no violation | -17.3 ps at global route (a scan input); +8.7 ps after the clock tree | `runs/routing.rst` | c8b45f4 |
-| Reorder loop in one cycle | no exception, report at both corners | worst setup +219.3 ps (slow) / +673.9 ps (fast), hold +68.4 / +29.6 ps, no exception (`make report-reorder-loop` on the first tree, with chains by location, estimated parasitics) | `runs/clock_tree.rst` | 4d28906 |
+| Reorder loop in one cycle | no exception, report at both corners | 1,110 endpoints, worst setup +211.7 ps (slow) / +671.4 ps (fast), hold +68.0 / +29.4 ps, no exception (`make report-reorder-loop` on the globally routed database, parasitics estimated from placement) | `runs/routing.rst` | f9d2fb4 |
 | Size | about 50,000 placed cells | 121,204 synthesized; 135,896 placed at global route, of which 2,538 are clock-tree buffers and 10,100 hold buffers | `runs/routing.rst` | c8b45f4 |
 | Throughput at N = 4 (`bench_cycles_per_pixel`) | at most 6.0 | 5.437 | `runs/lanes.rst` | 48a220e |
 | Issue rate under back-to-back fills (`bench_issues_per_cycle`) | at least 1.0 | 1.0 (16 issues in 16 cycles) | `runs/lanes.rst` | 48a220e |
-| SLVT share | at most 25% | 11.0% of the logic cells on the first tree (`make check-vt`) | `runs/clock_tree.rst` | 4d28906 |
+| SLVT share | at most 25% | 11.46% of the logic cells (15,580 of 135,896) on the globally routed database (`make check-vt`) | `runs/routing.rst` | f9d2fb4 |
 | Outline | 1.6:1 at 56% starting utilization | 252.8 x 157.7 um core from the synthesized area, frozen | `runs/placement_lanes3.rst` | b33f1b0 |
 | Static IR drop | at most 2% a rail | 3.29% (VDD) and 3.08% (VSS) estimated at placement with a uniform activity of 0.2 | `runs/routing.rst` | 15b3a21 |
 | Coverage | 90% of lines and branches | 100% of 1,296 lines and 604 branches, 4 exclusions | `doc/verification.rst` | 7c5bd1c |

@@ -100,6 +100,24 @@ extracted ones after it. Area is the cell area, macros left out.
      - not run
      - not run
      - 25,953
+   * - ``routing.rst``, SRAMs on the gate tree
+     - 3
+     - detailed routing, first iteration (stopped)
+     - -69.0 (global route)
+     - -155.7
+     - -17.0 ps
+     - 0 (33.07%)
+     - 65,730 after the first iteration
+     - 26,073
+   * - ``routing.rst``, SRAMs on the register tree
+     - 3
+     - detailed routing (not finished)
+     - -12.9 (global route)
+     - -18.8
+     - -17.3 ps
+     - 0 (33.34%)
+     - see the record
+     - 26,045
 
 Bench figures (``signoff run signoff/aiu.toml --only design,bench``) and the lane decision are in
 ``lanes.rst``. ``placed.png`` is the placed layout of the last row (commit b33f1b0).

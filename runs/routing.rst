@@ -111,7 +111,20 @@ from placement) gave:
          PASS no exception applies to the loop   11 checked
 
 The detailed route of this database started on 14 threads, with nothing else running. Without
-the fillers its pin access took 3.5 GB instead of 15 GB.
+the fillers its pin access took 3.5 GB instead of 15 GB, but the first iteration again ended
+with about as many violations, so the fillers were not their cause:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 64339.
+   [INFO DRT-0267] cpu time = 09:03:21, elapsed time = 00:40:50, memory = 45827.37 (MB), peak = 47678.47 (MB)
+
+On 14 threads the router used the machine's whole memory and some swap. The run was still in its
+later iterations when the session ended, so there is no routed database, GDS or routed timing
+yet. The router writes its marker report only every fifth iteration, so the kinds and places of
+the 64,339 violations were not seen. The next run writes the report after each iteration and
+looks at them before it changes the layer adjustment or the density, and routes on eight
+threads to stay within memory.
 
 Static drop at placement
 ------------------------

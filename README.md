@@ -39,14 +39,17 @@ vectors, the two Murphi models of the fill protocol, the full RTL with all five 
 the testbench (eleven runs, all passing, with full coverage and the mutant bar met), the
 constraints for `func` and `shift`, and the flow from synthesis through clock trees, timing
 repair at both corners and global routing with no overflow. Sign-off's logic and function
-checks passed on the netlist after the tree (size, structure, equivalence, RTL match,
-crossings, and the bench on the synthesized and the tree netlists from four starts each).
+checks passed on the netlist after the clock tree of commit dadf3e6 (size, structure,
+equivalence, RTL match, crossings, and the bench on the synthesized and the tree netlists from
+four starts each). `make ci` passed on a clean clone of commit a465350 with an empty HOME (10
+passed, 0 failed, 22 minutes beside a flow run on eight threads).
 
 Open:
 
-- Nothing is signed off. Detailed routing, the GDS and a whole `signoff run` of the routed
-  design have not finished (`runs/routing.rst`), so `signoff/pending` is not yet filled from a
-  full run.
+- Nothing is signed off. Detailed routing has not finished: its first iteration ends with about
+  64,000 violations, and the run did not end within the session, so there is no routed
+  database, GDS, routed timing or picture, and `signoff run` has not run on a routed design.
+  `signoff/pending` is therefore not yet filled from a full run (`runs/routing.rst`).
 - At global route setup misses by 12.9 ps (TNS -18.8 ps) and hold by 17.3 ps. They are for the
   routed ECO stage (`flow/eco.tcl`, not yet run).
 - The block is 2.4 times the planned 50,000 cells at every lane count (`runs/synthesis.rst`,
@@ -56,7 +59,8 @@ Open:
 - A group costs at least about 15 to 21 cycles, so the cost 3*ceil(E/LANES) of the design
   review's row R1 holds at N = 4 and 12 but not at N = 1 and 3. The back-end unit test lists
   the 17 group shapes that miss it (`tests/unit/fp/listed_misses.txt`).
-- The placement estimate of the static drop is above 2% (`runs/power_grid.rst`).
+- The placement estimate of the static drop is 3.29% on VDD and 3.08% on VSS, above 2%, with a
+  uniform activity (`runs/power_grid.rst`, `runs/routing.rst`).
 - The mutant check passes at exactly its bar (26 of 30 over all modules). Four survivors change
   nothing at the ports, and two in the reciprocal are shown equivalent by a unit sweep
   (`runs/mutants.rst`).

@@ -39,9 +39,9 @@ vectors, the two Murphi models of the fill protocol, the full RTL with all five 
 the testbench (eleven runs, all passing, with full coverage and the mutant bar met), the
 constraints for `func` and `shift`, and the flow from synthesis through clock trees, timing
 repair at both corners and global routing with no overflow. Sign-off's logic and function
-checks passed on the netlist after the clock tree of commit dadf3e6 (size, structure,
-equivalence, RTL match, crossings, and the bench on the synthesized and the tree netlists from
-four starts each). `make ci` passed on a clean clone of commit a465350 with an empty HOME (10
+checks passed on the netlist after the clock tree of the flow at commit 15b3a21, with the bench
+of commit dadf3e6 (size, structure, equivalence, RTL match, crossings, and the bench on the
+synthesized and the tree netlists from four starts each). `make ci` passed on a clean clone of commit a465350 with an empty HOME (10
 passed, 0 failed, 22 minutes beside a flow run on eight threads).
 
 Open:

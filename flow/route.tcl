@@ -5,7 +5,7 @@ read_db $::env(INPUT)
 
 # route
 set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route -output_drc $::env(REPORT_DIR)/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $::env(REPORT_DIR)/route_drc.rpt -drc_report_iter_step 1 -verbose 1
 check_antennas
 
 # fill the rows

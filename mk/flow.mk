@@ -2,6 +2,8 @@
 
 FLOW_OUT ?= $(BUILD)/aiu
 FLOW_THREADS ?= 8
+# detailed routing is bound by memory (about 47 GB at 136,000 cells), not by threads
+ROUTE_THREADS ?= 12
 PYTHON_EXE ?= python3
 ORFS_WORK := $(FLOW_OUT)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/aiu/base
@@ -28,8 +30,8 @@ FLOW_SETTINGS := flow/settings.tcl flow/kit.tcl
 # sets this list itself, so it is given on make's command line.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-OPENROAD_RUN = FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/$(FUNC_SDC) \
-  openroad -no_init -exit -threads $(FLOW_THREADS)
+OPENROAD_CMD = FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/$(FUNC_SDC) openroad -no_init -exit
+OPENROAD_RUN = $(OPENROAD_CMD) -threads $(FLOW_THREADS)
 
 # rerun a stage only when the content of its inputs differs from its stamp
 # $(1): input files, $(2): command, run from the project's root, $(3): settings that count too
@@ -121,7 +123,7 @@ $(GRT_ODB): $(CTS_ODB) FORCE
 $(ROUTED_ODB): $(GRT_ODB) FORCE
 	$(call stage,$(GRT_ODB) flow/route.tcl $(FLOW_SETTINGS),\
 	  mkdir -p $(FLOW_REPORTS) && \
-	  INPUT=$(GRT_ODB) OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_RUN) flow/route.tcl > $(FLOW_OUT)/route.log 2>&1 && \
+	  INPUT=$(GRT_ODB) OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_CMD) -threads $(ROUTE_THREADS) flow/route.tcl > $(FLOW_OUT)/route.log 2>&1 && \
 	  grep -E "Number of violations|Total wire length" $(FLOW_OUT)/route.log | tail -2)
 
 # final database, DEF and netlists

@@ -43,7 +43,24 @@ unset_case_analysis [get_ports scan_mode]
 # modes.
 set_false_path -from [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin 5 -allow_setup_violations
+
+# legalise the new and resized cells alone
+# Every cell that repair left where it was is locked, so that legalisation moves only the new
+# and resized ones and the routes of the rest stay as they are.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[dict get $before $name] ne [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+puts "eco: [llength $locked] cells locked during legalisation"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # unroute every net of a new, moved or resized cell
 set touched {}
@@ -65,7 +82,34 @@ dict for {name net} $touched {
 global_route -end_incremental
 
 # route the changed nets and fill again
-detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+# The router can stop with DRT-1231 (a pin with no access point) on a net next to the changed
+# ones. The wires of every net on the cells that the message names are then taken up too, and the
+# router runs again, at most three times.
+proc unroute_named {message} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach word [regexp -all -inline {[^\s:,()']+} $message] {
+    set inst [$block findInst [lindex [split $word /] 0]]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr count }
+    }
+  }
+  return $count
+}
+if {[dict size $touched] == 0} {
+  puts "eco: no net changed, so nothing is routed again"
+} else {
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -drc_report_iter_step 1 -verbose 1} message]} break
+    if {$attempt >= 3 || ![string match *DRT-1231* $message]} { error $message }
+    puts "eco: routing attempt $attempt stopped: $message"
+    puts "eco: [unroute_named $message] more nets to route again"
+  }
+}
 set fillers {}
 foreach cell $fill_cells {
   foreach vt {L R SL} {

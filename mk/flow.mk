@@ -18,6 +18,7 @@ TREE_ODB := $(FLOW_OUT)/tree.odb
 CTS_ODB := $(FLOW_OUT)/cts.odb
 GRT_ODB := $(FLOW_OUT)/grt.odb
 ROUTED_ODB := $(FLOW_OUT)/routed.odb
+ECO_ODB := $(FLOW_OUT)/eco.odb
 FINAL_ODB := $(FLOW_OUT)/final.odb
 FINAL_GDS := $(FLOW_OUT)/final.gds
 FLOW_REPORTS := $(FLOW_OUT)/reports
@@ -51,7 +52,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan power global place tree cts grt route final gds timing views congestion picture ci-flow FORCE
+.PHONY: synth floorplan power global place tree cts grt route eco final gds timing views congestion picture ci-flow FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_ODB)
@@ -62,6 +63,7 @@ tree: $(TREE_ODB)
 cts: $(CTS_ODB)
 grt: $(GRT_ODB)
 route: $(ROUTED_ODB)
+eco: $(ECO_ODB)
 final: $(FINAL_ODB)
 gds: $(FINAL_GDS)
 
@@ -126,10 +128,17 @@ $(ROUTED_ODB): $(GRT_ODB) FORCE
 	  INPUT=$(GRT_ODB) OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_CMD) -threads $(ROUTE_THREADS) flow/route.tcl > $(FLOW_OUT)/route.log 2>&1 && \
 	  grep -E "Number of violations|Total wire length" $(FLOW_OUT)/route.log | tail -2)
 
+# timing repair on the routed wires, with the changed nets routed again
+$(ECO_ODB): $(ROUTED_ODB) FORCE
+	$(call stage,$(ROUTED_ODB) flow/eco.tcl $(FLOW_SETTINGS) $(FUNC_SDC),\
+	  mkdir -p $(FLOW_REPORTS) && \
+	  INPUT=$(ROUTED_ODB) OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_CMD) -threads $(ROUTE_THREADS) flow/eco.tcl > $(FLOW_OUT)/eco.log 2>&1 && \
+	  grep -E "^eco:|^worst slack|Number of violations" $(FLOW_OUT)/eco.log)
+
 # final database, DEF and netlists
-$(FINAL_ODB): $(ROUTED_ODB) FORCE
-	$(call stage,$(ROUTED_ODB) flow/final.tcl $(FLOW_SETTINGS),\
-	  INPUT=$(ROUTED_ODB) OUTPUT=$@ $(OPENROAD_RUN) flow/final.tcl > $(FLOW_OUT)/final.log 2>&1)
+$(FINAL_ODB): $(ECO_ODB) FORCE
+	$(call stage,$(ECO_ODB) flow/final.tcl $(FLOW_SETTINGS),\
+	  INPUT=$(ECO_ODB) OUTPUT=$@ $(OPENROAD_RUN) flow/final.tcl > $(FLOW_OUT)/final.log 2>&1)
 
 # GDS from the final DEF
 $(FINAL_GDS): $(FINAL_ODB) FORCE

@@ -5,7 +5,10 @@ read_db $::env(INPUT)
 
 # route
 set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route -output_drc $::env(REPORT_DIR)/route_drc.rpt -drc_report_iter_step 1 -verbose 1
+# ROUTE_ITERATIONS bounds the router's iterations (64 is its own default); a run that stops
+# early leaves its violations in the database and in the report.
+detailed_route -output_drc $::env(REPORT_DIR)/route_drc.rpt -drc_report_iter_step 1 -verbose 1 \
+  -droute_end_iter $::env(ROUTE_ITERATIONS)
 check_antennas
 
 # fill the rows

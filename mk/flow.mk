@@ -3,7 +3,11 @@
 FLOW_OUT ?= $(BUILD)/aiu
 FLOW_THREADS ?= 8
 # detailed routing is bound by memory (about 47 GB at 136,000 cells), not by threads
-ROUTE_THREADS ?= 12
+ROUTE_THREADS ?= 14
+# the detailed router's iterations (64, its own default, to converge; fewer for a trial)
+ROUTE_ITERATIONS ?= 64
+# ECO=off passes the routed database to the final stage without the routed ECO
+ECO ?= on
 PYTHON_EXE ?= python3
 ORFS_WORK := $(FLOW_OUT)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/aiu/base
@@ -125,15 +129,18 @@ $(GRT_ODB): $(CTS_ODB) FORCE
 $(ROUTED_ODB): $(GRT_ODB) FORCE
 	$(call stage,$(GRT_ODB) flow/route.tcl $(FLOW_SETTINGS),\
 	  mkdir -p $(FLOW_REPORTS) && \
-	  INPUT=$(GRT_ODB) OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_CMD) -threads $(ROUTE_THREADS) flow/route.tcl > $(FLOW_OUT)/route.log 2>&1 && \
-	  grep -E "Number of violations|Total wire length" $(FLOW_OUT)/route.log | tail -2)
+	  ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) INPUT=$(GRT_ODB) OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_CMD) -threads $(ROUTE_THREADS) flow/route.tcl > $(FLOW_OUT)/route.log 2>&1 && \
+	  grep -E "Number of violations|Total wire length" $(FLOW_OUT)/route.log | tail -2,\
+	  iterations $(ROUTE_ITERATIONS))
 
 # timing repair on the routed wires, with the changed nets routed again
 $(ECO_ODB): $(ROUTED_ODB) FORCE
 	$(call stage,$(ROUTED_ODB) flow/eco.tcl $(FLOW_SETTINGS) $(FUNC_SDC),\
+	  if [ "$(ECO)" = off ]; then cp $(ROUTED_ODB) $@; echo "flow: ECO=off so the routed database is passed on"; else \
 	  mkdir -p $(FLOW_REPORTS) && \
 	  INPUT=$(ROUTED_ODB) OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_CMD) -threads $(ROUTE_THREADS) flow/eco.tcl > $(FLOW_OUT)/eco.log 2>&1 && \
-	  grep -E "^eco:|^worst slack|Number of violations" $(FLOW_OUT)/eco.log)
+	  grep -E "^eco:|^worst slack|Number of violations" $(FLOW_OUT)/eco.log; fi,\
+	  eco $(ECO))
 
 # final database, DEF and netlists
 $(FINAL_ODB): $(ECO_ODB) FORCE

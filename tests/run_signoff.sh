@@ -37,8 +37,9 @@ if [ ! -f build/aiu/final.gds ]; then
 fi
 
 # run the sign-off command beside the own scripts
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, which is then committed.
 echo "signoff-run: starting signoff run"
-signoff run signoff/aiu.toml -j ${SIGNOFF_JOBS:-6} > $log/signoff.log 2>&1 &
+signoff run signoff/aiu.toml -j ${SIGNOFF_JOBS:-6} ${SIGNOFF_ARGS:-} > $log/signoff.log 2>&1 &
 signoff_pid=$!
 
 # floorplan, threshold voltages and the reorder loop

@@ -126,6 +126,49 @@ the 64,339 violations were not seen. The next run writes the report after each i
 looks at them before it changes the layer adjustment or the density, and routes on eight
 threads to stay within memory.
 
+Third run: the kinds and places of the violations
+-------------------------------------------------
+
+Commit ea2a69c routed the same globally routed database on twelve threads and wrote the
+router's marker report after every iteration. The router is deterministic: its first iteration
+again ended with 64,339 violations (47 minutes). The second ended with 16,045 (61 minutes), and
+the third stood at 12,482 at 80% when the run was stopped, because at about 50 minutes an
+iteration it could not end within the session. The memory stayed at 46 to 47 GB with up to
+8 GB in swap.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 16045.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    348      0    105      0     20      0     17      0
+   EOL                  0    674      0    247      0    230      0     14      0      7      0      3
+   Metal Spacing      128    298      0   4939      0    429      0     71      0     28      0     12
+   Recheck              9    794      0    674      0    102      0      1      0      0      0      0
+   Short                0    460     14    988     14    434      1     17      0      9      0      2
+   eolKeepOut           0   2997      0    777      0   1068      0     78      0     27      0      9
+
+The report after the second iteration (``route_drc.rpt-1.rpt``) was read by
+``flow/drc_markers.py``, which counts the markers by layer, kind and supply net and in squares
+of 25 x 20 um:
+
+- 4,571 of the 4,939 M3 spacing markers, and 811 of the 988 M3 shorts, are between a signal and
+  ``VDD`` or ``VSS``. The supply's M3 shapes are the landing pads of the via stacks from the M2
+  rails to the M5 straps: the grid has 46,261 of them on ``VDD`` and 46,462 on ``VSS``, one where
+  each strap crosses a rail. With M5 straps every 1.35 um (four times the kit's density, chosen
+  in ``power_grid.rst`` for the drop), each stack puts a pad 0.090 um wide on M3, across about
+  three of its 0.036 um tracks, every 0.54 um along the strap, so that about a fifth of the M3
+  tracks meet a supply pad every two rows. The same stacks put 48,715 and 48,916 pads on M4.
+- The other large kinds are M2 end-of-line keep-outs (2,997) and M4 ones (855) between signals.
+- The markers spread over the whole core, about 100 to 250 in each 25 x 20 um square, with one
+  hot spot west of 50 um between 60 and 80 um (3,113 markers): the rasterizer pins between the
+  two tile SRAMs.
+
+In all, 6,745 of the 16,045 markers (42%) have a supply net as one side. The grid is to be
+sized again against the drop that sign-off measures on the workload (the placement figure of
+``power_grid.rst`` assumed 270 mW at the slow corner with a uniform activity), with fewer
+M2-to-M5 stacks, and the design rerun from the power grid stage. That rerun costs the whole
+flow after the floorplan, so it is left to the next pass.
+
 Static drop at placement
 ------------------------
 

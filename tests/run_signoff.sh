@@ -29,8 +29,8 @@ step() {
   fi
 }
 
-# rebuild every stage to GDS and the hand-off views
-step flow make views FLOW_THREADS=${FLOW_THREADS:-8}
+# rebuild every stage to GDS
+step flow make gds FLOW_THREADS=${FLOW_THREADS:-8}
 if [ ! -f build/aiu/final.gds ]; then
   echo "signoff-run: no GDS, so nothing can be signed off"
   exit 1
@@ -41,6 +41,9 @@ fi
 echo "signoff-run: starting signoff run"
 signoff run signoff/aiu.toml -j ${SIGNOFF_JOBS:-6} ${SIGNOFF_ARGS:-} > $log/signoff.log 2>&1 &
 signoff_pid=$!
+
+# routed timing at each corner and the hand-off views
+step views make views FLOW_THREADS=${FLOW_THREADS:-8}
 
 # floorplan, threshold voltages and the reorder loop
 step floorplan make check-floorplan

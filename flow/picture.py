@@ -22,6 +22,8 @@ lefdef.lef_files = [kit + name for name in [
     "fakeram7_64x256.lef",
 ]]
 lefdef.macro_resolution_mode = 1
+# the supply grid would hide the signal wires, so it is left out of a routed picture
+lefdef.produce_special_routing = not wires
 lefdef.produce_cell_outlines = True
 lefdef.cell_outline_layer = "OUTLINE"
 options.lefdef_config = lefdef
@@ -50,10 +52,12 @@ styles = {
     "PLACEMENT_BLK": (0xe09020, 0xf0a030, 5),
     "PINS": (0xc01010, 0xd02020, 0),
 }
-# show the signal wires of a routed layout faintly, lower layers lightest
+# show the signal wires of a routed layout instead of the cell outlines, which with the fill
+# would cover the whole core; lower layers lightest
 if wires:
-    for name, color in [("M2", 0xd8e4f0), ("M3", 0xd0e8d0), ("M4", 0xc0d0e8), ("M5", 0xb0d8b0),
-                        ("M6", 0xa0b8e0), ("M7", 0x90c890)]:
+    del styles["OUTLINE"]
+    for name, color in [("M2", 0xc8d8ec), ("M3", 0xb8dcb8), ("M4", 0x90b0e0), ("M5", 0x80c080),
+                        ("M6", 0x5070c0), ("M7", 0x308030)]:
         styles[name] = (color, color, 1)
 nodes = view.begin_layers()
 while not nodes.at_end():

@@ -116,8 +116,18 @@ extracted ones after it. Area is the cell area, macros left out.
      - -18.8
      - -17.3 ps
      - 0 (33.34%)
-     - see the record
+     - 64,339 after the first iteration, 16,045 after the second
      - 26,045
+   * - ``routing.rst``, trial route; ``signoff.rst``
+     - 3
+     - final database, GDS and sign-off (two router iterations, no ECO)
+     - -30.9 (sign-off, SS); +215.0 (OpenROAD extraction)
+     - -60.4 (sign-off, 3 endpoints)
+     - -11.7 ps func FF, -26.5 ps shift SS (sign-off)
+     - 0 (33.34%)
+     - 16,045 router violations; 445 shorts and 11 DRC rules at sign-off
+     - 26,045 (global route)
 
 Bench figures (``signoff run signoff/aiu.toml --only design,bench``) and the lane decision are in
-``lanes.rst``. ``placed.png`` is the placed layout of the last row (commit b33f1b0).
+``lanes.rst``. ``placed.png`` is the placed layout of ``placement_lanes3.rst`` (commit b33f1b0), and
+``routed.png`` the routed layout of the trial route (flow of commit 4a03397).

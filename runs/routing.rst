@@ -169,6 +169,40 @@ sized again against the drop that sign-off measures on the workload (the placeme
 M2-to-M5 stacks, and the design rerun from the power grid stage. That rerun costs the whole
 flow after the floorplan, so it is left to the next pass.
 
+Trial route for sign-off
+------------------------
+
+To give the sign-off command a routed, streamed database, the flow of commit 4a03397 routed the
+same globally routed database with ``ROUTE_ITERATIONS=1`` (the router's ``-droute_end_iter 1``,
+which runs iterations 0 and 1) on 14 threads and passed it to the final stage without the
+routed ECO (``ECO=off``). Routing took 90 minutes (5,403 s with pin access and fill) and left
+16,045 violations, the same as the second iteration of the third run:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 16045.
+   Total wire length = 891896 um.
+   Total number of vias = 1584283.
+   [INFO DPL-0001] Placed 461347 filler instances.
+   stream: wrote build/aiu/final.gds, 178 cells, 0 errors
+
+Timing of the final database with OpenROAD's extraction (``make timing``, one corner a
+session) met setup with margin at both corners and missed hold at both, since the hold
+buffers that the ECO would add are not in:
+
+.. code-block:: text
+
+   slow: worst slack max 215.03   worst slack min -28.92   tns min  -800.87
+   fast: worst slack max 403.29   worst slack min -24.28   tns min -2301.94
+
+The setup slack is 228 ps better than the -12.87 ps that global routing estimated; the hold
+misses are data paths into ``u_back.u_attributes`` registers and the ``u_index`` address.
+The reorder-loop report on the extracted parasitics (``make report-reorder-loop`` with the
+final SPEF files) gave worst setup +173.5 ps (slow) and +653.6 ps (fast), worst hold +67.8 ps
+and +29.3 ps, over the same 1,110 endpoints with no exception. The routed picture is
+``routed.png``: the densest wiring, up to M7, is west of the core's middle, where the rasterizer
+bus enters between the two tile SRAMs, the hot spot of the marker report.
+
 Static drop at placement
 ------------------------
 

@@ -7,11 +7,13 @@ perspective-correct barycentrics for every pixel, interpolates up to twelve FP32
 lanes and forms a texture LOD. It is one flat ASAP7 macro, `aiu`, at 800 MHz, with five SRAM
 macros.
 
-![Placed layout at commit b33f1b0](runs/placed.png)
+![Routed layout of the trial route, flow of commit 4a03397](runs/routed.png)
 
-The placed layout (run `runs/placement_lanes3.rst`, commit b33f1b0): tile SRAMs on the west
-edge with the rasterizer pins between them, the index SRAM on the south edge, the vertex SRAMs
-on the north edge, and half-density channels (hatched) at each SRAM's pin edge.
+The routed layout of the trial route (`runs/routing.rst`, flow of commit 4a03397, two router
+iterations, no ECO): tile SRAMs on the west edge with the rasterizer pins between them, the index
+SRAM on the south edge, the vertex SRAMs on the north edge, half-density channels (hatched) at
+each SRAM's pin edge, and the signal wires by layer (supply grid and cell outlines left out). The
+placed layout is `runs/placed.png` (run `runs/placement_lanes3.rst`, commit b33f1b0).
 
 The design is not signed off. The RTL is frozen at commit 48a220e, with a core of 252.828 x
 157.680 um (39,866 um2) in a die of 257.148 x 162.000 um (41,658 um2), as the specification's
@@ -21,15 +23,16 @@ section Floorplan derives.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at the slow corner | 1.25 ns | -12.9 ps worst setup slack at global route, TNS -18.8 ps (a clock-gate enable); +33.5 ps after the clock tree (estimated parasitics, propagated clocks, 5% OCV, 38 ps uncertainty) | `runs/routing.rst` | c8b45f4 |
-| Hold at the fast corner | no violation | -17.3 ps at global route (a scan input); +8.7 ps after the clock tree | `runs/routing.rst` | c8b45f4 |
-| Reorder loop in one cycle | no exception, report at both corners | 1,110 endpoints, worst setup +211.7 ps (slow) / +671.4 ps (fast), hold +68.0 / +29.4 ps, no exception (`make report-reorder-loop` on the globally routed database, parasitics estimated from placement) | `runs/routing.rst` | f9d2fb4 |
+| Core clock at the slow corner | 1.25 ns | sign-off: setup -30.9 ps in `func` at SS (3 endpoints, `u_front.u_reader` to the `u_vertex1` address; the SRAMs' timing views are typical only). OpenROAD's extraction on the same database (`make timing`): +215.0 ps | `runs/signoff.rst`, `runs/routing.rst` | 4a03397 (flow), 5424e75 (run) |
+| Hold | no violation | sign-off: -11.7 ps in `func` at FF (9 endpoints, a scan input in `u_front.u_reorder`), -26.5 ps in `shift` at SS (`rst_core_n` into its synchronizer); routed ECO not run | `runs/signoff.rst` | 4a03397, 5424e75 |
+| Detailed routing | no violation | 16,045 router violations after two iterations (trial route); sign-off: 445 shorts, 11 DRC rules failing | `runs/routing.rst`, `runs/signoff.rst` | 4a03397 |
+| Reorder loop in one cycle | no exception, report at both corners | 1,110 endpoints, worst setup +173.5 ps (slow) / +653.6 ps (fast), hold +67.8 / +29.3 ps, no exception (`make report-reorder-loop` on the final database with extracted parasitics) | `runs/routing.rst` | 4a03397, 5424e75 |
 | Size | about 50,000 placed cells | 121,204 synthesized; 135,896 placed at global route, of which 2,538 are clock-tree buffers and 10,100 hold buffers | `runs/routing.rst` | c8b45f4 |
 | Throughput at N = 4 (`bench_cycles_per_pixel`) | at most 6.0 | 5.437 | `runs/lanes.rst` | 48a220e |
 | Issue rate under back-to-back fills (`bench_issues_per_cycle`) | at least 1.0 | 1.0 (16 issues in 16 cycles) | `runs/lanes.rst` | 48a220e |
-| SLVT share | at most 25% | 11.46% of the logic cells (15,580 of 135,896) on the globally routed database (`make check-vt`) | `runs/routing.rst` | f9d2fb4 |
+| SLVT share | at most 25% | 11.46% of the logic cells (15,580 of 135,896) on the final database (`make check-vt`) | `runs/signoff.rst` | 4a03397, 5424e75 |
 | Outline | 1.6:1 at 56% starting utilization | 252.8 x 157.7 um core from the synthesized area, frozen | `runs/placement_lanes3.rst` | b33f1b0 |
-| Static IR drop | at most 2% a rail | 3.29% (VDD) and 3.08% (VSS) estimated at placement with a uniform activity of 0.2 | `runs/routing.rst` | 15b3a21 |
+| Static IR drop | at most 2% a rail | sign-off `ir` passes at the workload's power (typical corner); 3.29% (VDD) was the placement estimate at the slow corner with a uniform activity of 0.2 | `runs/signoff.rst` | 4a03397, 5424e75 |
 | Coverage | 90% of lines and branches | 100% of 1,296 lines and 604 branches, 4 exclusions | `doc/verification.rst` | 7c5bd1c |
 
 ## What is closed and what is open
@@ -38,20 +41,33 @@ Closed: the specification and interface documents, the bit-exact reference model
 vectors, the two Murphi models of the fill protocol, the full RTL with all five SRAMs (frozen),
 the testbench (eleven runs, all passing, with full coverage and the mutant bar met), the
 constraints for `func` and `shift`, and the flow from synthesis through clock trees, timing
-repair at both corners and global routing with no overflow. Sign-off's logic and function
-checks passed on the netlist after the clock tree of the flow at commit 15b3a21, with the bench
-of commit dadf3e6 (size, structure, equivalence, RTL match, crossings, and the bench on the
-synthesized and the tree netlists from four starts each). `make ci` passed on a clean clone of commit a465350 with an empty HOME (10
-passed, 0 failed, 22 minutes beside a flow run on eight threads).
+repair at both corners, global routing with no overflow, detailed routing, fill, the final
+database, the GDS, routed timing and the hand-off views. `signoff run signoff/aiu.toml` has run
+on the routed database of a trial route in both modes at SS, TT and FF (`runs/signoff.rst`):
+lock, size, structure, design, equiv, grid, coverage, bench, crossings, gatesim, placement,
+power, rtl, mutants, parasitics, corners, constrained, exceptions, sdc, ir and macros pass;
+frozen, rebuilt and antenna have nothing to judge. The project's own checks passed on the same
+database, each with its fault: floorplan and scan targets, SLVT share, the reorder loop at both
+corners on extracted parasitics, the four-state reset simulation and the scan flush of every
+chain of the final netlist. `make ci` passed on a clean clone of commit a465350 with an empty
+HOME (10 passed, 0 failed, 22 minutes beside a flow run on eight threads).
 
-Open:
+Open (each sign-off failure is a row of `signoff/pending`):
 
-- Nothing is signed off. Detailed routing has not finished: its first iteration ends with about
-  64,000 violations, and the run did not end within the session, so there is no routed
-  database, GDS, routed timing or picture, and `signoff run` has not run on a routed design.
-  `signoff/pending` is therefore not yet filled from a full run (`runs/routing.rst`).
-- At global route setup misses by 12.9 ps (TNS -18.8 ps) and hold by 17.3 ps. They are for the
-  routed ECO stage (`flow/eco.tcl`, not yet run).
+- Nothing is signed off. The routed database is a trial route: the detailed router was stopped
+  after two iterations (`ROUTE_ITERATIONS=1`), with 16,045 violations, because at about 50
+  minutes an iteration it does not converge within a session. 42% of its markers lie against
+  the supply grid's M2-to-M5 via stacks, which the 1.35 um M5 straps multiply
+  (`runs/routing.rst`). Sign-off therefore fails `lvs` (445 shorts), `drc` (11 rules in the
+  sampled windows), `electrical` (83 slew pins, one capacitance pin) and `clocks` (clock slew
+  85.9 ps against 60 at 13 pins). The grid is to be made sparser, since sign-off's `ir` passes at
+  the workload's power, and the design rerun from the power grid stage.
+- `slack`: setup -30.9 ps at SS on one path into the `u_vertex1` address, and hold misses of up
+  to 11.7 ps in `func` and 26.5 ps in `shift`. The routed ECO stage (`flow/eco.tcl`, in the
+  flow, dry-run only) was passed over in this run (`ECO=off`).
+- `make signoff` has not run from a clean checkout to its end with the default 64 router
+  iterations; this run reused the stage databases of the build folder, rebuilt when their inputs
+  changed.
 - The block is 2.4 times the planned 50,000 cells at every lane count (`runs/synthesis.rst`,
   `runs/lanes.rst`). Most of the excess is flip-flops: 24,546 against the plan's 10,000.
 - `LANES` is 3, not the count nearest 50,000 cells (that would be 1), because only three lanes
@@ -59,8 +75,6 @@ Open:
 - A group costs at least about 15 to 21 cycles, so the cost 3*ceil(E/LANES) of the design
   review's row R1 holds at N = 4 and 12 but not at N = 1 and 3. The back-end unit test lists
   the 17 group shapes that miss it (`tests/unit/fp/listed_misses.txt`).
-- The placement estimate of the static drop is 3.29% on VDD and 3.08% on VSS, above 2%, with a
-  uniform activity (`runs/power_grid.rst`, `runs/routing.rst`).
 - The mutant check passes at exactly its bar (26 of 30 over all modules). Four survivors change
   nothing at the ports, and two in the reciprocal are shown equivalent by a unit sweep
   (`runs/mutants.rst`).
@@ -68,7 +82,8 @@ Open:
   interface requires `rst_core_n` to stay low until `rst_reg_n` has been low for four `clk_reg`
   cycles (`tests/sim/README.rst`).
 - The port-register skew and insertion delay are left to the sign-off command's clocks check,
-  which measures them, so the project has no script of its own for them.
+  which measures them, so the project has no script of its own for
+  them.
 
 ## Tools
 

@@ -65,6 +65,11 @@ whole log is ``build/signoff-run/signoff.log``):
    PASS  ir           2 of 2 items passed
    PASS  macros       11 of 11 items passed
 
+When the results above were committed, the ``routing`` check was still working through its
+tiles, and ``goals``, ``faults``, ``levels`` and ``record`` had not reported, so the run has no
+verdict line and ``runs/signoff.csv`` was not written. ``routing`` and ``record`` stand in
+``signoff/pending`` as expected failures, not as seen ones.
+
 What the run shows
 ------------------
 

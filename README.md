@@ -46,7 +46,8 @@ database, the GDS, routed timing and the hand-off views. `signoff run signoff/ai
 on the routed database of a trial route in both modes at SS, TT and FF (`runs/signoff.rst`):
 lock, size, structure, design, equiv, grid, coverage, bench, crossings, gatesim, placement,
 power, rtl, mutants, parasitics, corners, constrained, exceptions, sdc, ir and macros pass;
-frozen, rebuilt and antenna have nothing to judge. The project's own checks passed on the same
+frozen, rebuilt and antenna have nothing to judge; routing, goals, faults, levels and record
+had not reported when the results were committed. The project's own checks passed on the same
 database, each with its fault: floorplan and scan targets, SLVT share, the reorder loop at both
 corners on extracted parasitics, the four-state reset simulation and the scan flush of every
 chain of the final netlist. `make ci` passed on a clean clone of commit a465350 with an empty

@@ -32,7 +32,7 @@ section Floorplan derives.
 | Issue rate under back-to-back fills (`bench_issues_per_cycle`) | at least 1.0 | 1.0 (16 issues in 16 cycles) | `runs/lanes.rst` | 48a220e |
 | SLVT share | at most 25% | 11.46% of the logic cells (15,580 of 135,896) on the final database (`make check-vt`) | `runs/signoff.rst` | 4a03397, 5424e75 |
 | Outline | 1.6:1 at 56% starting utilization | 252.8 x 157.7 um core from the synthesized area, frozen | `runs/placement_lanes3.rst` | b33f1b0 |
-| Static IR drop | at most 2% a rail | sign-off `ir` passes at the workload's power (typical corner); 3.29% (VDD) was the placement estimate at the slow corner with a uniform activity of 0.2 | `runs/signoff.rst` | 4a03397, 5424e75 |
+| Static IR drop | at most 2% a rail | 0.55% (3.9 mV) at sign-off, at the workload's 78.2 mW at the typical corner; 3.29% (VDD) was the placement estimate at the slow corner with a uniform activity of 0.2 | `runs/signoff.rst` | 4a03397, 5424e75 |
 | Coverage | 90% of lines and branches | 100% of 1,296 lines and 604 branches, 4 exclusions | `doc/verification.rst` | 7c5bd1c |
 
 ## What is closed and what is open
@@ -46,8 +46,8 @@ database, the GDS, routed timing and the hand-off views. `signoff run signoff/ai
 on the routed database of a trial route in both modes at SS, TT and FF (`runs/signoff.rst`):
 lock, size, structure, design, equiv, grid, coverage, bench, crossings, gatesim, placement,
 power, rtl, mutants, parasitics, corners, constrained, exceptions, sdc, ir and macros pass;
-frozen, rebuilt and antenna have nothing to judge; routing, goals, faults, levels and record
-had not reported when the results were committed. The project's own checks passed on the same
+goals pass; frozen, rebuilt, antenna, levels, faults and record have nothing to judge. The
+verdict is SIGNOFF FAIL. The project's own checks passed on the same
 database, each with its fault: floorplan and scan targets, SLVT share, the reorder loop at both
 corners on extracted parasitics, the four-state reset simulation and the scan flush of every
 chain of the final netlist. `make ci` passed on a clean clone of commit a465350 with an empty
@@ -59,7 +59,7 @@ Open (each sign-off failure is a row of `signoff/pending`):
   after two iterations (`ROUTE_ITERATIONS=1`), with 16,045 violations, because at about 50
   minutes an iteration it does not converge within a session. 42% of its markers lie against
   the supply grid's M2-to-M5 via stacks, which the 1.35 um M5 straps multiply
-  (`runs/routing.rst`). Sign-off therefore fails `lvs` (445 shorts), `drc` (11 rules in the
+  (`runs/routing.rst`). Sign-off therefore fails `routing` (13,788 violations), `lvs` (445 shorts), `drc` (11 rules in the
   sampled windows), `electrical` (83 slew pins, one capacitance pin) and `clocks` (clock slew
   85.9 ps against 60 at 13 pins). The grid is to be made sparser, since sign-off's `ir` passes at
   the workload's power, and the design rerun from the power grid stage.

@@ -32,17 +32,23 @@ proc cell_state {} {
 remove_fillers
 set before [cell_state]
 
-# repair setup, then hold with the test inputs free
-# Pin swaps, clones and removed buffers would change nets whose cells stay put, so repair is
-# kept to moves that the unrouting below can follow.
+# repair slew, capacitance, setup and then hold, with the test inputs free
+# Sign-off judges the slew of the scan_en and scan_mode nets in both modes, and their own paths
+# are left out, since they are constant in both sign-off modes. repair_design on the extracted
+# wires mends the slew and capacitance misses that estimates at global routing did not show
+# (runs/signoff.rst). Pin swaps, clones and removed buffers would change nets whose cells stay
+# put, so setup repair is kept to moves that the unrouting below can follow.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
-# Leave out the paths of scan_en and scan_mode themselves, which are constant in both sign-off
-# modes.
 set_false_path -from [get_ports {scan_en scan_mode}]
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+source $::env(FLOW_DIR)/reset_hold.tcl
 repair_timing -hold -hold_margin 5 -allow_setup_violations
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_worst_slack -max
+report_worst_slack -min
 
 # legalise the new and resized cells alone
 # Every cell that repair left where it was is locked, so that legalisation moves only the new

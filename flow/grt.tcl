@@ -14,16 +14,18 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -congestion_iterations 30 -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
 
-# repair timing on the routes, hold with the test inputs free
+# repair timing on the routes, with the test inputs free
+# Sign-off judges the slew of the scan_en and scan_mode nets in both modes, so repair_design
+# sees them free too; their own paths are left out, since they are constant in both sign-off
+# modes and would otherwise be buffered against the other clock's input delay.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
-# Leave out the paths of scan_en and scan_mode themselves, which are constant in both sign-off
-# modes, so that repair does not buffer them against the other clock's input delay.
 set_false_path -from [get_ports {scan_en scan_mode}]
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+source $::env(FLOW_DIR)/reset_hold.tcl
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repaired.rpt

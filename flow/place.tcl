@@ -17,6 +17,14 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 
+# one tie cell for each constant input
+# Synthesis leaves one TIELO and one TIEHI for the whole design, and the routed TIELO net then
+# reached 33 pins across the die with 1.2 ns of slew (runs/signoff.rst). Each load gets a tie
+# cell of its own beside it.
+foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+  repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */$tie] 0]
+}
+
 # buffer the ports and repair slew, capacitance and fanout
 estimate_parasitics -placement
 buffer_ports -inputs -outputs

@@ -12,19 +12,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # standard cell grid
 # Rails on M1 and M2 rise through M5, M6 and M7 to a mesh on M8 and M9 that carries power
 # only. Its M9 straps are the block's supply pins. Most of the drop is in the rails between
-# M5 straps, so M5 runs at four times the kit's density, M6 at twice and M7 every 5.4 um, while
+# M5 straps, so M5 runs at twice the kit's density, M6 at twice and M7 every 5.4 um, while
 # M8 and M9, which carry no signals, are wide. The upper straps start 1 um inside the core,
 # because the port registers along the edges draw the most current.
+# Each stack from a rail to an M5 strap is one cut a layer, centred on an M3 track: pdngen's
+# default arrays of three cuts put pads 0.1 um wide across three M3 tracks at every crossing,
+# the most common cause of the detailed router's violations at 1.35 um (runs/routing.rst).
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 10.8 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M2 M5} -max_rows 1 -max_columns 1 -ongrid {M3 M4}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # vias above M6

@@ -28,7 +28,10 @@ set clock_buffer BUFx12f_ASAP7_75t_L
 set clock_wire_layer M5
 
 # timing repair
-set setup_margin 10
+# The routed setup of the SRAM address paths came out at least 18 ps worse than the estimate at
+# global routing (-30.9 ps against no worse than -12.9 ps; runs/signoff.rst), so repair ahead of
+# routing keeps 25 ps in hand.
+set setup_margin 25
 set hold_margin 15
 
 # routing

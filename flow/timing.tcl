@@ -8,8 +8,12 @@ read_sdc $::env(SDC_FILE)
 
 # extract the routed wires
 # The M8 and M9 straps carry no signal, so the kit's missing values there do not matter here.
+# The timer does not take the extraction's parasitics until they are read back: without
+# read_spef it timed the routed database on placement estimates, 246 ps better than
+# sign-off's setup at the slow corner (runs/routing.rst).
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $::env(SPEF)
+read_spef $::env(SPEF)
 
 # report
 report_worst_slack -max

@@ -120,7 +120,7 @@ $(CTS_ODB): $(TREE_ODB) FORCE
 
 # global routing, repair on the routes and fill
 $(GRT_ODB): $(CTS_ODB) FORCE
-	$(call stage,$(CTS_ODB) flow/grt.tcl $(FLOW_SETTINGS) $(FUNC_SDC),\
+	$(call stage,$(CTS_ODB) flow/grt.tcl flow/reset_hold.tcl $(FLOW_SETTINGS) $(FUNC_SDC),\
 	  mkdir -p $(FLOW_REPORTS) && \
 	  INPUT=$(CTS_ODB) OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_RUN) flow/grt.tcl > $(FLOW_OUT)/grt.log 2>&1 && \
 	  grep -E "^worst slack|Total " $(FLOW_OUT)/grt.log)
@@ -135,7 +135,7 @@ $(ROUTED_ODB): $(GRT_ODB) FORCE
 
 # timing repair on the routed wires, with the changed nets routed again
 $(ECO_ODB): $(ROUTED_ODB) FORCE
-	$(call stage,$(ROUTED_ODB) flow/eco.tcl $(FLOW_SETTINGS) $(FUNC_SDC),\
+	$(call stage,$(ROUTED_ODB) flow/eco.tcl flow/reset_hold.tcl $(FLOW_SETTINGS) $(FUNC_SDC),\
 	  if [ "$(ECO)" = off ]; then cp $(ROUTED_ODB) $@; echo "flow: ECO=off so the routed database is passed on"; else \
 	  mkdir -p $(FLOW_REPORTS) && \
 	  INPUT=$(ROUTED_ODB) OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_CMD) -threads $(ROUTE_THREADS) flow/eco.tcl > $(FLOW_OUT)/eco.log 2>&1 && \

@@ -11,7 +11,14 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 
 # route globally
 # Without -allow_congestion the router stops on any overflow that it cannot resolve.
+# M2 carries the cell pins and M3 the supply stacks. With the settings' adjustment on every layer,
+# global routing filled M2 to 54% and M3 to 43% of what it offered and left M5 to M7 at 13, 17
+# and 3%, while most of the detailed router's violations lay on M2 and M3 (runs/routing.rst).
+# M2 and M3 now keep more in reserve and M5 to M7 less, so that long wires climb.
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M5-M7 0.20
 global_route -congestion_iterations 30 -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
 
 # repair timing on the routes, with the test inputs free

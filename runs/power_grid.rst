@@ -53,3 +53,39 @@ The worst drop is still above 2% on both rails (134 cells on VDD). The logic pow
 estimate from a uniform input activity. Sign-off judges the drop at the typical corner with the
 workload's activity, which had not run on a netlist yet, so the straps are to be checked again
 with that power.
+
+Sparser stacks for routing
+--------------------------
+
+The trial route of ``routing.rst`` showed that the rail-to-M5 via stacks of this grid were the
+most common cause of the detailed router's violations: pdngen's default arrays put three cuts
+(``VIA23_1_3_36_36``) at every crossing of a 0.12 um M5 strap with an M2 rail, a pad 0.1 um wide
+across three M3 tracks, 46,261 of them on ``VDD`` alone. Sign-off's ``ir`` then read 0.55%
+(3.9 mV) on the workload's 78.2 mW at the typical corner (``signoff.rst``), far under its limit
+of 2%, so the grid had room to give.
+
+Commit b6d2508 sets the M5 straps back to 2.7 um and gives the rail-to-M5 connection one cut a
+layer, centred on an M3 track (``add_pdn_connect -max_rows 1 -max_columns 1 -ongrid {M3 M4}``).
+A trial of ``flow/power.tcl`` on the floorplan counted 23,236 stacks a net, each a single
+``VIA23``, ``VIA34`` and ``VIA45``; the M3 pad is 0.028 um wide on one track. In all, the M3
+area that the stacks block falls to about a sixth.
+
+The placement estimate (``flow/place.tcl``, uniform activity of 0.2, slow corner) of commit
+b6d2508 rose as expected, since each stack now has one cut of 17.2 ohm a layer where it had two
+or three:
+
+.. code-block:: text
+
+   Net              : VDD
+   Total power      : 2.98e-01 W
+   Average IR drop  : 1.92e-03 V
+   Worstcase IR drop: 5.24e-02 V
+   Percentage drop  : 8.32 %
+   Net              : VSS
+   Worstcase IR drop: 4.70e-02 V
+   Percentage drop  : 7.46 %
+
+Against the previous grid's estimate (3.29% on ``VDD``, average about 1 mV) that is 1.9 times
+the average and 2.5 times the worst drop. Scaled the same way, sign-off's 0.55% would become about
+1.0 to 1.4%, under the limit of 2%. That scaling is a reasoned expectation only; the drop stands
+to be read from sign-off's ``ir`` on the routed database of this grid.

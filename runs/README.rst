@@ -127,7 +127,25 @@ extracted ones after it. Area is the cell area, macros left out.
      - 0 (33.34%)
      - 16,045 router violations; 445 shorts and 11 DRC rules at sign-off
      - 26,045 (global route)
+   * - ``routing.rst``, fourth run (sparser grid), stopped in its third iteration
+     - 3
+     - detailed routing (not finished)
+     - +36.8 (global route, estimated)
+     - 0
+     - -7.6 ps (estimated)
+     - 0 (33.12%)
+     - 42,993 after the first iteration, 7,456 after the second
+     - 26,024
+   * - ``routing.rst``, fourth run's trial route; ``signoff.rst``, second run
+     - 3
+     - final database, GDS and sign-off (two router iterations, no ECO)
+     - -33.2 (sign-off and OpenROAD extraction, SS)
+     - -51.3 (OpenROAD extraction, slow)
+     - -7.5 ps func and shift FF (sign-off)
+     - 0 (33.12%)
+     - 7,456 router violations; 233 shorts and 6 DRC rules at sign-off
+     - 26,024 (global route)
 
 Bench figures (``signoff run signoff/aiu.toml --only design,bench``) and the lane decision are in
 ``lanes.rst``. ``placed.png`` is the placed layout of ``placement_lanes3.rst`` (commit b33f1b0), and
-``routed.png`` the routed layout of the trial route (flow of commit 4a03397).
+``routed.png`` the routed layout of the fourth run's trial route (flow of commit ea89c01).

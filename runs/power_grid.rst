@@ -86,6 +86,21 @@ or three:
    Percentage drop  : 7.46 %
 
 Against the previous grid's estimate (3.29% on ``VDD``, average about 1 mV) that is 1.9 times
-the average and 2.5 times the worst drop. Scaled the same way, sign-off's 0.55% would become about
-1.0 to 1.4%, under the limit of 2%. That scaling is a reasoned expectation only; the drop stands
-to be read from sign-off's ``ir`` on the routed database of this grid.
+the average and 2.5 times the worst drop. Scaled the same way, sign-off's 0.55% would have become
+1.0 to 1.4%. Sign-off's ``ir`` on the trial route of this grid (``signoff.rst``, flow of commit
+ea89c01) read instead almost what it read on the dense grid, at the same workload power:
+
+.. code-block:: text
+
+   Net              : VDD
+   Total power      : 7.80e-02 W
+   Average IR drop  : 2.51e-04 V
+   Worstcase IR drop: 3.78e-03 V
+   Percentage drop  : 0.54 %
+   Net              : VSS
+   Worstcase IR drop: 3.87e-03 V
+
+So at the workload's power the drop is not set by the rails and stacks that the placement
+estimate blames; the estimate's uniform activity of 0.2 at the slow corner (298 mW, almost four
+times the workload's 78 mW) overstates the rails' share. The sparser grid costs nothing that
+sign-off measures.

@@ -211,3 +211,95 @@ activity of 0.2, slow corner, 298 mW) rose to 3.29% on VDD and 3.08% on VSS, aga
 2.54% at commit b33f1b0. That estimate toggles the scan nets as often as the data nets, which
 the workload will not. The drop is judged again by the sign-off command on the workload's
 power.
+
+Causes read from the trial route's sign-off
+-------------------------------------------
+
+- The gap between ``make timing`` (setup +215.0 ps at the slow corner) and sign-off (-30.9 ps)
+  was the report, not the extraction: ``flow/timing.tcl`` extracted and wrote the SPEF but did not
+  read it back, so the timer kept the placement estimates. Reading the same final database with
+  that SPEF in a session of its own gave -30.95 ps on the same ``u_vertex1`` address path, as
+  sign-off did. The report now reads its SPEF back.
+- Synthesis leaves one ``TIELOx1`` and one ``TIEHIx1`` for the whole design, and the flow never
+  split them: the TIELO net of the trial route reached 33 pins across the die (130 fF) and gave
+  the worst slew misses of ``electrical`` (1.23 ns at a register input). The placement stage now
+  gives each constant load a tie cell of its own (``repair_tie_fanout``: 33 TIELO and 3 TIEHI).
+- The ICG ``SE`` pins that missed the slew limit (up to 0.38 ns) hang on ``scan_en`` buffers whose
+  routed wires were longer than estimated; repair at global routing saw those nets only in shift
+  mode. repair_design now runs with the test inputs free at global routing and again on the
+  extracted wires in the routed ECO.
+- The shift-mode hold miss of ``rst_core_n`` (-26.5 ps at SS) lies on a path that the functional
+  SDC drops from hold, so repair never saw it; ``flow/reset_hold.tcl`` gives repair the shift
+  mode's hold check on both reset inputs (the same session read -26.45 ps, and -5.12 ps on
+  ``rst_reg_n``).
+- The 13 clock pins over 60 ps of slew hang on one branch of the gated clock of
+  ``u_back.u_attributes.g_scalar[8]``: the tree builder gave six registers that lie 50 um west of
+  the rest of their group a branch of their own, driven from the group's east end
+  (``clknet_3_2_0``, sinks from x 180 to 233 um, driver at 236 um). Not yet changed.
+
+Fourth run: sparser stacks and layer adjustments
+------------------------------------------------
+
+Commits b6d2508 and ea89c01 rerun the flow from the power grid stage with the grid of
+``power_grid.rst`` (M5 at 2.7 um, one cut a layer in each rail-to-M5 stack), one tie cell a
+constant load, 25 ps of setup margin in repair, and global-routing adjustments of 0.55 on M2,
+0.45 on M3, 0.30 on M4 and 0.20 on M5 to M7. Global routing, first at a flat 0.30 and then with
+the new adjustments:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Demand at 0.30 on every layer
+     - Demand with 0.55 / 0.45 / 0.30 / 0.20
+   * - M2
+     - 428,373 (53.8%)
+     - 297,433 (62.3%)
+   * - M3
+     - 505,409 (43.4%)
+     - 435,628 (49.9%)
+   * - M4
+     - 318,526 (37.5%)
+     - 387,154 (45.6%)
+   * - M5
+     - 107,500 (12.9%)
+     - 179,772 (19.2%)
+   * - M6
+     - 100,383 (17.4%)
+     - 159,857 (23.5%)
+   * - M7
+     - 20,394 (3.5%)
+     - 30,404 (4.5%)
+
+Both had no overflow. After repair at global routing (879 hold buffers, 135,680 cells) the
+estimates read worst setup +36.8 ps and worst hold -7.6 ps (a scan input in
+``u_front.u_operands`` at the fast corner). The detailed router, on 14 threads:
+
+.. code-block:: text
+
+   iteration 0: 42,993 violations in 35 minutes (third run: 64,339 in 47)
+   iteration 1:  7,456 violations in 44 minutes (third run: 16,045 in 61)
+
+``flow/drc_markers.py`` on the report after the second iteration: 2,035 of the 7,456 markers
+(27.3%, against 42%) have a supply net as one side, 1,840 of them M3 spacing; the rest are mostly
+M2 end-of-line keep-outs (1,704). The hot spot west of 50 um between 40 and 80 um (the rasterizer
+pins and the reorder buffer between the tile SRAMs) holds 1,738 of them.
+
+The third iteration stood at 40% after 18 minutes, at about 45 minutes an iteration, with the
+markers spread over the whole core; a route to zero could not end within the session, so the run
+was stopped there. The same globally routed database was then routed as a trial route with
+``ROUTE_ITERATIONS=1`` and ``ECO=off`` (``make signoff`` of commit ea89c01, 14 router threads).
+The router repeated the first two iterations exactly (42,993 and 7,456 violations) and took
+84 minutes, against 90 for the trial route of the third run:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 7456.
+   Total wire length = 878114 um.
+   Total number of vias = 1493406.
+   [INFO DRT-0267] cpu time = 18:33:53, elapsed time = 01:24:01, memory = 44900.19 (MB), peak = 47806.78 (MB)
+   [INFO DPL-0001] Placed 462070 filler instances.
+   stream: wrote build/aiu/final.gds, 175 cells, 0 errors
+
+Against the third run's trial route, the router's violations fell from 16,045 to 7,456, wire
+length from 891,896 to 878,114 um and vias from 1,584,283 to 1,493,406.

@@ -7,13 +7,14 @@ perspective-correct barycentrics for every pixel, interpolates up to twelve FP32
 lanes and forms a texture LOD. It is one flat ASAP7 macro, `aiu`, at 800 MHz, with five SRAM
 macros.
 
-![Routed layout of the trial route, flow of commit 4a03397](runs/routed.png)
+![Routed layout of the fourth run's trial route, flow of commit ea89c01](runs/routed.png)
 
-The routed layout of the trial route (`runs/routing.rst`, flow of commit 4a03397, two router
-iterations, no ECO): tile SRAMs on the west edge with the rasterizer pins between them, the index
-SRAM on the south edge, the vertex SRAMs on the north edge, half-density channels (hatched) at
-each SRAM's pin edge, and the signal wires by layer (supply grid and cell outlines left out). The
-placed layout is `runs/placed.png` (run `runs/placement_lanes3.rst`, commit b33f1b0).
+The routed layout of the fourth run's trial route (`runs/routing.rst`, flow of commit ea89c01,
+two router iterations, no ECO): tile SRAMs on the west edge with the rasterizer pins between them,
+the index SRAM on the south edge, the vertex SRAMs on the north edge, half-density channels
+(hatched) at each SRAM's pin edge, and the signal wires by layer (supply grid and cell outlines
+left out). The placed layout is `runs/placed.png` (run `runs/placement_lanes3.rst`, commit
+b33f1b0).
 
 The design is not signed off. The RTL is frozen at commit 48a220e, with a core of 252.828 x
 157.680 um (39,866 um2) in a die of 257.148 x 162.000 um (41,658 um2), as the specification's
@@ -23,16 +24,16 @@ section Floorplan derives.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at the slow corner | 1.25 ns | sign-off: setup -30.9 ps in `func` at SS (3 endpoints, `u_front.u_reader` to the `u_vertex1` address; the SRAMs' timing views are typical only). OpenROAD's extraction on the same database (`make timing`): +215.0 ps | `runs/signoff.rst`, `runs/routing.rst` | 4a03397 (flow), 5424e75 (run) |
-| Hold | no violation | sign-off: -11.7 ps in `func` at FF (9 endpoints, a scan input in `u_front.u_reorder`), -26.5 ps in `shift` at SS (`rst_core_n` into its synchronizer); routed ECO not run | `runs/signoff.rst` | 4a03397, 5424e75 |
-| Detailed routing | no violation | 16,045 router violations after two iterations (trial route); sign-off: 445 shorts, 11 DRC rules failing | `runs/routing.rst`, `runs/signoff.rst` | 4a03397 |
+| Core clock at the slow corner | 1.25 ns | sign-off: setup -33.2 ps in `func` at SS (2 endpoints, `u_front.u_reader` to the `u_vertex1` and `u_vertex0` address; the SRAMs' timing views are typical only); routed ECO not run. OpenROAD's extraction on the same database (`make timing`, SPEF read back): -33.2 ps | `runs/signoff.rst`, `runs/routing.rst` | ea89c01 (flow and run) |
+| Hold | no violation | sign-off: -7.5 ps in `func` and `shift` at FF (9 endpoints, scan inputs in `u_front.u_operands`); the reset input's shift-mode miss is repaired; routed ECO not run | `runs/signoff.rst` | ea89c01 |
+| Detailed routing | no violation | 7,456 router violations after two iterations (trial route on the sparser grid; 16,045 on the dense grid); sign-off: 233 shorts, 6 DRC rules failing in the sampled windows | `runs/routing.rst`, `runs/signoff.rst` | ea89c01 |
 | Reorder loop in one cycle | no exception, report at both corners | 1,110 endpoints, worst setup +173.5 ps (slow) / +653.6 ps (fast), hold +67.8 / +29.3 ps, no exception (`make report-reorder-loop` on the final database with extracted parasitics) | `runs/routing.rst` | 4a03397, 5424e75 |
-| Size | about 50,000 placed cells | 121,204 synthesized; 135,896 placed at global route, of which 2,538 are clock-tree buffers and 10,100 hold buffers | `runs/routing.rst` | c8b45f4 |
+| Size | about 50,000 placed cells | 121,204 synthesized; 135,680 placed at global route, with about 2,500 clock-tree buffers and 9,900 hold buffers | `runs/routing.rst` | ea89c01 |
 | Throughput at N = 4 (`bench_cycles_per_pixel`) | at most 6.0 | 5.437 | `runs/lanes.rst` | 48a220e |
 | Issue rate under back-to-back fills (`bench_issues_per_cycle`) | at least 1.0 | 1.0 (16 issues in 16 cycles) | `runs/lanes.rst` | 48a220e |
-| SLVT share | at most 25% | 11.46% of the logic cells (15,580 of 135,896) on the final database (`make check-vt`) | `runs/signoff.rst` | 4a03397, 5424e75 |
+| SLVT share | at most 25% | 11.48% of the logic cells (15,581 of 135,680) on the final database (`make check-vt`) | `runs/signoff.rst` | ea89c01 |
 | Outline | 1.6:1 at 56% starting utilization | 252.8 x 157.7 um core from the synthesized area, frozen | `runs/placement_lanes3.rst` | b33f1b0 |
-| Static IR drop | at most 2% a rail | 0.55% (3.9 mV) at sign-off, at the workload's 78.2 mW at the typical corner; 3.29% (VDD) was the placement estimate at the slow corner with a uniform activity of 0.2 | `runs/signoff.rst` | 4a03397, 5424e75 |
+| Static IR drop | at most 2% a rail | 0.54% on VDD (3.78 mV) and 0.55% on VSS (3.87 mV) at sign-off, at the workload's 78.0 mW at the typical corner, on the sparser grid (M5 at 2.7 um, one-cut stacks); 8.32% (VDD) is the placement estimate at the slow corner with a uniform activity of 0.2 | `runs/power_grid.rst`, `runs/signoff.rst` | ea89c01 |
 | Coverage | 90% of lines and branches | 100% of 1,296 lines and 604 branches, 4 exclusions | `doc/verification.rst` | 7c5bd1c |
 
 ## What is closed and what is open
@@ -42,33 +43,46 @@ vectors, the two Murphi models of the fill protocol, the full RTL with all five 
 the testbench (eleven runs, all passing, with full coverage and the mutant bar met), the
 constraints for `func` and `shift`, and the flow from synthesis through clock trees, timing
 repair at both corners, global routing with no overflow, detailed routing, fill, the final
-database, the GDS, routed timing and the hand-off views. `signoff run signoff/aiu.toml` has run
-on the routed database of a trial route in both modes at SS, TT and FF (`runs/signoff.rst`):
-lock, size, structure, design, equiv, grid, coverage, bench, crossings, gatesim, placement,
-power, rtl, mutants, parasitics, corners, constrained, exceptions, sdc, ir and macros pass;
-goals pass; frozen, rebuilt, antenna, levels, faults and record have nothing to judge. The
-verdict is SIGNOFF FAIL. The project's own checks passed on the same
-database, each with its fault: floorplan and scan targets, SLVT share, the reorder loop at both
-corners on extracted parasitics, the four-state reset simulation and the scan flush of every
-chain of the final netlist. `make ci` passed on a clean clone of commit a465350 with an empty
-HOME (10 passed, 0 failed, 22 minutes beside a flow run on eight threads).
+database, the GDS, routed timing and the hand-off views. `signoff run signoff/aiu.toml` ran
+in both modes at SS, TT and FF on the routed database of the fourth run's trial route (flow and
+run of commit ea89c01; `runs/signoff.rst`), until the machine was shut down before its end: lock, size, structure, design, equiv, grid,
+coverage, bench, crossings, gatesim, placement, power, rtl, mutants, parasitics, corners, ir and
+macros pass; `lvs`, `drc`, `electrical` and `slack` fail. `clocks`, `sdc`,
+`constrained`, `exceptions`, `routing` and `goals` had not reported, so they are not known on
+this database; in the first run, on the third run's trial route, `sdc`, `constrained`,
+`exceptions` and `goals` passed and `clocks` and `routing` failed. The project's own checks passed on the same database, each with its fault:
+floorplan and scan targets, SLVT share, the reorder loop at both corners on extracted
+parasitics, the four-state reset simulation and the scan flush of every chain of the final
+netlist. `make ci` passed on a clean clone of commit a465350 with an empty HOME (10 passed, 0
+failed, 22 minutes beside a flow run on eight threads); its flow checks, the floorplan check and
+`signoff run --early` were run again on the global placement of commit ea89c01 and passed.
 
 Open (each sign-off failure is a row of `signoff/pending`):
 
 - Nothing is signed off. The routed database is a trial route: the detailed router was stopped
-  after two iterations (`ROUTE_ITERATIONS=1`), with 16,045 violations, because at about 50
-  minutes an iteration it does not converge within a session. 42% of its markers lie against
-  the supply grid's M2-to-M5 via stacks, which the 1.35 um M5 straps multiply
-  (`runs/routing.rst`). Sign-off therefore fails `routing` (13,788 violations), `lvs` (445 shorts), `drc` (11 rules in the
-  sampled windows), `electrical` (83 slew pins, one capacitance pin) and `clocks` (clock slew
-  85.9 ps against 60 at 13 pins). The grid is to be made sparser, since sign-off's `ir` passes at
-  the workload's power, and the design rerun from the power grid stage.
-- `slack`: setup -30.9 ps at SS on one path into the `u_vertex1` address, and hold misses of up
-  to 11.7 ps in `func` and 26.5 ps in `shift`. The routed ECO stage (`flow/eco.tcl`, in the
-  flow, dry-run only) was passed over in this run (`ECO=off`).
+  after two iterations (`ROUTE_ITERATIONS=1`) with 7,456 violations, because at about 45 minutes
+  an iteration it does not reach zero within a session. The sparser grid (M5 straps at 2.7 um,
+  one-cut stacks) and the new global-routing adjustments halved the violations of the third run's
+  trial route (16,045) and left `ir` where it was (0.54%). Sign-off fails `lvs` (233 shorts),
+  `drc` (6 rules in the sampled windows, most near the hot spot where the rasterizer pins and
+  the reorder buffer lie between the tile SRAMs), and `routing` in the first run (13,788 violations by the check's count; not reported in
+  the second). The markers still spread over the whole
+  core, 27% of them against the supply stacks (`runs/routing.rst`).
+- `slack` and `electrical`, with the routed ECO passed over (`ECO=off`): setup -33.2 ps at SS on
+  two paths into the vertex SRAMs' address (read -30.9 ps on the dense grid, and estimated at
+  +25 ps or better at global routing), hold -7.5 ps at FF on nine scan inputs in
+  `u_front.u_operands`, and 42 pins up to 0.344 ns of slew against 0.32. The tie cells,
+  repair_design with the test inputs free and the reset inputs' shift-mode hold check removed the
+  worst slew (1.23 ns), the capacitance miss and the -26.5 ps shift-mode hold miss of the dense
+  grid's run. The routed ECO stage (`flow/eco.tcl`, now with repair_design) has only been
+  dry-run.
+- `clocks` failed in the first run: 85.9 ps of clock slew at TT (limit 60) at 13 pins of one
+  gated branch in `u_back.u_attributes.g_scalar[8]`, whose six sinks lie 180 to 233 um from
+  their driver. The flow has not changed the tree for it, and the second run did not reach the
+  check.
 - `make signoff` has not run from a clean checkout to its end with the default 64 router
-  iterations; this run reused the stage databases of the build folder, rebuilt when their inputs
-  changed.
+  iterations; these runs reused the stage databases of the build folder, rebuilt when their
+  inputs changed.
 - The block is 2.4 times the planned 50,000 cells at every lane count (`runs/synthesis.rst`,
   `runs/lanes.rst`). Most of the excess is flip-flops: 24,546 against the plan's 10,000.
 - `LANES` is 3, not the count nearest 50,000 cells (that would be 1), because only three lanes

@@ -6,6 +6,9 @@ FLOW_THREADS ?= 8
 ROUTE_THREADS ?= 14
 # the detailed router's iterations (64, its own default, to converge; fewer for a trial)
 ROUTE_ITERATIONS ?= 64
+# The router grew to the machine's 47 GB under glibc's allocator, and swapping then doubled its
+# time an iteration, so it runs on jemalloc (Debian's libjemalloc2; runs/routing.rst).
+ROUTE_ALLOCATOR ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 # ECO=off passes the routed database to the final stage without the routed ECO
 ECO ?= on
 PYTHON_EXE ?= python3
@@ -37,6 +40,8 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 OPENROAD_CMD = FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/$(FUNC_SDC) openroad -no_init -exit
 OPENROAD_RUN = $(OPENROAD_CMD) -threads $(FLOW_THREADS)
+ROUTE_ALLOCATOR_CHECK = { test -f $(ROUTE_ALLOCATOR) || { echo "flow: $(ROUTE_ALLOCATOR) is missing (libjemalloc2)"; false; }; }
+OPENROAD_ROUTE = LD_PRELOAD=$(ROUTE_ALLOCATOR) $(OPENROAD_CMD) -threads $(ROUTE_THREADS)
 
 # rerun a stage only when the content of its inputs differs from its stamp
 # $(1): input files, $(2): command, run from the project's root, $(3): settings that count too
@@ -128,8 +133,8 @@ $(GRT_ODB): $(CTS_ODB) FORCE
 # detailed routing
 $(ROUTED_ODB): $(GRT_ODB) FORCE
 	$(call stage,$(GRT_ODB) flow/route.tcl $(FLOW_SETTINGS),\
-	  mkdir -p $(FLOW_REPORTS) && \
-	  ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) INPUT=$(GRT_ODB) OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_CMD) -threads $(ROUTE_THREADS) flow/route.tcl > $(FLOW_OUT)/route.log 2>&1 && \
+	  mkdir -p $(FLOW_REPORTS) && $(ROUTE_ALLOCATOR_CHECK) && \
+	  ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) INPUT=$(GRT_ODB) OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_ROUTE) flow/route.tcl > $(FLOW_OUT)/route.log 2>&1 && \
 	  grep -E "Number of violations|Total wire length" $(FLOW_OUT)/route.log | tail -2,\
 	  iterations $(ROUTE_ITERATIONS))
 
@@ -137,8 +142,8 @@ $(ROUTED_ODB): $(GRT_ODB) FORCE
 $(ECO_ODB): $(ROUTED_ODB) FORCE
 	$(call stage,$(ROUTED_ODB) flow/eco.tcl flow/reset_hold.tcl $(FLOW_SETTINGS) $(FUNC_SDC),\
 	  if [ "$(ECO)" = off ]; then cp $(ROUTED_ODB) $@; echo "flow: ECO=off so the routed database is passed on"; else \
-	  mkdir -p $(FLOW_REPORTS) && \
-	  INPUT=$(ROUTED_ODB) OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_CMD) -threads $(ROUTE_THREADS) flow/eco.tcl > $(FLOW_OUT)/eco.log 2>&1 && \
+	  mkdir -p $(FLOW_REPORTS) && $(ROUTE_ALLOCATOR_CHECK) && \
+	  INPUT=$(ROUTED_ODB) OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_ROUTE) flow/eco.tcl > $(FLOW_OUT)/eco.log 2>&1 && \
 	  grep -E "^eco:|^worst slack|Number of violations" $(FLOW_OUT)/eco.log; fi,\
 	  eco $(ECO))
 

@@ -303,3 +303,65 @@ The router repeated the first two iterations exactly (42,993 and 7,456 violation
 
 Against the third run's trial route, the router's violations fell from 16,045 to 7,456, wire
 length from 891,896 to 878,114 um and vias from 1,584,283 to 1,493,406.
+
+Fifth run: the rebuild on a new machine, and the router's memory
+----------------------------------------------------------------
+
+The machine that held the build folder was replaced, so ``make signoff`` (``tests/run_signoff.sh``
+of commit 2a89d31, flow of commit ea89c01, 64 router iterations, routed ECO on) was started on an
+empty build folder. Synthesis (121,204 cells, 393 s) and every stage to global routing ran as
+before, on eight threads:
+
+.. code-block:: text
+
+   flow: build/aiu/placed.odb took 460 s      wns 81.7 ps, tns 0.0 ps
+   flow: build/aiu/tree.odb took 99 s
+   flow: build/aiu/cts.odb took 443 s         9,024 hold buffers, worst slack max 33.52, min 8.69
+   flow: build/aiu/grt.odb took 1035 s        0 overflow (33.15%), 1,147 hold buffers,
+                                              135,947 cells, worst slack max 8.65, min -14.21
+
+The same flow had given +36.8 ps and -7.6 ps with 135,680 cells in the fourth run. Here repair
+at global routing ended at +34.4 ps of setup and +15.0 ps of hold, and the legalisation after it
+(maximum displacement 7.3 um, 2% more wire length) took setup to +8.65 ps at a clock gate's
+enable (``u_back.u_attributes.g_scalar[9].u_gate.u_icg/ENA``) and hold to -14.21 ps at a scan
+input in ``u_front.u_reorder``. The cause of the difference between the two runs was not found.
+
+The detailed router's first iteration repeated the fourth run's count closely (42,852
+violations against 42,993) but took 53 minutes instead of 35. Under glibc's allocator the
+router's resident memory only grew, to 45 GB at the end of the iteration, with a peak of
+47.8 GB, and the second iteration then swapped: it stood at 30% after 34 minutes, on course for
+about 110. The run was stopped there.
+
+The router's own memory figure showed that most of it is held only while a batch of workers is
+routed, and that glibc did not give it back. The route and ECO stages now run OpenROAD with
+jemalloc preloaded (``ROUTE_ALLOCATOR`` in ``mk/flow.mk``). The route was then started again on
+the same globally routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - First iteration, 14 threads
+     - glibc
+     - jemalloc
+   * - Pin access
+     - 6 min 55 s
+     - 6 min 4 s
+   * - Violations
+     - 42,852
+     - 42,852
+   * - Time
+     - 52 min 42 s
+     - 63 min 29 s
+   * - CPU time
+     - 11 h 44 min
+     - 14 h 15 min
+   * - Peak memory
+     - 47.8 GB, with swap
+     - 39.9 GB, no swap
+
+The result is the same, and the peak is 8 GB lower, so later iterations no longer swap, but the
+router spends about a fifth more CPU time. A first try that kept glibc with four arenas
+(``MALLOC_ARENA_MAX=4``) made pin access about four times slower and was stopped.
+
+The second iteration under jemalloc stood at 50% after 37 minutes, with resident memory up to
+41.8 GB and no swap.

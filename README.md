@@ -53,9 +53,8 @@ this database; in the first run, on the third run's trial route, `sdc`, `constra
 `exceptions` and `goals` passed and `clocks` and `routing` failed. The project's own checks passed on the same database, each with its fault:
 floorplan and scan targets, SLVT share, the reorder loop at both corners on extracted
 parasitics, the four-state reset simulation and the scan flush of every chain of the final
-netlist. `make ci` passed on a clean clone of commit a465350 with an empty HOME (10 passed, 0
-failed, 22 minutes beside a flow run on eight threads); its flow checks, the floorplan check and
-`signoff run --early` were run again on the global placement of commit ea89c01 and passed.
+netlist. `make ci` passed on a clean clone of commit 2a89d31 with an empty HOME (10 passed, 0
+failed, about 28 minutes beside a flow run on eight threads).
 
 Open (each sign-off failure is a row of `signoff/pending`):
 
@@ -80,9 +79,13 @@ Open (each sign-off failure is a row of `signoff/pending`):
   gated branch in `u_back.u_attributes.g_scalar[8]`, whose six sinks lie 180 to 233 um from
   their driver. The flow has not changed the tree for it, and the second run did not reach the
   check.
-- `make signoff` has not run from a clean checkout to its end with the default 64 router
-  iterations; these runs reused the stage databases of the build folder, rebuilt when their
-  inputs changed.
+- `make signoff` has not run to its end with the default 64 router iterations. On an empty
+  build folder (a replaced machine) it rebuilt every stage to global routing in about two hours,
+  and its detailed route was stopped in the second iteration, where the router's memory (47.8 GB
+  under glibc) had filled the machine and it swapped. The route and ECO stages now preload
+  jemalloc, which gave the same first iteration at a peak of 39.9 GB and no swap, for a fifth
+  more CPU time (`runs/routing.rst`, fifth run). At 45 to 65 minutes an iteration, a route to zero
+  does not end within one session.
 - The block is 2.4 times the planned 50,000 cells at every lane count (`runs/synthesis.rst`,
   `runs/lanes.rst`). Most of the excess is flip-flops: 24,546 against the plan's 10,000.
 - `LANES` is 3, not the count nearest 50,000 cells (that would be 1), because only three lanes
@@ -105,7 +108,8 @@ Open (each sign-off failure is a row of `signoff/pending`):
 The project needs these installed tools: `signoff` (the sign-off command, which judges every
 check), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
 `read_slang`, Verilator 5, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`),
-Python 3, and `rumur` for `make model`.
+Python 3, jemalloc (Debian's `libjemalloc2`) for the detailed router, and `rumur` for
+`make model`.
 
 ## Use
 

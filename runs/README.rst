@@ -145,6 +145,15 @@ extracted ones after it. Area is the cell area, macros left out.
      - 0 (33.12%)
      - 7,456 router violations; 233 shorts and 6 DRC rules at sign-off
      - 26,024 (global route)
+   * - ``routing.rst``, fifth run (empty build folder, glibc then jemalloc), stopped after its second iteration
+     - 3
+     - detailed routing (not finished)
+     - +8.65 (global route, estimated)
+     - 0
+     - -14.21 ps (estimated)
+     - 0 (33.15%)
+     - 42,852 after the first iteration, 7,624 after the second
+     - 26,043
 
 Bench figures (``signoff run signoff/aiu.toml --only design,bench``) and the lane decision are in
 ``lanes.rst``. ``placed.png`` is the placed layout of ``placement_lanes3.rst`` (commit b33f1b0), and

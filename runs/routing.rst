@@ -363,5 +363,21 @@ The result is the same, and the peak is 8 GB lower, so later iterations no longe
 router spends about a fifth more CPU time. A first try that kept glibc with four arenas
 (``MALLOC_ARENA_MAX=4``) made pin access about four times slower and was stopped.
 
-The second iteration under jemalloc stood at 50% after 37 minutes, with resident memory up to
-41.8 GB and no swap.
+The second iteration under jemalloc ended with 7,624 violations (fourth run: 7,456) in 81
+minutes, at a peak of 40.8 GB and no swap:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 7624.
+   [INFO DRT-0267] cpu time = 18:19:53, elapsed time = 01:21:07, memory = 3939.95 (MB), peak = 40801.34 (MB)
+
+``flow/drc_markers.py`` on its report: 2,082 markers (27.3%) have a supply net as one side, 1,882
+of them M3 spacing, and 1,707 are M2 end-of-line keep-outs, as in the fourth run. The squares
+from 0 to 50 um in x and 40 to 80 um in y hold 1,968 of them (996 in the square at x 25 to 50 um,
+y 60 to 80 um), the hot spot where the rasterizer pins and the reorder buffer lie between the
+tile SRAMs. The rest are spread over the core at about 50 to 150 a square.
+
+The run was stopped after that iteration, at the end of the session. At these times an
+iteration, iterations 0 to 2 alone (the router's full rip-up passes) take about three and a half
+hours, so a route to zero with the ECO and the sign-off run after it does not fit in one
+session on this machine.

@@ -84,8 +84,9 @@ Open (each sign-off failure is a row of `signoff/pending`):
   and its detailed route was stopped in the second iteration, where the router's memory (47.8 GB
   under glibc) had filled the machine and it swapped. The route and ECO stages now preload
   jemalloc, which gave the same first iteration at a peak of 39.9 GB and no swap, for a fifth
-  more CPU time (`runs/routing.rst`, fifth run). At 45 to 65 minutes an iteration, a route to zero
-  does not end within one session.
+  more CPU time, and a second iteration with 7,624 violations in 81 minutes (`runs/routing.rst`,
+  fifth run). At 60 to 80 minutes an iteration on this machine, a route to zero does not end
+  within one session, and the route was stopped there.
 - The block is 2.4 times the planned 50,000 cells at every lane count (`runs/synthesis.rst`,
   `runs/lanes.rst`). Most of the excess is flip-flops: 24,546 against the plan's 10,000.
 - `LANES` is 3, not the count nearest 50,000 cells (that would be 1), because only three lanes

@@ -88,6 +88,8 @@ dict for {name net} $touched {
 global_route -end_incremental
 
 # route the changed nets and fill again
+# ROUTE_ITERATIONS bounds the router here as in the route stage: on a route that still has
+# violations, the router would otherwise go on with them too.
 # The router can stop with DRT-1231 (a pin with no access point) on a net next to the changed
 # ones. The wires of every net on the cells that the message names are then taken up too, and the
 # router runs again, at most three times.
@@ -110,7 +112,8 @@ if {[dict size $touched] == 0} {
   puts "eco: no net changed, so nothing is routed again"
 } else {
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -drc_report_iter_step 1 -verbose 1} message]} break
+    if {![catch {detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -drc_report_iter_step 1 -verbose 1 \
+      -droute_end_iter $::env(ROUTE_ITERATIONS)} message]} break
     if {$attempt >= 3 || ![string match *DRT-1231* $message]} { error $message }
     puts "eco: routing attempt $attempt stopped: $message"
     puts "eco: [unroute_named $message] more nets to route again"

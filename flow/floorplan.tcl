@@ -119,6 +119,22 @@ add_channel [expr {$west + $tile_width}] [expr {$north - $tile_height}] [expr {$
 add_channel [expr {$index_x + $tile_width}] $south [expr {$index_x + $tile_width + $sram_channel}] [expr {$south + $tile_height}]
 add_channel [expr {$vertex0_x + $vertex_width}] [expr {$north - $vertex_height}] $vertex1_x $north
 
+# add a partial blockage over the reorder buffer
+# The reorder buffer's flip-flops gather north of u_tile0, next to the rasterizer pins. After
+# the clock trees and hold repair, cells covered 76% of that area against about 62% on
+# average (the gated trees of the reorder buffer add 357 clock buffers there), and a quarter
+# of the detailed router's markers lay there (runs/routing.rst). This screen keeps the global
+# placer's density there lower, so that the later buffers find room. It turns soft with the
+# channels.
+set screen_x1 $west
+set screen_x2 [expr {$west + $tile_width + $screen_width}]
+set screen_y1 [expr {$south + $tile_height + $macro_halo}]
+set screen_y2 [expr {$screen_y1 + $screen_height}]
+set screen [odb::dbBlockage_create $block [expr {round($screen_x1 * $dbu)}] [expr {round($screen_y1 * $dbu)}] \
+  [expr {round($screen_x2 * $dbu)}] [expr {round($screen_y2 * $dbu)}]]
+$screen setMaxDensity $screen_density
+puts [format "screen %8.3f %8.3f %8.3f %8.3f at %d%%" $screen_x1 $screen_y1 $screen_x2 $screen_y2 $screen_density]
+
 # insert taps and cut rows around the SRAMs
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -51,6 +51,42 @@ add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 
+# narrow the stacks' M3 patches to their track
+# M3 runs north and south, but pdngen meets M3's minimum area at each rail-to-M5 stack with a
+# patch 0.028 um wide and 0.043 um tall, which comes 5 nm into the spacing of the tracks on
+# either side. The detailed router reported 1,882 M3 spacing markers against them, 13 nm wide,
+# after its second iteration (runs/routing.rst). Each patch keeps its height, which covers both
+# via pads, and is cut to the track's width, which still meets the minimum area.
+set block [ord::get_db_block]
+set m3 [[ord::get_db_tech] findLayer M3]
+set m3_width [$m3 getWidth]
+set m3_area [expr {[$m3 getArea] * [$block getDbUnitsPerMicron] ** 2}]
+set patches {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m3 || [$box getDX] <= $m3_width} continue
+      if {[$box getDY] > 10 * $m3_width} {
+        error "power: an M3 supply shape is wide and long: [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+      }
+      lappend patches $swire $box
+    }
+  }
+}
+foreach {swire box} $patches {
+  set x1 [expr {([$box xMin] + [$box xMax]) / 2 - $m3_width / 2}]
+  set x2 [expr {$x1 + $m3_width}]
+  set y1 [$box yMin]
+  set y2 [$box yMax]
+  if {$m3_width * ($y2 - $y1) < $m3_area} {
+    error "power: the M3 patch at $x1 $y1 would fall under the minimum area"
+  }
+  set type [$box getWireShapeType]
+  odb::dbSBox_destroy $box
+  odb::dbSBox_create $swire $m3 $x1 $y1 $x2 $y2 $type
+}
+puts "power: [expr {[llength $patches] / 2}] M3 patches cut to the track width"
+
 # check the grid
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning

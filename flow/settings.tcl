@@ -6,6 +6,10 @@ set aspect_ratio 1.6
 set sram_channel 25.0
 set vertex_channel 30.0
 set channel_density 50
+# a partial blockage over the reorder buffer, north of u_tile0 and east of it by screen_width
+set screen_width 36.0
+set screen_height 40.0
+set screen_density 70
 set macro_halo 2.0
 set tap_distance 30
 

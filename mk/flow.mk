@@ -6,6 +6,8 @@ FLOW_THREADS ?= 8
 ROUTE_THREADS ?= 14
 # the detailed router's iterations (64, its own default, to converge; fewer for a trial)
 ROUTE_ITERATIONS ?= 64
+# the router's iterations in the routed ECO, the route stage's by default
+ECO_ROUTE_ITERATIONS ?= $(ROUTE_ITERATIONS)
 # The router grew to the machine's 47 GB under glibc's allocator, and swapping then doubled its
 # time an iteration, so it runs on jemalloc (Debian's libjemalloc2; runs/routing.rst).
 ROUTE_ALLOCATOR ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
@@ -91,12 +93,13 @@ $(SYNTH_NETLIST): $(RTL_FILES) flow/config.mk FORCE
 $(FLOORPLAN_ODB): $(SYNTH_NETLIST) FORCE
 	$(call stage,$(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_SETTINGS) $(FUNC_SDC),\
 	  SYNTH_NETLIST=$(SYNTH_NETLIST) OUTPUT=$@ $(OPENROAD_RUN) flow/floorplan.tcl > $(FLOW_OUT)/floorplan.log 2>&1 && \
-	  grep -E "^(outline|threshold|macro|channel|scan)" $(FLOW_OUT)/floorplan.log)
+	  grep -E "^(outline|threshold|macro|channel|screen|scan)" $(FLOW_OUT)/floorplan.log)
 
 # power grid
 $(POWER_ODB): $(FLOORPLAN_ODB) FORCE
 	$(call stage,$(FLOORPLAN_ODB) flow/power.tcl $(FLOW_SETTINGS),\
-	  INPUT=$(FLOORPLAN_ODB) OUTPUT=$@ $(OPENROAD_RUN) flow/power.tcl > $(FLOW_OUT)/power.log 2>&1)
+	  INPUT=$(FLOORPLAN_ODB) OUTPUT=$@ $(OPENROAD_RUN) flow/power.tcl > $(FLOW_OUT)/power.log 2>&1 && \
+	  grep -E "^power:" $(FLOW_OUT)/power.log)
 
 # global placement and scan chains
 $(GLOBAL_ODB): $(POWER_ODB) FORCE
@@ -143,9 +146,9 @@ $(ECO_ODB): $(ROUTED_ODB) FORCE
 	$(call stage,$(ROUTED_ODB) flow/eco.tcl flow/reset_hold.tcl $(FLOW_SETTINGS) $(FUNC_SDC),\
 	  if [ "$(ECO)" = off ]; then cp $(ROUTED_ODB) $@; echo "flow: ECO=off so the routed database is passed on"; else \
 	  mkdir -p $(FLOW_REPORTS) && $(ROUTE_ALLOCATOR_CHECK) && \
-	  INPUT=$(ROUTED_ODB) OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_ROUTE) flow/eco.tcl > $(FLOW_OUT)/eco.log 2>&1 && \
+	  ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) INPUT=$(ROUTED_ODB) OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_ROUTE) flow/eco.tcl > $(FLOW_OUT)/eco.log 2>&1 && \
 	  grep -E "^eco:|^worst slack|Number of violations" $(FLOW_OUT)/eco.log; fi,\
-	  eco $(ECO))
+	  eco $(ECO) iterations $(ECO_ROUTE_ITERATIONS))
 
 # final database, DEF and netlists
 $(FINAL_ODB): $(ECO_ODB) FORCE

@@ -11,12 +11,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 set block [ord::get_db_block]
 
 # annotate the routed wires at both corners
-# The kit has one set of extraction rules, so both corners read the same SPEF.
-set spef $::env(REPORT_DIR)/eco_routed.spef
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $spef
+# The kit has one set of extraction rules, so both corners read the same SPEF. It comes from
+# flow/extract.tcl in a session of its own, since the router goes wrong after an extraction in
+# its session.
 foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(SPEF)
 }
 report_worst_slack -max
 report_worst_slack -min

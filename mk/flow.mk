@@ -143,10 +143,11 @@ $(ROUTED_ODB): $(GRT_ODB) FORCE
 
 # timing repair on the routed wires, with the changed nets routed again
 $(ECO_ODB): $(ROUTED_ODB) FORCE
-	$(call stage,$(ROUTED_ODB) flow/eco.tcl flow/reset_hold.tcl $(FLOW_SETTINGS) $(FUNC_SDC),\
+	$(call stage,$(ROUTED_ODB) flow/extract.tcl flow/eco.tcl flow/reset_hold.tcl $(FLOW_SETTINGS) $(FUNC_SDC),\
 	  if [ "$(ECO)" = off ]; then cp $(ROUTED_ODB) $@; echo "flow: ECO=off so the routed database is passed on"; else \
 	  mkdir -p $(FLOW_REPORTS) && $(ROUTE_ALLOCATOR_CHECK) && \
-	  ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) INPUT=$(ROUTED_ODB) OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_ROUTE) flow/eco.tcl > $(FLOW_OUT)/eco.log 2>&1 && \
+	  INPUT=$(ROUTED_ODB) SPEF=$(FLOW_REPORTS)/eco_routed.spef $(OPENROAD_RUN) flow/extract.tcl > $(FLOW_OUT)/eco_extract.log 2>&1 && \
+	  SPEF=$(FLOW_REPORTS)/eco_routed.spef ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) INPUT=$(ROUTED_ODB) OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_ROUTE) flow/eco.tcl > $(FLOW_OUT)/eco.log 2>&1 && \
 	  grep -E "^eco:|^worst slack|Number of violations" $(FLOW_OUT)/eco.log; fi,\
 	  eco $(ECO) iterations $(ECO_ROUTE_ITERATIONS))
 

@@ -154,6 +154,15 @@ extracted ones after it. Area is the cell area, macros left out.
      - 0 (33.15%)
      - 42,852 after the first iteration, 7,624 after the second
      - 26,043
+   * - ``routing.rst``, sixth run (narrow M3 patches, screen over the reorder buffer), two router iterations
+     - 3
+     - detailed routing (two iterations); the routed ECO went wrong and was stopped
+     - +9.43 (global route, estimated); +27.60 (OpenROAD extraction of the routed database)
+     - 0
+     - -12.40 ps (estimated); -16.06 ps (OpenROAD extraction)
+     - 0 (32.89%)
+     - 37,255 after the first iteration, 4,806 after the second
+     - 26,015
 
 Bench figures (``signoff run signoff/aiu.toml --only design,bench``) and the lane decision are in
 ``lanes.rst``. ``placed.png`` is the placed layout of ``placement_lanes3.rst`` (commit b33f1b0), and

@@ -104,3 +104,24 @@ So at the workload's power the drop is not set by the rails and stacks that the 
 estimate blames; the estimate's uniform activity of 0.2 at the slow corner (298 mW, almost four
 times the workload's 78 mW) overstates the rails' share. The sparser grid costs nothing that
 sign-off measures.
+
+Patches on M3
+-------------
+
+Each one-cut stack still carried a patch of pdngen's on M3: the two via pads (0.018 um wide,
+one for the rail's ``VIA23`` and one for the M4 track's ``VIA34``, 12 nm apart) fall short of M3's
+minimum area of 0.000666 um2, and pdngen met it with a ``DRCFILL`` shape of 0.028 x 0.043 um,
+which reaches 5 nm into the spacing of the M3 tracks on either side. On the power grid of the
+fifth run (``routing.rst``), at the stack of ``VSS`` at x 7.857 um, y 48.600 um:
+
+.. code-block:: text
+
+   VSS M3       7843 48571 7871 48614   (nm; DRCFILL)
+   VSS VIA34    7837 48571 7877 48605
+   VSS VIA23    7843 48586 7871 48614
+
+Of the detailed router's 1,882 M3 spacing markers against a supply net after the fifth run's
+second iteration, 1,852 are 13 nm wide, the gap between a wire on the next track and such a
+patch, at x positions that repeat with the M5 straps. Commit 62beafb cuts every patch after pdngen to
+0.018 um on its track, at the same height (0.000774 um2, above the minimum area): 40,635 patches
+in all, and ``check_power_grid`` still finds every shape of both nets connected.

@@ -381,3 +381,130 @@ The run was stopped after that iteration, at the end of the session. At these ti
 iteration, iterations 0 to 2 alone (the router's full rip-up passes) take about three and a half
 hours, so a route to zero with the ECO and the sign-off run after it does not fit in one
 session on this machine.
+
+Sixth run: narrow M3 patches and a screen over the reorder buffer
+-----------------------------------------------------------------
+
+Two causes were read from the fifth run's markers and its globally routed database:
+
+- 1,852 of the 1,882 M3 spacing markers against a supply net were 13 nm wide, between a wire on
+  the next track and the 0.028 um wide M3 patch that pdngen adds at every rail-to-M5 stack
+  (``power_grid.rst``, Patches on M3).
+- In the hot spot, the window from 2 to 52 um in x and 44 to 84 um in y, the cells (2,600 of
+  them flip-flops of the reorder buffer) covered 64.4% of the area after global placement,
+  67.0% after repair, 75.5% after the clock trees and hold repair (357 clock buffers, 853 hold
+  buffers and 64 clock gates) and 76.5% after global routing, against about 62% over the core;
+  in its 10 um squares north of ``u_tile0`` the cells covered 84% to 94%.
+
+Commit 62beafb cuts the 40,635 M3 patches to the track's 0.018 um and puts a partial blockage
+of 70% (soft after global placement, like the channels) over the reorder buffer, from the west
+core edge to 36 um east of ``u_tile0`` and 40 um up from its halo. The flow ran again from the
+floorplan on eight threads:
+
+.. code-block:: text
+
+   flow: build/aiu/power.odb took 206 s        (110 s before; the patches are cut in Tcl)
+   flow: build/aiu/global.odb took 131 s
+   flow: build/aiu/placed.odb took 585 s       wns 70.1 ps, tns 0.0 ps (fifth run: 81.7)
+   flow: build/aiu/cts.odb took 602 s          8,989 hold buffers, worst slack max 36.13, min 11.26
+   flow: build/aiu/grt.odb took 1234 s         0 overflow (32.89%), 702 hold buffers,
+                                               135,482 cells, worst slack max 9.43, min -12.40
+
+The window's cell area was 47.2% after global placement, 49.6% after repair, 57.6% after the
+trees and 57.9% after global routing (76.5% before); its densest 10 um square north of
+``u_tile0`` fell from 94% to 61%, and no square of the core rose above the 93% that the fifth run
+already had east of ``u_index``.
+
+The detailed router (ROUTE_ITERATIONS=1, 14 threads, jemalloc) against the fifth run on the same
+machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Fifth run
+     - Sixth run
+   * - Violations at 30% of the first iteration
+     - 8,572
+     - 6,678
+   * - Violations at 80% of the first iteration
+     - 23,088
+     - 18,465
+   * - Violations after the first iteration
+     - 42,852 in 63 min
+     - 37,255 in 58 min
+   * - Violations after the second iteration
+     - 7,624 in 81 min
+     - 4,806 in 82 min
+   * - Markers with a supply net as one side
+     - 2,082 (1,882 M3 spacing)
+     - 164 (no M3 spacing)
+   * - Markers from 0 to 50 um in x, 40 to 80 um in y
+     - 1,968
+     - 557
+   * - Wire length, vias
+     - not written (stopped)
+     - 868,330 um, 1,476,411 vias
+
+The CI test command ran on a clean clone beside the router, at the lowest priority, from the
+middle of the first iteration to the end of the second. The router's peak was 40.4 GB. After the
+second iteration ``flow/drc_markers.py`` counts:
+
+.. code-block:: text
+
+   4806 markers, 164 with a supply net (3.4%)
+       1608  M2   Lef58EolKeepOut              signal
+        741  M2   Recheck                      signal
+        514  M3   Recheck                      signal
+        342  M4   Lef58EolKeepOut              signal
+        296  M2   Lef58SpacingEndOfLine        signal
+        158  V3   Lef58CutSpacingTable         signal
+        124  M2   Short                        signal
+
+The M3 spacing markers against the supply are gone, and the hot spot holds 557 markers instead
+of 1,968. What remains is spread over the core at about 30 to 180 a square of 25 x 20 um, mostly
+M2 end-of-line keep-outs between signal wires, as in the earlier runs.
+
+A comment changed in ``flow/floorplan.tcl`` after this run had built its floorplan, so the next
+``make`` rebuilt the floorplan stage; its database came out byte for byte the same, so the stamps
+of the power grid and every later stage still held and nothing after the floorplan ran again.
+
+The routed ECO, first run on the design
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make eco`` (``flow/eco.tcl`` of commit 62beafb, ``ECO_ROUTE_ITERATIONS=0``, 14 threads) then ran
+on this routed database. OpenROAD's extraction, read at both corners, and the repair:
+
+.. code-block:: text
+
+   worst slack max 27.60          (before repair)
+   worst slack min -16.06
+   [INFO RSZ-0034] Found 6 slew violations.
+   [INFO RSZ-0038] Inserted 10 buffers in 6 nets.
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0046] Found 32 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 34 hold buffers.
+   worst slack max -2.43          (after repair, new cells not yet routed)
+   worst slack min 5.36
+   eco: 135482 cells locked during legalisation
+   eco: 84 nets to route again
+
+Its detailed router, in the same session as the extraction, went wrong at once:
+
+.. code-block:: text
+
+   Completing 30% with 1677686 violations.
+   Completing 60% with 2699902 violations.
+   elapsed time = 00:31:16
+
+and was stopped. The same steps on the platform's example design (``gcd``, routed clean, 24 nets
+unrouted after moving every fiftieth cell by four sites) gave 9 violations after the router's
+first iteration; with ``extract_parasitics`` run first in the session the router gave 5,841
+violations and stopped with a connectivity error (DRT-0206), and with extraction, moved cells and
+the incremental global route it crashed. Commit 725680b therefore extracts in a session of its
+own (``flow/extract.tcl``) and the ECO reads that SPEF. The corrected stage has not yet run on
+the design. The hold repair also took setup to -2.43 ps, so the ECO's setup margin of 5 ps did
+not hold through it.
+
+The sign-off run of this database therefore had the ECO passed over (``ECO=off``), like the
+trial routes before it.

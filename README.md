@@ -7,14 +7,14 @@ perspective-correct barycentrics for every pixel, interpolates up to twelve FP32
 lanes and forms a texture LOD. It is one flat ASAP7 macro, `aiu`, at 800 MHz, with five SRAM
 macros.
 
-![Routed layout of the fourth run's trial route, flow of commit ea89c01](runs/routed.png)
+![Routed layout of the sixth run's trial route, flow of commit 62beafb](runs/routed.png)
 
-The routed layout of the fourth run's trial route (`runs/routing.rst`, flow of commit ea89c01,
+The routed layout of the sixth run's trial route (`runs/routing.rst`, flow of commit 62beafb,
 two router iterations, no ECO): tile SRAMs on the west edge with the rasterizer pins between them,
 the index SRAM on the south edge, the vertex SRAMs on the north edge, half-density channels
-(hatched) at each SRAM's pin edge, and the signal wires by layer (supply grid and cell outlines
-left out). The placed layout is `runs/placed.png` (run `runs/placement_lanes3.rst`, commit
-b33f1b0).
+(hatched) at each SRAM's pin edge and the 70% screen (hatched) over the reorder buffer north of
+`u_tile0`, and the signal wires by layer (supply grid and cell outlines left out). The placed
+layout is `runs/placed.png` (run `runs/placement_lanes3.rst`, commit b33f1b0).
 
 The design is not signed off. The RTL is frozen at commit 48a220e, with a core of 252.828 x
 157.680 um (39,866 um2) in a die of 257.148 x 162.000 um (41,658 um2), as the specification's
@@ -26,7 +26,7 @@ section Floorplan derives.
 |---|---|---|---|---|
 | Core clock at the slow corner | 1.25 ns | sign-off: setup -33.2 ps in `func` at SS (2 endpoints, `u_front.u_reader` to the `u_vertex1` and `u_vertex0` address; the SRAMs' timing views are typical only); routed ECO not run. OpenROAD's extraction on the same database (`make timing`, SPEF read back): -33.2 ps | `runs/signoff.rst`, `runs/routing.rst` | ea89c01 (flow and run) |
 | Hold | no violation | sign-off: -7.5 ps in `func` and `shift` at FF (9 endpoints, scan inputs in `u_front.u_operands`); the reset input's shift-mode miss is repaired; routed ECO not run | `runs/signoff.rst` | ea89c01 |
-| Detailed routing | no violation | 7,456 router violations after two iterations (trial route on the sparser grid; 16,045 on the dense grid); sign-off: 233 shorts, 6 DRC rules failing in the sampled windows | `runs/routing.rst`, `runs/signoff.rst` | ea89c01 |
+| Detailed routing | no violation | 4,806 router violations after two iterations (sixth run: narrow M3 patches, screen over the reorder buffer; 7,624 in the fifth run before them); sign-off of the fourth run's trial route (7,456 router violations): 233 shorts, 6 DRC rules failing in the sampled windows | `runs/routing.rst`, `runs/signoff.rst` | 62beafb (sixth run), ea89c01 (sign-off) |
 | Reorder loop in one cycle | no exception, report at both corners | 1,110 endpoints, worst setup +173.5 ps (slow) / +653.6 ps (fast), hold +67.8 / +29.3 ps, no exception (`make report-reorder-loop` on the final database with extracted parasitics) | `runs/routing.rst` | 4a03397, 5424e75 |
 | Size | about 50,000 placed cells | 121,204 synthesized; 135,680 placed at global route, with about 2,500 clock-tree buffers and 9,900 hold buffers | `runs/routing.rst` | ea89c01 |
 | Throughput at N = 4 (`bench_cycles_per_pixel`) | at most 6.0 | 5.437 | `runs/lanes.rst` | 48a220e |
@@ -53,28 +53,35 @@ this database; in the first run, on the third run's trial route, `sdc`, `constra
 `exceptions` and `goals` passed and `clocks` and `routing` failed. The project's own checks passed on the same database, each with its fault:
 floorplan and scan targets, SLVT share, the reorder loop at both corners on extracted
 parasitics, the four-state reset simulation and the scan flush of every chain of the final
-netlist. `make ci` passed on a clean clone of commit 2a89d31 with an empty HOME (10 passed, 0
-failed, about 28 minutes beside a flow run on eight threads).
+netlist. `make ci` passed on a clean clone of commit 62beafb with an empty HOME (10 passed, 0
+failed), run at the lowest priority beside the sixth run's detailed router, which stretched it to
+about two hours (the mutants alone took 7,370 s; about 28 minutes beside a flow run on eight
+threads at commit 2a89d31). The later commits change only the routed ECO and the records.
 
 Open (each sign-off failure is a row of `signoff/pending`):
 
-- Nothing is signed off. The routed database is a trial route: the detailed router was stopped
-  after two iterations (`ROUTE_ITERATIONS=1`) with 7,456 violations, because at about 45 minutes
-  an iteration it does not reach zero within a session. The sparser grid (M5 straps at 2.7 um,
-  one-cut stacks) and the new global-routing adjustments halved the violations of the third run's
-  trial route (16,045) and left `ir` where it was (0.54%). Sign-off fails `lvs` (233 shorts),
-  `drc` (6 rules in the sampled windows, most near the hot spot where the rasterizer pins and
-  the reorder buffer lie between the tile SRAMs), and `routing` in the first run (13,788 violations by the check's count; not reported in
-  the second). The markers still spread over the whole
-  core, 27% of them against the supply stacks (`runs/routing.rst`).
-- `slack` and `electrical`, with the routed ECO passed over (`ECO=off`): setup -33.2 ps at SS on
-  two paths into the vertex SRAMs' address (read -30.9 ps on the dense grid, and estimated at
-  +25 ps or better at global routing), hold -7.5 ps at FF on nine scan inputs in
-  `u_front.u_operands`, and 42 pins up to 0.344 ns of slew against 0.32. The tie cells,
-  repair_design with the test inputs free and the reset inputs' shift-mode hold check removed the
-  worst slew (1.23 ns), the capacitance miss and the -26.5 ps shift-mode hold miss of the dense
-  grid's run. The routed ECO stage (`flow/eco.tcl`, now with repair_design) has only been
-  dry-run.
+- Nothing is signed off. The routed database is a trial route: the detailed router stops after
+  two iterations (`ROUTE_ITERATIONS=1`), because at 60 to 80 minutes an iteration it does not
+  reach zero within a session. In the sixth run (flow of commit 62beafb) the supply stacks' M3
+  patches are cut to the track width and a 70% screen lies over the reorder buffer; the router
+  then left 4,806 violations after two iterations, against 7,624 in the fifth run, with the
+  markers against the supply down from 2,082 to 164 and those in the hot spot between the tile
+  SRAMs from 1,968 to 557. What remains is mostly M2 end-of-line keep-outs between signal wires,
+  spread over the core (`runs/routing.rst`). The sign-off figures below are from the second run,
+  on the fourth run's trial route (flow of commit ea89c01): `lvs` (233 shorts) and `drc` (6 rules
+  in the sampled windows) fail, and `routing` failed in the first run (13,788 violations by the
+  check's count; not reported in the second). A sign-off run of the sixth run's trial route was
+  started at the time of commit 725680b; its figures are not in this commit.
+- The routed ECO (`flow/eco.tcl`) ran on the design for the first time in the sixth run and went
+  wrong: its extraction and repair worked (hold -16.06 ps mended with 34 buffers, 6 slew misses
+  with 10), but its detailed router, in the same session as the extraction, counted 2.7 million
+  violations and was stopped. On the platform's example design an extraction ahead of the router
+  broke the route in the same way. Commit 725680b extracts in a session of its own; that form has
+  not run on the design yet. The hold repair also took setup from +27.6 to -2.4 ps (OpenROAD's
+  extraction).
+- `slack` and `electrical` in the second sign-off run, with the routed ECO passed over (`ECO=off`):
+  setup -33.2 ps at SS on two paths into the vertex SRAMs' address, hold -7.5 ps at FF on nine
+  scan inputs in `u_front.u_operands`, and 42 pins up to 0.344 ns of slew against 0.32.
 - `clocks` failed in the first run: 85.9 ps of clock slew at TT (limit 60) at 13 pins of one
   gated branch in `u_back.u_attributes.g_scalar[8]`, whose six sinks lie 180 to 233 um from
   their driver. The flow has not changed the tree for it, and the second run did not reach the

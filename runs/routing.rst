@@ -508,3 +508,11 @@ not hold through it.
 
 The sign-off run of this database therefore had the ECO passed over (``ECO=off``), like the
 trial routes before it.
+
+The corrected ECO's scripts (``flow/extract.tcl`` and ``flow/eco.tcl`` of commit 725680b) were then
+run by hand on the same routed database, into a scratch folder, on eight router threads beside
+the sign-off run. The SPEF from the separate session gave the same slack as the extraction in
+the session had (setup +27.60 ps, hold -16.06 ps before repair; -2.43 and +5.36 ps after it),
+and the router's first iteration stood at 1,748 violations at 30%, where the route's own first
+iteration had stood at 6,678 and the failed ECO at 1,677,686. With the sign-off run it filled the
+machine's memory and pushed 8.5 GB to swap, so it was stopped there, after 26 minutes of routing.

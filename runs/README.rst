@@ -163,7 +163,16 @@ extracted ones after it. Area is the cell area, macros left out.
      - 0 (32.89%)
      - 37,255 after the first iteration, 4,806 after the second
      - 26,015
+   * - ``routing.rst``, sixth run's trial route; ``signoff.rst``, third run
+     - 3
+     - final database, GDS and sign-off (two router iterations, no ECO)
+     - +27.6 (sign-off and OpenROAD extraction, SS)
+     - 0
+     - -16.7 ps func and shift SS, -16.1 ps FF (sign-off)
+     - 0 (32.89%)
+     - 4,806 router violations; 172 shorts and 7 DRC rules at sign-off
+     - 26,015 (global route)
 
 Bench figures (``signoff run signoff/aiu.toml --only design,bench``) and the lane decision are in
 ``lanes.rst``. ``placed.png`` is the placed layout of ``placement_lanes3.rst`` (commit b33f1b0), and
-``routed.png`` the routed layout of the fourth run's trial route (flow of commit ea89c01).
+``routed.png`` the routed layout of the sixth run's trial route (flow of commit 62beafb).

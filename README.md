@@ -24,16 +24,16 @@ section Floorplan derives.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at the slow corner | 1.25 ns | sign-off: setup -33.2 ps in `func` at SS (2 endpoints, `u_front.u_reader` to the `u_vertex1` and `u_vertex0` address; the SRAMs' timing views are typical only); routed ECO not run. OpenROAD's extraction on the same database (`make timing`, SPEF read back): -33.2 ps | `runs/signoff.rst`, `runs/routing.rst` | ea89c01 (flow and run) |
-| Hold | no violation | sign-off: -7.5 ps in `func` and `shift` at FF (9 endpoints, scan inputs in `u_front.u_operands`); the reset input's shift-mode miss is repaired; routed ECO not run | `runs/signoff.rst` | ea89c01 |
-| Detailed routing | no violation | 4,806 router violations after two iterations (sixth run: narrow M3 patches, screen over the reorder buffer; 7,624 in the fifth run before them); sign-off of the fourth run's trial route (7,456 router violations): 233 shorts, 6 DRC rules failing in the sampled windows | `runs/routing.rst`, `runs/signoff.rst` | 62beafb (sixth run), ea89c01 (sign-off) |
-| Reorder loop in one cycle | no exception, report at both corners | 1,110 endpoints, worst setup +173.5 ps (slow) / +653.6 ps (fast), hold +67.8 / +29.3 ps, no exception (`make report-reorder-loop` on the final database with extracted parasitics) | `runs/routing.rst` | 4a03397, 5424e75 |
-| Size | about 50,000 placed cells | 121,204 synthesized; 135,680 placed at global route, with about 2,500 clock-tree buffers and 9,900 hold buffers | `runs/routing.rst` | ea89c01 |
+| Core clock at the slow corner | 1.25 ns | sign-off (third run): setup +27.6 ps in `func` at SS on the sixth run's trial route (routed ECO not applied; the SRAMs' timing views are typical only). OpenROAD's extraction on the same database (`make timing`, SPEF read back): +27.60 ps | `runs/signoff.rst`, `runs/routing.rst` | 62beafb (flow and run) |
+| Hold | no violation | sign-off (third run): -16.7 ps at SS and -6.3 ps at TT (`scan_in[6]` to a scan input, 2 endpoints) and -16.1 ps at FF (9 endpoints, `u_front.u_gather` to `u_front.u_reorder`), in `func` and `shift`; routed ECO not applied | `runs/signoff.rst` | 62beafb |
+| Detailed routing | no violation | 4,806 router violations after two iterations (sixth run: narrow M3 patches, screen over the reorder buffer; 7,624 in the fifth run before them); sign-off (third run): 172 shorts, 7 DRC rules failing in the sampled windows | `runs/routing.rst`, `runs/signoff.rst` | 62beafb |
+| Reorder loop in one cycle | no exception, report at both corners | 1,110 endpoints, worst setup +179.7 ps (slow) / +649.1 ps (fast), hold +68.7 / +29.7 ps, no exception (`make report-reorder-loop` on the final database with extracted parasitics) | `runs/signoff.rst` | 62beafb |
+| Size | about 50,000 placed cells | 121,204 synthesized; 135,482 placed at global route (sixth run), with about 2,500 clock-tree buffers and 9,700 hold buffers | `runs/routing.rst` | 62beafb |
 | Throughput at N = 4 (`bench_cycles_per_pixel`) | at most 6.0 | 5.437 | `runs/lanes.rst` | 48a220e |
 | Issue rate under back-to-back fills (`bench_issues_per_cycle`) | at least 1.0 | 1.0 (16 issues in 16 cycles) | `runs/lanes.rst` | 48a220e |
-| SLVT share | at most 25% | 11.48% of the logic cells (15,581 of 135,680) on the final database (`make check-vt`) | `runs/signoff.rst` | ea89c01 |
+| SLVT share | at most 25% | 11.50% of the logic cells (15,583 of 135,482) on the final database (`make check-vt`) | `runs/signoff.rst` | 62beafb |
 | Outline | 1.6:1 at 56% starting utilization | 252.8 x 157.7 um core from the synthesized area, frozen | `runs/placement_lanes3.rst` | b33f1b0 |
-| Static IR drop | at most 2% a rail | 0.54% on VDD (3.78 mV) and 0.55% on VSS (3.87 mV) at sign-off, at the workload's 78.0 mW at the typical corner, on the sparser grid (M5 at 2.7 um, one-cut stacks); 8.32% (VDD) is the placement estimate at the slow corner with a uniform activity of 0.2 | `runs/power_grid.rst`, `runs/signoff.rst` | ea89c01 |
+| Static IR drop | at most 2% a rail | 0.54% on VDD (3.79 mV) and 3.87 mV on VSS at sign-off (third run), at the workload's 78.1 mW at the typical corner, on the sparser grid (M5 at 2.7 um, one-cut stacks, M3 patches on the track); 8.32% (VDD) is the placement estimate at the slow corner with a uniform activity of 0.2 | `runs/power_grid.rst`, `runs/signoff.rst` | 62beafb |
 | Coverage | 90% of lines and branches | 100% of 1,296 lines and 604 branches, 4 exclusions | `doc/verification.rst` | 7c5bd1c |
 
 ## What is closed and what is open
@@ -44,13 +44,11 @@ the testbench (eleven runs, all passing, with full coverage and the mutant bar m
 constraints for `func` and `shift`, and the flow from synthesis through clock trees, timing
 repair at both corners, global routing with no overflow, detailed routing, fill, the final
 database, the GDS, routed timing and the hand-off views. `signoff run signoff/aiu.toml` ran
-in both modes at SS, TT and FF on the routed database of the fourth run's trial route (flow and
-run of commit ea89c01; `runs/signoff.rst`), until the machine was shut down before its end: lock, size, structure, design, equiv, grid,
-coverage, bench, crossings, gatesim, placement, power, rtl, mutants, parasitics, corners, ir and
-macros pass; `lvs`, `drc`, `electrical` and `slack` fail. `clocks`, `sdc`,
-`constrained`, `exceptions`, `routing` and `goals` had not reported, so they are not known on
-this database; in the first run, on the third run's trial route, `sdc`, `constrained`,
-`exceptions` and `goals` passed and `clocks` and `routing` failed. The project's own checks passed on the same database, each with its fault:
+in both modes at SS, TT and FF on the routed database of the sixth run's trial route (flow of
+commit 62beafb, two router iterations, routed ECO not applied; third run in `runs/signoff.rst`):
+lock, size, structure, design, placement, equiv, grid, bench, crossings, coverage, rtl,
+parasitics, corners, macros, gatesim, power, constrained, exceptions, sdc, ir and mutants pass;
+`lvs`, `electrical`, `slack`, `drc` and `clocks` are open (rows of `signoff/pending`). The project's own checks passed on the same database, each with its fault:
 floorplan and scan targets, SLVT share, the reorder loop at both corners on extracted
 parasitics, the four-state reset simulation and the scan flush of every chain of the final
 netlist. `make ci` passed on a clean clone of commit 62beafb with an empty HOME (10 passed, 0
@@ -67,25 +65,25 @@ Open (each sign-off failure is a row of `signoff/pending`):
   then left 4,806 violations after two iterations, against 7,624 in the fifth run, with the
   markers against the supply down from 2,082 to 164 and those in the hot spot between the tile
   SRAMs from 1,968 to 557. What remains is mostly M2 end-of-line keep-outs between signal wires,
-  spread over the core (`runs/routing.rst`). The sign-off figures below are from the second run,
-  on the fourth run's trial route (flow of commit ea89c01): `lvs` (233 shorts) and `drc` (6 rules
-  in the sampled windows) fail, and `routing` failed in the first run (13,788 violations by the
-  check's count; not reported in the second). A sign-off run of the sixth run's trial route was
-  started at the time of commit 725680b; its figures are not in this commit.
+  spread over the core (`runs/routing.rst`). Sign-off (third run, on this route): `lvs` has 172
+  shorts (233 in the second run), VDD and VSS to signal nets among them, and `drc` 7 rules in the
+  sampled windows (68 M4.S.2 and 15 V4 spacing the most).
 - The routed ECO (`flow/eco.tcl`) ran on the design for the first time in the sixth run and went
   wrong: its extraction and repair worked (hold -16.06 ps mended with 34 buffers, 6 slew misses
   with 10), but its detailed router, in the same session as the extraction, counted 2.7 million
   violations and was stopped. On the platform's example design an extraction ahead of the router
-  broke the route in the same way. Commit 725680b extracts in a session of its own; that form has
-  not run on the design yet. The hold repair also took setup from +27.6 to -2.4 ps (OpenROAD's
-  extraction).
-- `slack` and `electrical` in the second sign-off run, with the routed ECO passed over (`ECO=off`):
-  setup -33.2 ps at SS on two paths into the vertex SRAMs' address, hold -7.5 ps at FF on nine
-  scan inputs in `u_front.u_operands`, and 42 pins up to 0.344 ns of slew against 0.32.
-- `clocks` failed in the first run: 85.9 ps of clock slew at TT (limit 60) at 13 pins of one
-  gated branch in `u_back.u_attributes.g_scalar[8]`, whose six sinks lie 180 to 233 um from
-  their driver. The flow has not changed the tree for it, and the second run did not reach the
-  check.
+  broke the route in the same way. Commit 725680b extracts in a session of its own; its scripts,
+  run by hand on the same database, gave the same repair and a router at 1,748 violations at 30%
+  of its first iteration, and were stopped there for memory beside the sign-off run, so the ECO
+  has not yet produced a database. The hold repair also took setup from +27.6 to -2.4 ps
+  (OpenROAD's extraction).
+- `slack` and `electrical` in the third sign-off run, with the routed ECO not applied: setup
+  passes (+27.6 ps at SS), hold misses by 16.7 ps at SS and 6.3 ps at TT (`scan_in[6]` to a scan
+  input, 2 endpoints) and by 16.1 ps at FF (9 endpoints into `u_front.u_reorder`), and 20 pins
+  have up to 0.335 ns of slew against 0.32.
+- `clocks`: 66.2 ps of clock slew at TT (limit 60) at 14 pins of the gated branch of
+  `u_back.u_attributes.g_scalar[9]` (85.9 ps at `g_scalar[8]` in the first run): a gated leaf
+  whose sinks lie far from their driver. The flow has not changed the tree for it.
 - `make signoff` has not run to its end with the default 64 router iterations. On an empty
   build folder (a replaced machine) it rebuilt every stage to global routing in about two hours,
   and its detailed route was stopped in the second iteration, where the router's memory (47.8 GB

@@ -48,7 +48,8 @@ in both modes at SS, TT and FF on the routed database of the sixth run's trial r
 commit 62beafb, two router iterations, routed ECO not applied; third run in `runs/signoff.rst`):
 lock, size, structure, design, placement, equiv, grid, bench, crossings, coverage, rtl,
 parasitics, corners, macros, gatesim, power, constrained, exceptions, sdc, ir and mutants pass;
-`lvs`, `electrical`, `slack`, `drc` and `clocks` are open (rows of `signoff/pending`). The project's own checks passed on the same database, each with its fault:
+`lvs`, `electrical`, `slack`, `drc`, `clocks` and `routing` are open (rows of `signoff/pending`),
+so the verdict is SIGNOFF OPEN. The project's own checks passed on the same database, each with its fault:
 floorplan and scan targets, SLVT share, the reorder loop at both corners on extracted
 parasitics, the four-state reset simulation and the scan flush of every chain of the final
 netlist. `make ci` passed on a clean clone of commit 62beafb with an empty HOME (10 passed, 0
@@ -67,7 +68,8 @@ Open (each sign-off failure is a row of `signoff/pending`):
   SRAMs from 1,968 to 557. What remains is mostly M2 end-of-line keep-outs between signal wires,
   spread over the core (`runs/routing.rst`). Sign-off (third run, on this route): `lvs` has 172
   shorts (233 in the second run), VDD and VSS to signal nets among them, and `drc` 7 rules in the
-  sampled windows (68 M4.S.2 and 15 V4 spacing the most).
+  sampled windows (68 M4.S.2 and 15 V4 spacing the most), and `routing` 28 of 32 items
+  (3,296 violations in its list, 13,788 in the first run).
 - The routed ECO (`flow/eco.tcl`) ran on the design for the first time in the sixth run and went
   wrong: its extraction and repair worked (hold -16.06 ps mended with 34 buffers, 6 slew misses
   with 10), but its detailed router, in the same session as the extraction, counted 2.7 million

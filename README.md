@@ -55,7 +55,9 @@ parasitics, the four-state reset simulation and the scan flush of every chain of
 netlist. `make ci` passed on a clean clone of commit 62beafb with an empty HOME (10 passed, 0
 failed), run at the lowest priority beside the sixth run's detailed router, which stretched it to
 about two hours (the mutants alone took 7,370 s; about 28 minutes beside a flow run on eight
-threads at commit 2a89d31). The later commits change only the routed ECO and the records.
+threads at commit 2a89d31). It passed again on a clean clone of commit 23449af, whose later
+changes are the routed ECO and the records, with an empty HOME and the machine otherwise idle
+(10 passed, 0 failed, about 37 minutes).
 
 Open (each sign-off failure is a row of `signoff/pending`):
 

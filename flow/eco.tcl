@@ -1,4 +1,9 @@
-# Timing ECO on the routed database
+# Timing ECO on the routed database, and the end of detailed routing
+#
+# The route stage runs the router's first passes, which route every net (flow/route.tcl). This
+# stage repairs timing on the extracted wires, takes up the nets that the repair changed, and
+# then lets the router work on its violations alone until none is left or ECO_ROUTE_STEPS passes
+# have run. With ECO=off the repair is left out and only the route is finished.
 
 source $::env(FLOW_DIR)/settings.tcl
 read_db $::env(INPUT)
@@ -9,16 +14,7 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 set block [ord::get_db_block]
-
-# annotate the routed wires at both corners
-# The kit has one set of extraction rules, so both corners read the same SPEF. It comes from
-# flow/extract.tcl in a session of its own, since the router goes wrong after an extraction in
-# its session.
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(SPEF)
-}
-report_worst_slack -max
-report_worst_slack -min
+set repair [expr {$::env(ECO) ne "off"}]
 
 # note every cell's place and master
 proc cell_state {} {
@@ -28,43 +24,131 @@ proc cell_state {} {
   }
   return $state
 }
+
+# the worst input slew at the sinks of each buffered clock net, slowest first
+# A leaf buffer of the tree can stand far from the registers that it drives (the tree builder
+# places the buffers of a gated branch near its gate), and sign-off found the clock slew over its
+# limit at such sinks (runs/signoff.rst).
+proc clock_net_slews {} {
+  set rows {}
+  foreach net [get_nets -hierarchical *] {
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "CLOCK"} continue
+    set driver NULL
+    set sinks {}
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net] {
+      set iterm [sta::sta_to_db_pin $pin]
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} {
+        if {[string match BUF* [$master getName]]} { set driver [$iterm getInst] }
+        continue
+      }
+      lappend sinks $iterm
+      # a register's or clock gate's clock pin, not a buffer of the tree
+      if {[string match BUF* [$master getName]]} continue
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} { set worst $slew }
+    }
+    if {$driver eq "NULL" || [llength $sinks] == 0} continue
+    lappend rows [list $worst $db_net $driver $sinks]
+  }
+  return [lsort -real -decreasing -index 0 $rows]
+}
+
+# move a buffer to the middle of its sinks
+proc move_to_sinks {inst sinks} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set count [llength $sinks]
+  set box [$inst getBBox]
+  set x [expr {$sum_x / $count - ([$box xMax] - [$box xMin]) / 2}]
+  set y [expr {$sum_y / $count - ([$box yMax] - [$box yMin]) / 2}]
+  $inst setLocation $x $y
+}
+
+if {$repair} {
+  # annotate the routed wires at both corners
+  # The kit has one set of extraction rules, so both corners read the same SPEF. It comes from
+  # flow/extract.tcl in a session of its own, since the router goes wrong after an extraction in
+  # its session.
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(SPEF)
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
 remove_fillers
 set before [cell_state]
-
-# repair slew, capacitance, setup and then hold, with the test inputs free
-# Sign-off judges the slew of the scan_en and scan_mode nets in both modes, and their own paths
-# are left out, since they are constant in both sign-off modes. repair_design on the extracted
-# wires mends the slew and capacitance misses that estimates at global routing did not show
-# (runs/signoff.rst). Pin swaps, clones and removed buffers would change nets whose cells stay
-# put, so setup repair is kept to moves that the unrouting below can follow.
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports scan_mode]
-set_false_path -from [get_ports {scan_en scan_mode}]
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-source $::env(FLOW_DIR)/reset_hold.tcl
-repair_timing -hold -hold_margin 5 -allow_setup_violations
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_worst_slack -max
-report_worst_slack -min
 
-# legalise the new and resized cells alone
-# Every cell that repair left where it was is locked, so that legalisation moves only the new
-# and resized ones and the routes of the rest stay as they are.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  if {[dict get $before $name] ne [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-puts "eco: [llength $locked] cells locked during legalisation"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+if {$repair} {
+  # move the leaf buffers of the slowest clock nets to their sinks
+  # The slew is read at the slow corner on this extraction. Where sign-off read 66.2 ps at the
+  # typical corner against its limit of 60 (g_scalar[9]'s gated branch), this reads 70.2 ps, so
+  # 50 ps here leaves about a fifth in hand (runs/routing.rst, seventh run).
+  set clock_slew_limit 50.0
+  set moved 0
+  set listed 0
+  foreach row [clock_net_slews] {
+    lassign $row slew net inst sinks
+    if {$listed < 5 || $slew > $clock_slew_limit} {
+      puts [format "eco: clock net %s, sink slew %.1f ps at the slow corner, from %s" \
+        [$net getName] $slew [$inst getName]]
+      incr listed
+    }
+    if {$slew <= $clock_slew_limit} continue
+    move_to_sinks $inst $sinks
+    incr moved
+  }
+  puts "eco: $moved clock buffers moved to their sinks"
+
+  # repair slew, capacitance, setup and then hold, with the test inputs free
+  # Sign-off judges the slew of the scan_en and scan_mode nets in both modes, and their own paths
+  # are left out, since they are constant in both sign-off modes. repair_design on the extracted
+  # wires mends the slew and capacitance misses that estimates at global routing did not show
+  # (runs/signoff.rst). Pin swaps, clones and removed buffers would change nets whose cells stay
+  # put, so setup repair is kept to moves that the unrouting below can follow.
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports scan_mode]
+  set_false_path -from [get_ports {scan_en scan_mode}]
+  repair_design
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  source $::env(FLOW_DIR)/reset_hold.tcl
+  repair_timing -hold -hold_margin 5 -allow_setup_violations
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+  # slack in the functional mode again
+  # With the test inputs free, the crossing bounds of u_control's counters read a few ps short
+  # of setup through the test clock paths, which the functional mode holds constant.
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_mode]
+  report_worst_slack -max
+  report_worst_slack -min
+
+  # legalise the new, moved and resized cells alone
+  # Every cell that repair left where it was is locked, so that legalisation moves only the new
+  # and resized ones and the routes of the rest stay as they are.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    if {[dict get $before $name] ne [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  puts "eco: [llength $locked] cells locked during legalisation"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # unroute every net of a new, moved or resized cell
@@ -86,12 +170,15 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 
-# route the changed nets and fill again
-# ROUTE_ITERATIONS bounds the router here as in the route stage: on a route that still has
-# violations, the router would otherwise go on with them too.
+# finish the route
+# The router starts from the wires in the database. A first incremental pass routes the nets
+# that have none and counts the violations; the later passes rip up and reroute only the
+# regions with a violation, at costs that rise every seven passes as the router's own later
+# iterations do. Each pass prints its count, and the route ends at zero or after
+# ECO_ROUTE_STEPS passes, with what is left in the database and in the report.
 # The router can stop with DRT-1231 (a pin with no access point) on a net next to the changed
 # ones. The wires of every net on the cells that the message names are then taken up too, and the
-# router runs again, at most three times.
+# router starts again, at most three times.
 proc unroute_named {message} {
   set block [ord::get_db_block]
   set count 0
@@ -107,17 +194,37 @@ proc unroute_named {message} {
   }
   return $count
 }
-if {[dict size $touched] == 0} {
-  puts "eco: no net changed, so nothing is routed again"
-} else {
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -drc_report_iter_step 1 -verbose 1 \
-      -droute_end_iter $::env(ROUTE_ITERATIONS)} message]} break
-    if {$attempt >= 3 || ![string match *DRT-1231* $message]} { error $message }
-    puts "eco: routing attempt $attempt stopped: $message"
-    puts "eco: [unroute_named $message] more nets to route again"
+proc finish_route {steps report} {
+  set start [clock seconds]
+  detailed_route -single_step_dr -output_drc $report -verbose 1
+  # size, offset, maze iterations, DRC cost, marker cost, fixed-shape cost, marker decay,
+  # rip-up mode (3 incremental, 0 the regions with a violation), follow the guides
+  drt::step_dr 7 0 3 8 0 8 0.95 3 true
+  set count [drt::detailed_route_num_drvs]
+  puts "eco: route pass 0 (incremental): $count violations, [expr {[clock seconds] - $start}] s"
+  set pass 0
+  foreach {drc marker fixed decay maze} {8 32 8 0.95 8  16 64 16 0.9 8  32 128 32 0.9 16
+      64 256 64 0.85 16  64 512 128 0.8 32  64 1024 256 0.8 32} {
+    foreach offset {0 -1 -2 -3 -4 -5 -6} {
+      if {$count == 0 || $pass >= $steps} break
+      incr pass
+      drt::step_dr 7 $offset $maze $drc $marker $fixed $decay 0 false
+      set count [drt::detailed_route_num_drvs]
+      puts "eco: route pass $pass (offset $offset, costs $drc $marker $fixed): $count violations, [expr {[clock seconds] - $start}] s"
+    }
   }
+  drt::step_end
+  puts "eco: route finished after $pass passes with $count violations, [expr {[clock seconds] - $start}] s"
 }
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {finish_route $::env(ECO_ROUTE_STEPS) $::env(REPORT_DIR)/eco_drc.rpt} message]} break
+  if {$attempt >= 3 || ![string match *DRT-1231* $message]} { error $message }
+  puts "eco: routing attempt $attempt stopped: $message"
+  puts "eco: [unroute_named $message] more nets to route again"
+}
+check_antennas
+
+# fill the rows
 set fillers {}
 foreach cell $fill_cells {
   foreach vt {L R SL} {

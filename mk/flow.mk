@@ -4,14 +4,15 @@ FLOW_OUT ?= $(BUILD)/aiu
 FLOW_THREADS ?= 8
 # detailed routing is bound by memory (about 47 GB at 136,000 cells), not by threads
 ROUTE_THREADS ?= 14
-# the detailed router's iterations (64, its own default, to converge; fewer for a trial)
-ROUTE_ITERATIONS ?= 64
-# the router's iterations in the routed ECO, the route stage's by default
-ECO_ROUTE_ITERATIONS ?= $(ROUTE_ITERATIONS)
+# the route stage's router iterations: the first two, which route every net (its own default of 64
+# would go on to the end); the ECO stage then finishes the route in passes over the violations
+ROUTE_ITERATIONS ?= 1
+# the most passes over the violations in the ECO stage
+ECO_ROUTE_STEPS ?= 42
 # The router grew to the machine's 47 GB under glibc's allocator, and swapping then doubled its
 # time an iteration, so it runs on jemalloc (Debian's libjemalloc2; runs/routing.rst).
 ROUTE_ALLOCATOR ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
-# ECO=off passes the routed database to the final stage without the routed ECO
+# ECO=off leaves out the ECO's timing repair; the route is finished all the same
 ECO ?= on
 PYTHON_EXE ?= python3
 ORFS_WORK := $(FLOW_OUT)/orfs
@@ -141,15 +142,14 @@ $(ROUTED_ODB): $(GRT_ODB) FORCE
 	  grep -E "Number of violations|Total wire length" $(FLOW_OUT)/route.log | tail -2,\
 	  iterations $(ROUTE_ITERATIONS))
 
-# timing repair on the routed wires, with the changed nets routed again
+# timing repair on the routed wires, and the end of the route
 $(ECO_ODB): $(ROUTED_ODB) FORCE
 	$(call stage,$(ROUTED_ODB) flow/extract.tcl flow/eco.tcl flow/reset_hold.tcl $(FLOW_SETTINGS) $(FUNC_SDC),\
-	  if [ "$(ECO)" = off ]; then cp $(ROUTED_ODB) $@; echo "flow: ECO=off so the routed database is passed on"; else \
 	  mkdir -p $(FLOW_REPORTS) && $(ROUTE_ALLOCATOR_CHECK) && \
-	  INPUT=$(ROUTED_ODB) SPEF=$(FLOW_REPORTS)/eco_routed.spef $(OPENROAD_RUN) flow/extract.tcl > $(FLOW_OUT)/eco_extract.log 2>&1 && \
-	  SPEF=$(FLOW_REPORTS)/eco_routed.spef ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) INPUT=$(ROUTED_ODB) OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_ROUTE) flow/eco.tcl > $(FLOW_OUT)/eco.log 2>&1 && \
-	  grep -E "^eco:|^worst slack|Number of violations" $(FLOW_OUT)/eco.log; fi,\
-	  eco $(ECO) iterations $(ECO_ROUTE_ITERATIONS))
+	  { [ "$(ECO)" = off ] || INPUT=$(ROUTED_ODB) SPEF=$(FLOW_REPORTS)/eco_routed.spef $(OPENROAD_RUN) flow/extract.tcl > $(FLOW_OUT)/eco_extract.log 2>&1; } && \
+	  ECO=$(ECO) SPEF=$(FLOW_REPORTS)/eco_routed.spef ECO_ROUTE_STEPS=$(ECO_ROUTE_STEPS) INPUT=$(ROUTED_ODB) OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_ROUTE) flow/eco.tcl > $(FLOW_OUT)/eco.log 2>&1 && \
+	  grep -E "^eco:|^worst slack" $(FLOW_OUT)/eco.log,\
+	  eco $(ECO) steps $(ECO_ROUTE_STEPS))
 
 # final database, DEF and netlists
 $(FINAL_ODB): $(ECO_ODB) FORCE

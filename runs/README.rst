@@ -172,6 +172,24 @@ extracted ones after it. Area is the cell area, macros left out.
      - 0 (32.89%)
      - 4,806 router violations; 172 shorts and 7 DRC rules at sign-off
      - 26,015 (global route)
+   * - ``routing.rst``, seventh run (ECO stage on the sixth run's route), lost in its fifth router pass
+     - 3
+     - routed ECO (not finished)
+     - +27.60 (OpenROAD extraction, func, after repair)
+     - 0
+     - +5.36 ps (OpenROAD extraction, func, after repair, before the reroute)
+     - 0 (32.89%)
+     - 4,952 after the incremental pass, 308, 34 and 5 after the next three
+     - 26,015 (global route)
+   * - ``routing.rst``, eighth run (empty build folder, replaced machine)
+     - 3
+     - routed ECO: route finished, 0 router and 0 antenna violations (no final database or sign-off yet)
+     - +27.60 (OpenROAD extraction, func, after repair)
+     - 0
+     - +5.36 ps (OpenROAD extraction, func, after repair, before the reroute)
+     - 0 (32.89%)
+     - 37,255 and 4,806 in the route stage; 4,952, 308, 34, 5, 2, 2 and 0 in the ECO stage
+     - 26,015 (global route)
 
 Bench figures (``signoff run signoff/aiu.toml --only design,bench``) and the lane decision are in
 ``lanes.rst``. ``placed.png`` is the placed layout of ``placement_lanes3.rst`` (commit b33f1b0), and

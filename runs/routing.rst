@@ -516,3 +516,112 @@ the session had (setup +27.60 ps, hold -16.06 ps before repair; -2.43 and +5.36 
 and the router's first iteration stood at 1,748 violations at 30%, where the route's own first
 iteration had stood at 6,678 and the failed ECO at 1,677,686. With the sign-off run it filled the
 machine's memory and pushed 8.5 GB to swap, so it was stopped there, after 26 minutes of routing.
+
+Seventh run: the ECO stage finishes the route
+---------------------------------------------
+
+Commit 9ef7fea changed the ECO stage (``flow/eco.tcl``) in three ways and ran it (``make eco``, 14
+router threads, jemalloc) on the sixth run's routed database (flow of commit 62beafb,
+``ROUTE_ITERATIONS=1``, 4,806 violations):
+
+- The route is finished in the ECO stage by the router's single-step passes
+  (``detailed_route -single_step_dr``, then ``drt::step_dr``): one incremental pass, which keeps
+  the wires in the database and routes the nets that have none, then passes that rip up and
+  reroute only the regions with a violation, at costs that rise every seven passes, until none
+  is left or ``ECO_ROUTE_STEPS`` (42) passes have run.
+- The leaf buffers of clock nets whose register or clock-gate sinks see more than 50 ps of slew
+  at the slow corner are moved to the middle of their sinks. The third sign-off run read 66.2 ps
+  at the typical corner at ``g_scalar[9]``'s gated branch, where this extraction reads 70.2 ps at
+  the slow corner.
+- Slack is read again in the functional mode after repair.
+
+The stage's log, read while it ran:
+
+.. code-block:: text
+
+   worst slack max 27.60                     (functional mode, before repair)
+   worst slack min -16.06
+   eco: 8 clock buffers moved to their sinks (slew 70.3, 70.2, 64.3, 62.1, 61.0, 58.6, 54.6 and 50.8 ps)
+   [INFO RSZ-0034] Found 6 slew violations.       (10 buffers)
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0046] Found 32 endpoints with hold violations.   (34 hold buffers)
+   worst slack max 27.60                     (functional mode, after repair, before the reroute)
+   worst slack min 5.36
+   eco: 135474 cells locked during legalisation
+   eco: 96 nets to route again
+   pin access: 6 min 41 s
+   eco: route pass 0 (incremental): 4952 violations, 4149 s     (peak 44.6 GB)
+   eco: route pass 1: 308 violations, 7624 s
+   eco: route pass 2: 34 violations, 9197 s
+   eco: route pass 3: 5 violations, 10525 s
+
+The setup slack of -2.43 ps that the sixth run's ECO read after repair was not the hold repair's
+cost: it was read with the case analysis on ``scan_en`` and ``scan_mode`` taken off for repair,
+and the paths behind it are the bounded crossings into ``u_control``'s counters
+(``perf_issues[8]`` to ``[12]``) through the test clock paths. Read in the functional mode, with
+both inputs held at 0 as the constraints hold them, setup stays at +27.60 ps after repair. The
+worst hold endpoint before repair (-16.06 ps, ``u_gather.write_slot[3]`` into the reorder
+buffer's ``g_entry[10].g_group[3].group_slot[3]``) has +978 ps of setup slack on the same path.
+
+In this run each pass took at least about 20 minutes, with 4,952 markers (58 min) or with 34
+(22 min), and from the route stage's two iterations to five violations took 2 h 55 min in the
+ECO stage, after 2 h 27 min of the route stage. The eighth run, on the replaced machine, took
+the same passes in less time and its short passes in 6 to 10 minutes.
+
+The session ended during the fifth pass, and the machine was replaced with it: the databases,
+the logs and the SPEF of this run are lost, so the figures above are those read from the log
+while the run went on, and no sign-off run was made on this route. The eighth run rebuilds
+every stage from an empty build folder on commit 9ef7fea's flow.
+
+Eighth run: every stage again on the replaced machine
+-----------------------------------------------------
+
+The build folder was empty on the replaced machine, so ``make route`` and then ``make eco``
+rebuilt every stage on commit 9ef7fea's flow (eight threads, 14 for the router), with the machine
+otherwise idle but for the CI test command (``.ci/run`` on a clean clone, at the lowest priority,
+during the ECO stage):
+
+.. code-block:: text
+
+   flow: build/aiu/synth.v took 441 s          121,204 cells
+   flow: build/aiu/floorplan.odb took 36 s
+   flow: build/aiu/power.odb took 174 s
+   flow: build/aiu/global.odb took 91 s
+   flow: build/aiu/placed.odb took 508 s       wns 70.1 ps, tns 0.0 ps
+   flow: build/aiu/tree.odb took 107 s
+   flow: build/aiu/cts.odb took 483 s          worst slack max 36.13, min 11.26
+   flow: build/aiu/grt.odb took 1260 s         0 overflow (32.89%), 135,482 cells,
+                                               worst slack max 9.43, min -12.40
+   flow: build/aiu/routed.odb took 6369 s      37,255 violations after the first iteration
+                                               (45 min 39 s), 4,806 after the second (51 min 51 s)
+
+Every figure up to the routed database is the sixth run's (the placement, tree and repair are
+deterministic at these thread counts); the router took 106 minutes where it took 140 beside the
+CI test command in the sixth run. The ECO stage's extraction, clock buffer moves and repair gave
+the seventh run's figures line for line (8 buffers moved, 10 slew and 34 hold buffers, setup
++27.60 ps and hold +5.36 ps in the functional mode, 96 nets to route again), and its passes:
+
+.. code-block:: text
+
+   pin access: 7 min 34 s
+   eco: route pass 0 (incremental): 4952 violations, 3071 s      (42 min 26 s, peak 44.7 GB)
+   eco: route pass 1 (offset 0, costs 8 32 8): 308 violations, 5403 s     (38 min 51 s)
+   eco: route pass 2 (offset -1, costs 8 32 8): 34 violations, 6325 s
+   eco: route pass 3 (offset -2, costs 8 32 8): 5 violations, 7368 s
+   eco: route pass 4 (offset -3, costs 8 32 8): 2 violations, 7746 s
+   eco: route pass 5 (offset -4, costs 8 32 8): 2 violations, 7746 s
+   eco: route pass 6 (offset -5, costs 8 32 8): 0 violations, 8339 s
+   eco: route finished after 6 passes with 0 violations, 8342 s
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+   flow: build/aiu/eco.odb took 8883 s
+
+The route is finished: no router violation and no antenna violation in ``build/aiu/eco.odb``,
+2 h 28 min after the ECO stage started, whose route took 2 h 19 min of it. Within a pass the
+router's progress lines show the time spent mostly where a batch of regions ends (at 30%, 60% and
+100%), not spread over the regions with markers: pass 2 stood at 20% after 71 s and at 30% after
+5 min 19 s.
+
+The session reached its end soon after this stage: the final database, the GDS and a sign-off
+run on this route were not made, so the routed picture in the README is still the sixth run's
+trial route, and every row of ``signoff/pending`` still gives the third sign-off run's figures.

@@ -26,7 +26,7 @@ section Floorplan derives.
 |---|---|---|---|---|
 | Core clock at the slow corner | 1.25 ns | sign-off (third run): setup +27.6 ps in `func` at SS on the sixth run's trial route (routed ECO not applied; the SRAMs' timing views are typical only). OpenROAD's extraction on the same database (`make timing`, SPEF read back): +27.60 ps | `runs/signoff.rst`, `runs/routing.rst` | 62beafb (flow and run) |
 | Hold | no violation | sign-off (third run): -16.7 ps at SS and -6.3 ps at TT (`scan_in[6]` to a scan input, 2 endpoints) and -16.1 ps at FF (9 endpoints, `u_front.u_gather` to `u_front.u_reorder`), in `func` and `shift`; routed ECO not applied | `runs/signoff.rst` | 62beafb |
-| Detailed routing | no violation | 4,806 router violations after two iterations (sixth run: narrow M3 patches, screen over the reorder buffer; 7,624 in the fifth run before them); sign-off (third run): 172 shorts, 7 DRC rules failing in the sampled windows | `runs/routing.rst`, `runs/signoff.rst` | 62beafb |
+| Detailed routing | no violation | 0 router and 0 antenna violations after the ECO stage's passes (eighth run, not yet read by sign-off); sign-off (third run, on the sixth run's trial route of 4,806 router violations): 172 shorts, 7 DRC rules failing in the sampled windows | `runs/routing.rst`, `runs/signoff.rst` | 9ef7fea (eighth run), 62beafb (sign-off) |
 | Reorder loop in one cycle | no exception, report at both corners | 1,110 endpoints, worst setup +179.7 ps (slow) / +649.1 ps (fast), hold +68.7 / +29.7 ps, no exception (`make report-reorder-loop` on the final database with extracted parasitics) | `runs/signoff.rst` | 62beafb |
 | Size | about 50,000 placed cells | 121,204 synthesized; 135,482 placed at global route (sixth run), with about 2,500 clock-tree buffers and 9,700 hold buffers | `runs/routing.rst` | 62beafb |
 | Throughput at N = 4 (`bench_cycles_per_pixel`) | at most 6.0 | 5.437 | `runs/lanes.rst` | 48a220e |
@@ -55,9 +55,10 @@ parasitics, the four-state reset simulation and the scan flush of every chain of
 netlist. `make ci` passed on a clean clone of commit 62beafb with an empty HOME (10 passed, 0
 failed), run at the lowest priority beside the sixth run's detailed router, which stretched it to
 about two hours (the mutants alone took 7,370 s; about 28 minutes beside a flow run on eight
-threads at commit 2a89d31). It passed again on a clean clone of commit 23449af, whose later
-changes are the routed ECO and the records, with an empty HOME and the machine otherwise idle
-(10 passed, 0 failed, about 37 minutes).
+threads at commit 2a89d31). It passed again on a clean clone of commit 23449af with the machine
+otherwise idle (10 passed, 0 failed, about 37 minutes), and on a clean clone of commit 9ef7fea on
+the replaced machine, with an empty HOME, at the lowest priority beside the eighth run's ECO stage
+(10 passed, 0 failed, about 41 minutes).
 
 Open (each sign-off failure is a row of `signoff/pending`):
 
@@ -72,15 +73,15 @@ Open (each sign-off failure is a row of `signoff/pending`):
   shorts (233 in the second run), VDD and VSS to signal nets among them, and `drc` 7 rules in the
   sampled windows (68 M4.S.2 and 15 V4 spacing the most), and `routing` 28 of 32 items
   (3,296 violations in its list, 13,788 in the first run).
-- The routed ECO (`flow/eco.tcl`) ran on the design for the first time in the sixth run and went
-  wrong: its extraction and repair worked (hold -16.06 ps mended with 34 buffers, 6 slew misses
-  with 10), but its detailed router, in the same session as the extraction, counted 2.7 million
-  violations and was stopped. On the platform's example design an extraction ahead of the router
-  broke the route in the same way. Commit 725680b extracts in a session of its own; its scripts,
-  run by hand on the same database, gave the same repair and a router at 1,748 violations at 30%
-  of its first iteration, and were stopped there for memory beside the sign-off run, so the ECO
-  has not yet produced a database. The hold repair also took setup from +27.6 to -2.4 ps
-  (OpenROAD's extraction).
+- The route is finished but not yet signed off. Since commit 9ef7fea the ECO stage repairs
+  timing on the extracted wires and then finishes the route itself, in the router's passes over
+  its violations. In the eighth run (every stage rebuilt on the replaced machine, flow of commit
+  9ef7fea) its repair took hold from -16.06 to +5.36 ps with setup at +27.60 ps in the functional
+  mode (OpenROAD's extraction, before the reroute), moved 8 clock leaf buffers to their sinks,
+  and its passes took the route from 4,952 violations to none, with no antenna violation, in
+  2 h 19 min (`runs/routing.rst`). The session ended before the final database, the GDS and a
+  sign-off run on this route, so the sign-off figures below are still the third run's, on the
+  sixth run's trial route.
 - `slack` and `electrical` in the third sign-off run, with the routed ECO not applied: setup
   passes (+27.6 ps at SS), hold misses by 16.7 ps at SS and 6.3 ps at TT (`scan_in[6]` to a scan
   input, 2 endpoints) and by 16.1 ps at FF (9 endpoints into `u_front.u_reorder`), and 20 pins
@@ -88,14 +89,10 @@ Open (each sign-off failure is a row of `signoff/pending`):
 - `clocks`: 66.2 ps of clock slew at TT (limit 60) at 14 pins of the gated branch of
   `u_back.u_attributes.g_scalar[9]` (85.9 ps at `g_scalar[8]` in the first run): a gated leaf
   whose sinks lie far from their driver. The flow has not changed the tree for it.
-- `make signoff` has not run to its end with the default 64 router iterations. On an empty
-  build folder (a replaced machine) it rebuilt every stage to global routing in about two hours,
-  and its detailed route was stopped in the second iteration, where the router's memory (47.8 GB
-  under glibc) had filled the machine and it swapped. The route and ECO stages now preload
-  jemalloc, which gave the same first iteration at a peak of 39.9 GB and no swap, for a fifth
-  more CPU time, and a second iteration with 7,624 violations in 81 minutes (`runs/routing.rst`,
-  fifth run). At 60 to 80 minutes an iteration on this machine, a route to zero does not end
-  within one session, and the route was stopped there.
+- `make signoff` has not run to its end in one session. From an empty build folder on this
+  machine (eighth run, flow of commit 9ef7fea) the stages to global routing took 52 minutes, the
+  route stage's two router iterations 106 minutes and the ECO stage 148 minutes; a sign-off run
+  takes about 2 h 10 min more, about seven and a half hours in all.
 - The block is 2.4 times the planned 50,000 cells at every lane count (`runs/synthesis.rst`,
   `runs/lanes.rst`). Most of the excess is flip-flops: 24,546 against the plan's 10,000.
 - `LANES` is 3, not the count nearest 50,000 cells (that would be 1), because only three lanes

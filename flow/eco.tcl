@@ -9,12 +9,26 @@ source $::env(FLOW_DIR)/settings.tcl
 read_db $::env(INPUT)
 source $::env(FLOW_DIR)/kit.tcl
 set ::clock_tree_built 1
+set repair [expr {$::env(ECO) ne "off"}]
+
+# annotate the routed wires at both corners, and then read the constraints
+# The kit has one set of extraction rules, so both corners read the same SPEF. It comes from
+# flow/extract.tcl in a session of its own, since the router goes wrong after an extraction in
+# its session. The SPEF is read ahead of the SDC, because the port budgets count from the clock
+# pin whose arrival is nearest the mean (at_mean_arrival), and that pin is chosen when the SDC is
+# read: chosen with no wires annotated, it stood 10 ps from the mean on the extracted wires, and
+# repair passed over two scan-input hold misses of -16.5 ps at the slow corner that sign-off and
+# the routed timing read (runs/routing.rst, ninth run).
+if {$repair} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(SPEF)
+  }
+}
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 set block [ord::get_db_block]
-set repair [expr {$::env(ECO) ne "off"}]
 
 # note every cell's place and master
 proc cell_state {} {
@@ -73,13 +87,6 @@ proc move_to_sinks {inst sinks} {
 }
 
 if {$repair} {
-  # annotate the routed wires at both corners
-  # The kit has one set of extraction rules, so both corners read the same SPEF. It comes from
-  # flow/extract.tcl in a session of its own, since the router goes wrong after an extraction in
-  # its session.
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(SPEF)
-  }
   report_worst_slack -max
   report_worst_slack -min
 }

@@ -4,7 +4,6 @@ source $::env(FLOW_DIR)/settings.tcl
 read_db $::env(INPUT)
 source $::env(FLOW_DIR)/kit.tcl
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 
 # extract the routed wires
 # The M8 and M9 straps carry no signal, so the kit's missing values there do not matter here.
@@ -14,6 +13,12 @@ read_sdc $::env(SDC_FILE)
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $::env(SPEF)
 read_spef $::env(SPEF)
+
+# the constraints after the wires
+# The port budgets count from the clock pin nearest the mean arrival, chosen when the SDC is read;
+# read ahead of the SPEF, it was chosen with no wires and stood 10 ps from the mean, which moved
+# every port's hold slack by as much (runs/routing.rst, ninth run).
+read_sdc $::env(SDC_FILE)
 
 # report
 report_worst_slack -max

@@ -5,8 +5,9 @@ read_db $::env(INPUT)
 source $::env(FLOW_DIR)/kit.tcl
 set corner $::env(KIT_CORNERS)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+# the SPEF ahead of the SDC, so that the port budgets count from the mean arrival on the wires
 read_spef $::env(SPEF)
+read_sdc $::env(SDC_FILE)
 
 # take the drivers out of the model
 # The SDC's input drivers would be counted into every arc of the model, the clock's too, so the

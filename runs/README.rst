@@ -191,6 +191,16 @@ extracted ones after it. Area is the cell area, macros left out.
      - 37,255 and 4,806 in the route stage; 4,952, 308, 34, 5, 2, 2 and 0 in the ECO stage
      - 26,015 (global route)
 
+   * - ``routing.rst``, ninth run (empty build folder); ``signoff.rst``, fourth and fifth runs
+     - 3
+     - final database, GDS and sign-off (route finished by the ECO stage)
+     - +27.1 (sign-off, SS); +27.09 (OpenROAD extraction, slow)
+     - 0
+     - -16.5 ps SS, -7.2 ps TT, -3.3 ps FF, func and shift, 2 to 3 endpoints (sign-off)
+     - 0 (32.89%)
+     - 0 router and 0 antenna violations; lvs, drc (sampled) and routing pass at sign-off
+     - 20,684 (final database)
+
 Bench figures (``signoff run signoff/aiu.toml --only design,bench``) and the lane decision are in
 ``lanes.rst``. ``placed.png`` is the placed layout of ``placement_lanes3.rst`` (commit b33f1b0), and
-``routed.png`` the routed layout of the sixth run's trial route (flow of commit 62beafb).
+``routed.png`` the routed layout of the ninth run's final database (flow of commit c3156cb).

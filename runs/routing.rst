@@ -625,3 +625,116 @@ router's progress lines show the time spent mostly where a batch of regions ends
 The session reached its end soon after this stage: the final database, the GDS and a sign-off
 run on this route were not made, so the routed picture in the README is still the sixth run's
 trial route, and every row of ``signoff/pending`` still gives the third sign-off run's figures.
+
+Ninth run: every stage again, and the final database
+----------------------------------------------------
+
+The build folder was empty again at the start of the next session, so ``make eco`` rebuilt every
+stage on commit c3156cb (flow unchanged since commit 9ef7fea; eight threads, 14 for the router),
+with the machine otherwise idle but for the CI test command (``.ci/run`` on a clean clone of
+c3156cb, at the lowest priority, during synthesis and placement). This machine ran every stage
+about 1.5 times faster than the one of the eighth run, and every figure came out the same:
+
+.. code-block:: text
+
+   flow: build/aiu/synth.v took 268 s          121,204 cells
+   flow: build/aiu/floorplan.odb took 20 s
+   flow: build/aiu/power.odb took 105 s
+   flow: build/aiu/global.odb took 57 s
+   flow: build/aiu/placed.odb took 438 s       wns 70.1 ps, tns 0.0 ps
+   flow: build/aiu/tree.odb took 100 s
+   flow: build/aiu/cts.odb took 489 s          worst slack max 36.13, min 11.26
+   flow: build/aiu/grt.odb took 878 s          0 overflow (32.89%), 135,482 cells,
+                                               worst slack max 9.43, min -12.40
+   flow: build/aiu/routed.odb took 4408 s      37,255 violations after the first iteration
+                                               (29 min 54 s), 4,806 after the second (37 min 52 s)
+   flow: build/aiu/eco.odb took 5346 s
+
+The ECO stage's extraction, clock buffer moves and repair gave the seventh and eighth runs'
+figures line for line (setup +27.60 ps and hold -16.06 ps before repair, 8 clock buffers moved,
+10 slew and 34 hold buffers, +27.60 and +5.36 ps after it in the functional mode, 96 nets to
+route again), and its passes the same counts:
+
+.. code-block:: text
+
+   pin access: 3 min 21 s
+   eco: route pass 0 (incremental): 4952 violations, 1872 s       (27 min 11 s, peak 44.6 GB)
+   eco: route pass 1 (offset 0, costs 8 32 8): 308 violations, 3244 s    (22 min 51 s)
+   eco: route pass 2 (offset -1, costs 8 32 8): 34 violations, 3827 s    (9 min 42 s)
+   eco: route pass 3 (offset -2, costs 8 32 8): 5 violations, 4453 s     (10 min 26 s)
+   eco: route pass 4 (offset -3, costs 8 32 8): 2 violations, 4676 s     (3 min 42 s)
+   eco: route pass 5 (offset -4, costs 8 32 8): 2 violations, 4676 s
+   eco: route pass 6 (offset -5, costs 8 32 8): 0 violations, 4993 s     (5 min 17 s)
+   eco: route finished after 6 passes with 0 violations, 4995 s
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+   [INFO DPL-0001] Placed 462230 filler instances.
+
+The router's own figures show that passes 3 and 4 ran on about one thread (12 min 48 s and
+3 min 43 s of CPU time in 10 min 26 s and 3 min 42 s): with a few dozen markers left, the
+regions that hold them are routed one after the other, so the tail of the route does not gain
+from more threads. From an empty build folder to the routed, filled ECO database took 3 h 22 min
+on this machine.
+
+``make signoff`` (``tests/run_signoff.sh``) then made the final database (13 s) and the GDS from it
+(17 s; ``stream: wrote build/aiu/final.gds, 177 cells, 0 errors``) and started the sign-off run
+and the project's own scripts on them (``signoff.rst``, fourth run). ``routed.png`` is this
+database's layout.
+
+Routed timing of the ninth run: two scan-input hold misses
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make timing`` on the final database (flow/timing.tcl of commit c3156cb, one corner a session,
+OpenROAD's extraction read back) gave:
+
+.. code-block:: text
+
+   slow: worst slack max 27.09   worst slack min -26.19   tns min -47.82
+   fast: worst slack max 297.52  worst slack min -1.70    tns min -1.70
+
+The two endpoints under zero at the slow corner are the scan inputs of
+``u_back.u_results.g_row[6].g_column[3].word[12]`` and ``word[24]``, fed from the port
+``scan_in[6]`` through its input buffer (``input308``), the paths that the third sign-off run
+had read at -16.7 ps. Their clock comes through the gate of ``g_row[6].g_column[3]`` at
+442.7 ps, while the port's budget counts from the clock pin that the SDC's ``at_mean_arrival``
+chose. That pin is chosen when the SDC is read. Both ``flow/timing.tcl`` and ``flow/eco.tcl``
+read the SDC ahead of the SPEF, so the pin was chosen with no wires annotated, and on the
+extracted wires it stood away from the mean. A scratch session on the same final database and
+SPEF, with the SDC read once before and once after the SPEF:
+
+.. code-block:: text
+
+   SDC first:   reference u_back.u_barycentric.u_recip.candidate_6[2]/CLK       worst slack min -26.19
+   SPEF first:  reference u_back.u_results.g_row[1].g_column[2].word[6]/CLK   worst slack min -16.46
+
+With the SPEF first, the port budget counts from 371.1 ps instead of 361.4 ps, and the two
+endpoints read -16.46 and -11.89 ps. In the ECO stage the pin chosen without wires gave these
+paths more than the 5 ps margin, so its hold repair passed over them. ``flow/eco.tcl``,
+``flow/timing.tcl`` and ``flow/views.tcl`` now read the SPEF ahead of the SDC. The stages before
+routing still read the SDC ahead of their parasitic estimates; they are left as they are, since
+the ECO stage repairs on the extracted wires.
+
+The ECO stage with the SPEF read first, stopped
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The corrected ``flow/eco.tcl`` ran on a copy of the ninth run's build folder (the same
+``routed.odb``; eight router threads, beside the fourth sign-off run). Its repair took in the
+two scan-input endpoints:
+
+.. code-block:: text
+
+   worst slack max 27.60                     (functional mode, before repair)
+   worst slack min -16.06
+   eco: 8 clock buffers moved to their sinks
+   [INFO RSZ-0034] Found 6 slew violations.       (10 buffers)
+   [INFO RSZ-0046] Found 34 endpoints with hold violations.   (32 in the ninth run)
+   [INFO RSZ-0032] Inserted 36 hold buffers.                  (34 in the ninth run)
+   worst slack max 27.60                     (functional mode, after repair)
+   worst slack min 5.36
+   eco: 100 nets to route again                               (96 in the ninth run)
+
+Its router's incremental pass stood at 1,827 violations at 40% when the memory of the machine,
+shared with the sign-off run, ran short (under 4 GB of memory and swap left), and a scratch
+watchdog script, run beside it to keep the sign-off run alive, stopped it after 17 minutes of
+routing. The route with the corrected stage has therefore not been finished; the next
+``make eco`` runs it from the ninth run's routed database.

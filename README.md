@@ -56,7 +56,8 @@ on the same database, each with its fault: floorplan and scan targets, SLVT shar
 loop at both corners on extracted parasitics, the four-state reset simulation and the scan flush
 of every chain of the final netlist. `make ci` passed on a clean clone of commit c3156cb with an
 empty HOME on this machine (10 passed, 0 failed, 24 minutes, at the lowest priority beside the
-flow's synthesis and placement).
+flow's synthesis and placement), and on a clean clone of commit cccdb78 (10 passed, 0 failed,
+19 minutes, beside the fifth sign-off run).
 
 Open (each sign-off failure is a row of `signoff/pending`):
 

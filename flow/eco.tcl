@@ -102,6 +102,7 @@ if {$repair} {
   # 50 ps here leaves about a fifth in hand (runs/routing.rst, seventh run).
   set clock_slew_limit 50.0
   set moved 0
+  set split 0
   set listed 0
   foreach row [clock_net_slews] {
     lassign $row slew net inst sinks
@@ -111,10 +112,42 @@ if {$repair} {
       incr listed
     }
     if {$slew <= $clock_slew_limit} continue
+    # A macro's clock pin on such a net gets a buffer of its own, of the leaf's master, beside
+    # the pin, and the leaf buffer moves to the middle of the registers. An SRAM's clock pin
+    # loads the leaf more than twenty flip-flops (25 fF), and moving the leaf alone left one such
+    # net at 61.2 ps at the typical corner in sign-off (runs/signoff.rst, fourth run). In scratch
+    # sessions on placement estimates, the buffer halved both the registers' and the SRAM's clock
+    # slew, delayed the SRAM's clock by 19 ps at SS, and brought 7 of its inputs within 5 ps of
+    # their hold limit at FF, which the hold repair below takes up (runs/routing.rst, tenth run).
+    set registers {}
+    set macro_pins {}
+    foreach iterm $sinks {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend macro_pins $iterm
+      } else {
+        lappend registers $iterm
+      }
+    }
+    if {[llength $registers] > 0} {
+      foreach iterm $macro_pins {
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set name [format "clkbuf_macro_%d" $split]
+        insert_buffer -buffer_cell [[$inst getMaster] getName] -net [$net getName] \
+          -load_pins $pin -location [list $x $y] -buffer_name $name -net_name clknet_macro_$split
+        [$iterm getNet] setSigType CLOCK
+        puts [format "eco: %s/%s given %s at (%.1f, %.1f)" [[$iterm getInst] getName] \
+          [[$iterm getMTerm] getName] $name $x $y]
+        incr split
+      }
+      set sinks $registers
+    }
     move_to_sinks $inst $sinks
     incr moved
   }
-  puts "eco: $moved clock buffers moved to their sinks"
+  puts "eco: $moved clock buffers moved to their sinks, $split macro clock pins given a buffer"
 
   # repair slew, capacitance, setup and then hold, with the test inputs free
   # Sign-off judges the slew of the scan_en and scan_mode nets in both modes, and their own paths

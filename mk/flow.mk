@@ -29,6 +29,7 @@ CTS_ODB := $(FLOW_OUT)/cts.odb
 GRT_ODB := $(FLOW_OUT)/grt.odb
 ROUTED_ODB := $(FLOW_OUT)/routed.odb
 ECO_ODB := $(FLOW_OUT)/eco.odb
+ECO_FINAL_ODB := $(FLOW_OUT)/eco_final.odb
 FINAL_ODB := $(FLOW_OUT)/final.odb
 FINAL_GDS := $(FLOW_OUT)/final.gds
 FLOW_REPORTS := $(FLOW_OUT)/reports
@@ -64,7 +65,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan power global place tree cts grt route eco final gds timing views congestion picture ci-flow FORCE
+.PHONY: synth floorplan power global place tree cts grt route eco eco-final final gds timing views congestion picture ci-flow FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_ODB)
@@ -76,6 +77,7 @@ cts: $(CTS_ODB)
 grt: $(GRT_ODB)
 route: $(ROUTED_ODB)
 eco: $(ECO_ODB)
+eco-final: $(ECO_FINAL_ODB)
 final: $(FINAL_ODB)
 gds: $(FINAL_GDS)
 
@@ -151,10 +153,22 @@ $(ECO_ODB): $(ROUTED_ODB) FORCE
 	  grep -E "^eco:|^worst slack" $(FLOW_OUT)/eco.log,\
 	  eco $(ECO) steps $(ECO_ROUTE_STEPS))
 
+# a last ECO on the ECO stage's routed database: hold and slew repair on its own extraction
+# The ECO stage timed the nets of the cells that it added with no wires, and on its routed
+# result three SRAM data inputs behind its new SRAM clock buffer missed hold at the fast corner
+# by up to 1.7 ps (runs/routing.rst, tenth run). On a finished route, this stage's router work
+# is the changed nets and their neighbours' alone.
+$(ECO_FINAL_ODB): $(ECO_ODB) FORCE
+	$(call stage,$(ECO_ODB) flow/extract.tcl flow/eco_final.tcl flow/eco_route.tcl flow/reset_hold.tcl $(FLOW_SETTINGS) $(FUNC_SDC),\
+	  INPUT=$(ECO_ODB) SPEF=$(FLOW_REPORTS)/eco_final_routed.spef $(OPENROAD_RUN) flow/extract.tcl > $(FLOW_OUT)/eco_final_extract.log 2>&1 && \
+	  SPEF=$(FLOW_REPORTS)/eco_final_routed.spef ECO_ROUTE_STEPS=$(ECO_ROUTE_STEPS) INPUT=$(ECO_ODB) OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_ROUTE) flow/eco_final.tcl > $(FLOW_OUT)/eco_final.log 2>&1 && \
+	  grep -E "^eco|^worst slack" $(FLOW_OUT)/eco_final.log,\
+	  steps $(ECO_ROUTE_STEPS))
+
 # final database, DEF and netlists
-$(FINAL_ODB): $(ECO_ODB) FORCE
-	$(call stage,$(ECO_ODB) flow/final.tcl $(FLOW_SETTINGS),\
-	  INPUT=$(ECO_ODB) OUTPUT=$@ $(OPENROAD_RUN) flow/final.tcl > $(FLOW_OUT)/final.log 2>&1)
+$(FINAL_ODB): $(ECO_FINAL_ODB) FORCE
+	$(call stage,$(ECO_FINAL_ODB) flow/final.tcl $(FLOW_SETTINGS),\
+	  INPUT=$(ECO_FINAL_ODB) OUTPUT=$@ $(OPENROAD_RUN) flow/final.tcl > $(FLOW_OUT)/final.log 2>&1)
 
 # GDS from the final DEF
 $(FINAL_GDS): $(FINAL_ODB) FORCE

@@ -200,7 +200,16 @@ extracted ones after it. Area is the cell area, macros left out.
      - 0 (32.89%)
      - 0 router and 0 antenna violations; lvs, drc (sampled) and routing pass at sign-off
      - 20,684 (final database)
+   * - ``routing.rst``, tenth run (ECO stage with the SPEF first and SRAM clock buffers); ``signoff.rst``, sixth run
+     - 3
+     - final database, GDS and sign-off (route finished by the ECO stage)
+     - +26.8 (sign-off, SS); +26.84 (OpenROAD extraction, slow)
+     - 0
+     - -1.7 ps FF, func and shift, 4 endpoints (sign-off); SS +9.6 ps, TT +7.3 ps
+     - 0 (32.89%)
+     - 0 router and 0 antenna violations; lvs, drc (sampled) and routing pass at sign-off
+     - 20,685 (final database)
 
 Bench figures (``signoff run signoff/aiu.toml --only design,bench``) and the lane decision are in
 ``lanes.rst``. ``placed.png`` is the placed layout of ``placement_lanes3.rst`` (commit b33f1b0), and
-``routed.png`` the routed layout of the ninth run's final database (flow of commit c3156cb).
+``routed.png`` the routed layout of the tenth run's final database (flow of commit eddcaa3).

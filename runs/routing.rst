@@ -738,3 +738,89 @@ shared with the sign-off run, ran short (under 4 GB of memory and swap left), an
 watchdog script, run beside it to keep the sign-off run alive, stopped it after 17 minutes of
 routing. The route with the corrected stage has therefore not been finished; the next
 ``make eco`` runs it from the ninth run's routed database.
+
+Tenth run: the ECO stage with the SPEF first and a clock buffer for each SRAM on a slow leaf
+--------------------------------------------------------------------------------------------
+
+``make signoff`` on commit eddcaa3 reran the ECO stage alone on the ninth run's routed database
+(every earlier stage's stamp matched; 14 router threads, the machine otherwise idle). Besides the
+SPEF read ahead of the SDC (commit cccdb78), ``flow/eco.tcl`` now gives a macro's clock pin a
+buffer of its own, of the leaf buffer's master and beside the pin, on a clock net whose sink slew
+at the slow corner is over 50 ps, and moves the leaf buffer to the middle of the registers
+alone. Two scratch sessions on the ninth run's routed database (slow corner, placement
+estimates) compared that with a buffer for the leaf's 23 registers instead:
+
+.. code-block:: text
+
+                               register slew  SRAM slew  register arrival  SRAM arrival
+   as routed                       54.9 ps     42.7 ps       504.9 ps        512.3 ps
+   own buffer for the SRAM         26.7        24.6          496.1           531.5
+   own buffer for the registers    22.0        33.4          530.8           505.6
+
+The registers are ``u_front.u_fetch.read_data``, port registers of the AXI read data, which
+sign-off holds within 5% of the period of the mean arrival; the SRAM's own buffer leaves them
+where they were and delays the SRAM's clock instead. At the fast corner, it brought 7 of the
+SRAM's inputs within 5 ps of their hold limit (none under 5 ps before), which hold repair takes
+up. The stage's log:
+
+.. code-block:: text
+
+   worst slack max 27.60                              (functional mode, before repair)
+   worst slack min -16.06
+   eco: u_tile0.u_macro/clk given clkbuf_macro_0 at (18.9, 43.8)
+   eco: u_vertex0.u_macro/clk given clkbuf_macro_1 at (166.7, 159.7)
+   eco: u_vertex1.u_macro/clk given clkbuf_macro_2 at (196.8, 159.7)
+   eco: 8 clock buffers moved to their sinks, 3 macro clock pins given a buffer
+   [INFO RSZ-0034] Found 6 slew violations.            (10 buffers)
+   [INFO RSZ-0046] Found 36 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 38 hold buffers.
+   worst slack max 27.60                              (functional mode, after repair)
+   worst slack min 5.36
+   eco: 108 nets to route again
+   pin access: 3 min 10 s
+   eco: route pass 0 (incremental): 5026 violations, 1662 s     (23 min 51 s, peak 44.7 GB)
+   eco: route pass 1 (offset 0, costs 8 32 8): 321 violations, 3257 s
+   eco: route pass 2 (offset -1, costs 8 32 8): 20 violations, 3963 s
+   eco: route pass 3 (offset -2, costs 8 32 8): 6 violations, 4536 s
+   eco: route pass 4 (offset -3, costs 8 32 8): 6 violations, 4939 s
+   eco: route pass 5 (offset -4, costs 8 32 8): 0 violations, 6668 s   (28 min 48 s)
+   eco: route finished after 5 passes with 0 violations, 6670 s
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO DPL-0001] Placed 462194 filler instances.
+   flow: build/aiu/eco.odb took 6970 s
+
+The final database (15 s) and the GDS (18 s) followed, and the sixth sign-off run read them
+(``signoff.rst``). Routed timing (``make timing``, one corner a session, OpenROAD's extraction):
+
+.. code-block:: text
+
+   slow: worst slack max 26.84   worst slack min 9.60
+   fast: worst slack max 313.49  worst slack min -1.69   tns min -4.77
+
+   u_vertex0.u_macro/wd_in[137] (fakeram7_64x256)  322.52  320.83   -1.69 (VIOLATED)
+   u_vertex0.u_macro/wd_in[168] (fakeram7_64x256)  317.08  315.85   -1.23 (VIOLATED)
+   u_vertex0.u_macro/wd_in[225] (fakeram7_64x256)  322.52  321.37   -1.15 (VIOLATED)
+   u_back.u_attributes.g_scalar[11].value[62]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  263.68  262.99  -0.70
+
+The scan-input misses of the ninth run are gone. The four new ones are behind the new SRAM clock
+buffer (and one scan input nearby): the stage repairs on the extraction of the database that it
+starts from, so the nets of the buffers that it adds have no wires when it times them, and the
+SRAM's clock arrival came out later on the routed wires than the repair assumed.
+
+A last ECO on the ECO stage's database
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A new stage, ``flow/eco_final.tcl`` (procedures in ``flow/eco_route.tcl``), extracts the ECO
+stage's routed database and repairs slew, setup and hold on it as the ECO stage does, without
+the clock buffer moves; it unroutes the nets of the new and resized cells, and the signal nets
+of the cells beside them in their row (within 1 um), then routes in the same passes. The final
+database is now made from its result.
+
+Its first form ran ``flow/eco.tcl`` a second time. Its repair gave 17 hold buffers (hold +5.00 ps
+after it at the functional mode's worst), but its router stopped in the incremental pass with
+DRT-1231 (``Pin u_front.u_reorder.mask\[822\]$_DFF_P_/SE does not have access point``), a cell
+beside a new buffer. The script's retry reads the cell names from the error, and the error that
+reaches Tcl holds only the code, so it found no cell and would have stopped the same way: it was
+stopped. ``flow/eco_route.tcl`` keeps the router's output (``utl::teeStringBegin``) and reads the
+pins from it, and unroutes the neighbours' nets ahead of the first attempt. ``flow/eco.tcl``
+keeps its own older copy of the retry, since a change there reruns its 2-hour stage.

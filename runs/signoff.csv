@@ -5,16 +5,16 @@ aiu,bench_cycles_per_quad_n12,48
 aiu,bench_cycles_per_quad_n3,30
 aiu,bench_cycles_per_quad_n4,21
 aiu,bench_issues_per_cycle,1
-aiu,cell_area_um2,20683.5
+aiu,cell_area_um2,20684.6
 aiu,core_area_um2,39865.9
 aiu,die_area_um2,41658
 aiu,excepted_endpoints,472
 aiu,exceptions,24
-aiu,hold_slack_ns,-0.016458
+aiu,hold_slack_ns,-0.001688
 aiu,max_delays_ns,6.25
 aiu,period_ns,1.25
-aiu,power_mw,78.1066
-aiu,setup_slack_ns,0.027091
+aiu,power_mw,78.1226
+aiu,setup_slack_ns,0.02684
 aiu,synth_cells,121199
 aiu,timed_endpoints,100820
-aiu,wire_length_um,868555
+aiu,wire_length_um,868572

@@ -7,9 +7,9 @@ perspective-correct barycentrics for every pixel, interpolates up to twelve FP32
 lanes and forms a texture LOD. It is one flat ASAP7 macro, `aiu`, at 800 MHz, with five SRAM
 macros.
 
-![Routed layout of the ninth run, flow of commit c3156cb](runs/routed.png)
+![Routed layout of the tenth run, flow of commit eddcaa3](runs/routed.png)
 
-The routed layout of the ninth run's final database (`runs/routing.rst`, flow of commit c3156cb,
+The routed layout of the tenth run's final database (`runs/routing.rst`, flow of commit eddcaa3,
 route finished by the ECO stage with no router violation): tile SRAMs on the west edge with the rasterizer pins between them,
 the index SRAM on the south edge, the vertex SRAMs on the north edge, half-density channels
 (hatched) at each SRAM's pin edge and the 70% screen (hatched) over the reorder buffer north of
@@ -24,17 +24,17 @@ section Floorplan derives.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at the slow corner | 1.25 ns | sign-off (fourth run): setup +27.1 ps in `func` at SS, +232.8 ps at TT, +314.9 ps at FF (the SRAMs' timing views are typical only); OpenROAD's extraction on the same database: +27.09 ps | `runs/signoff.rst`, `runs/routing.rst` | c3156cb (flow and run) |
-| Hold | no violation | sign-off (fourth run): -16.5 ps at SS, -7.2 ps at TT, -3.3 ps at FF, in `func` and `shift`, on two paths alone (`scan_in[6]` to two scan inputs in `u_back.u_results`); open, with the cause found and the ECO stage changed (not yet run to its end) | `runs/signoff.rst`, `runs/routing.rst` | c3156cb |
-| Detailed routing | no violation | 0 router and 0 antenna violations (ninth run); sign-off's `routing`, `drc` (sampled windows) and `lvs` pass (fourth run) | `runs/routing.rst`, `runs/signoff.rst` | c3156cb |
-| Clock slew | at most 60 ps | 61.2 ps at TT at one clock pin of 24,552 (`u_front.u_fetch.read_data[2]`), sign-off (fourth run); open | `runs/signoff.rst` | c3156cb |
-| Reorder loop in one cycle | no exception, report at both corners | 1,110 endpoints, worst setup +179.3 ps (slow) / +649.0 ps (fast), hold +68.7 / +29.7 ps, no exception (`make report-reorder-loop` on the final database with extracted parasitics) | `runs/signoff.rst` | c3156cb |
-| Size | about 50,000 placed cells | 121,204 synthesized (the flow's count; sign-off counts 121,199); 135,526 placed in the final database, with about 2,500 clock-tree buffers and 9,700 hold buffers | `runs/signoff.rst`, `runs/routing.rst` | c3156cb |
+| Core clock at the slow corner | 1.25 ns | sign-off (sixth run): setup +26.8 ps in `func` at SS, +232.4 ps at TT, +313.5 ps at FF (the SRAMs' timing views are typical only); OpenROAD's extraction on the same database: +26.84 ps | `runs/signoff.rst`, `runs/routing.rst` | eddcaa3 (flow and run) |
+| Hold | no violation | sign-off (sixth run): +9.6 ps at SS, +7.3 ps at TT, -1.7 ps at FF (4 endpoints, three of them `u_vertex0` data inputs behind its new clock buffer), in `func` and `shift`; open, with a last ECO stage added to the flow (not yet signed off) | `runs/signoff.rst`, `runs/routing.rst` | eddcaa3 |
+| Detailed routing | no violation | 0 router and 0 antenna violations (tenth run); sign-off's `routing`, `drc` (sampled windows) and `lvs` pass (sixth run) | `runs/routing.rst`, `runs/signoff.rst` | eddcaa3 |
+| Clock slew | at most 60 ps | 55.0 ps at TT, sign-off (sixth run), with each SRAM clock pin on a slow leaf given a buffer of its own by the ECO stage | `runs/signoff.rst` | eddcaa3 |
+| Reorder loop in one cycle | no exception, report at both corners | 1,110 endpoints, worst setup +179.3 ps (slow) / +649.0 ps (fast), hold +68.7 / +29.7 ps, no exception (`make report-reorder-loop` on the final database with extracted parasitics) | `runs/signoff.rst` (sixth run) | eddcaa3 |
+| Size | about 50,000 placed cells | 121,204 synthesized (the flow's count; sign-off counts 121,199); 135,533 placed in the final database, with about 2,500 clock-tree buffers and 9,700 hold buffers | `runs/signoff.rst`, `runs/routing.rst` | eddcaa3 |
 | Throughput at N = 4 (`bench_cycles_per_pixel`) | at most 6.0 | 5.437 | `runs/lanes.rst` | 48a220e |
 | Issue rate under back-to-back fills (`bench_issues_per_cycle`) | at least 1.0 | 1.0 (16 issues in 16 cycles) | `runs/lanes.rst` | 48a220e |
-| SLVT share | at most 25% | 11.50% of the logic cells (15,587 of 135,526) on the final database (`make check-vt`) | `runs/signoff.rst` | c3156cb |
+| SLVT share | at most 25% | 11.50% of the logic cells (15,587 of 135,533) on the final database (`make check-vt`) | `runs/signoff.rst` (sixth run) | eddcaa3 |
 | Outline | 1.6:1 at 56% starting utilization | 252.8 x 157.7 um core from the synthesized area, frozen | `runs/placement_lanes3.rst` | b33f1b0 |
-| Static IR drop | at most 2% a rail | 0.55% (3.87 mV) at sign-off (fourth run), at the workload's 78.1 mW at the typical corner; 8.32% (VDD) is the placement estimate at the slow corner with a uniform activity of 0.2 | `runs/power_grid.rst`, `runs/signoff.rst` | c3156cb |
+| Static IR drop | at most 2% a rail | 0.55% (3.87 mV) at sign-off (sixth run), at the workload's 78.1 mW at the typical corner; 8.32% (VDD) is the placement estimate at the slow corner with a uniform activity of 0.2 | `runs/power_grid.rst`, `runs/signoff.rst` | eddcaa3 |
 | Coverage | 90% of lines and branches | 100% of 1,296 lines and 604 branches, 4 exclusions | `doc/verification.rst` | 7c5bd1c |
 
 ## What is closed and what is open
@@ -46,42 +46,36 @@ constraints for `func` and `shift`, and the flow from synthesis through clock tr
 repair at both corners, global routing with no overflow, detailed routing finished by the ECO
 stage with no router or antenna violation, fill, the final database, the GDS, routed timing and
 the hand-off views. In the ninth run every stage was rebuilt from an empty build folder on
-commit c3156cb in 3 h 22 min to the ECO database, and `make signoff` then made the final
-database and the GDS and ran `signoff run signoff/aiu.toml` in both modes at SS, TT and FF
-beside the project's own scripts (fourth and fifth sign-off runs, `runs/signoff.rst`): lock, size,
-structure, design, placement, equiv, grid, bench, coverage, rtl, parasitics, corners, gatesim,
-crossings, power, mutants, macros, exceptions, constrained, sdc, ir, goals, and now `lvs`,
-`drc` (in its sampled windows), `electrical` and `routing` pass. The project's own checks passed
-on the same database, each with its fault: floorplan and scan targets, SLVT share, the reorder
-loop at both corners on extracted parasitics, the four-state reset simulation and the scan flush
-of every chain of the final netlist. `make ci` passed on a clean clone of commit c3156cb with an
-empty HOME on this machine (10 passed, 0 failed, 24 minutes, at the lowest priority beside the
-flow's synthesis and placement), and on a clean clone of commit cccdb78 (10 passed, 0 failed,
-19 minutes, beside the fifth sign-off run).
+commit c3156cb (3 h 22 min to the ECO database on this machine). In the tenth run, `make
+signoff` on commit eddcaa3 reran the changed ECO stage (1 h 56 min), made the final database
+and the GDS, and ran `signoff run signoff/aiu.toml` in both modes at SS, TT and FF beside the
+project's own scripts (sixth sign-off run, `runs/signoff.rst`): every check but `slack` passes,
+`clocks` (55.0 ps of clock slew at TT) now among them, and the earlier hold misses at SS and TT
+are gone. The project's own checks passed on the same database, each with its fault: floorplan
+and scan targets, SLVT share, the reorder loop at both corners on extracted parasitics, the
+four-state reset simulation and the scan flush of every chain of the final netlist. `make ci`
+passed on a clean clone of commit cccdb78 with an empty HOME on this machine (10 passed,
+0 failed, 19 minutes).
 
 Open (each sign-off failure is a row of `signoff/pending`):
 
-- Nothing is signed off. The fourth sign-off run's verdict was SIGNOFF FAIL only because four
-  rows of `signoff/pending` named failures that are gone (`lvs`, `drc`, `electrical`,
-  `routing`). With those rows removed, the fifth run on the same database gave SIGNOFF OPEN: 26
-  checks pass, and `slack` and `clocks` are open (`runs/signoff.rst`).
-- `slack`: hold misses on two paths alone, from `scan_in[6]` to the scan inputs of
-  `u_back.u_results.g_row[6].g_column[3].word[12]` and `word[24]`: -16.5 ps at SS, -7.2 ps at
-  TT, -3.3 ps at FF, in both modes. Setup passes (+27.1 ps at SS). The ECO stage read the SDC
-  ahead of the SPEF, so the port budgets counted from a clock pin chosen with no wires
-  annotated, 10 ps from the mean arrival on the extracted wires, and its hold repair passed over
-  these paths (`runs/routing.rst`). `flow/eco.tcl` now reads the SPEF first; its repair then
-  takes the two endpoints in (34 endpoints, 36 hold buffers, +5.36 ps), but the route with it
-  was stopped when the machine ran short of memory beside the sign-off run, so the corrected
-  stage has not run to its end and no sign-off run has read its database.
-- `clocks`: 61.2 ps of clock slew at TT (limit 60) at one pin, `u_front.u_fetch.read_data[2]`.
-  Its leaf net drives 23 flip-flops and the clock pin of the SRAM `u_vertex0` (25 fF in the
-  SRAM's Liberty, twice the flip-flops' load together). The ECO stage moved that leaf's buffer
-  to the middle of its sinks, which cannot take the SRAM's load off it; a buffer of its own for
-  each SRAM clock pin on such a leaf is not yet in the flow.
+- Nothing is signed off. The sixth sign-off run's verdict was SIGNOFF FAIL only because the
+  `clocks` row of `signoff/pending` named a failure that is gone; the row is removed, which
+  leaves `slack` open.
+- `slack`: hold -1.7 ps at FF on four endpoints (4.8 ps in all), three data inputs of the SRAM
+  `u_vertex0` and one scan input, in both modes; SS (+9.6 ps) and TT (+7.3 ps) pass, and setup
+  passes (+26.8 ps at SS). The ECO stage timed the nets of the SRAM clock buffers that it added
+  with no wires, so on the routed wires the SRAM's clock came later than its hold repair
+  assumed (`runs/routing.rst`, tenth run). A last ECO stage (`flow/eco_final.tcl`) now repairs
+  on the ECO stage's routed, extracted database (17 hold buffers, +5.00 ps in its own timing)
+  and routes the changed nets; its database has not yet been signed off.
 - `make signoff` has not run to its end in one command from an empty build folder: in the ninth
-  run `make eco` built every stage and `make signoff` then built the rest and ran the checks.
-  On this machine the two took 3 h 22 min and about an hour.
+  run `make eco` built every stage, and `make signoff` then built the rest and ran the checks;
+  the last ECO stage is new since. On this machine the stages take about 3 h 22 min to the ECO
+  database and sign-off about an hour.
+- `flow/eco.tcl` keeps its own copies of procedures that `flow/eco_route.tcl` now holds (and its
+  retry after DRT-1231 cannot name the cells, since the error that reaches Tcl holds only its
+  code), because a change there reruns its 2-hour stage.
 - The block is 2.4 times the planned 50,000 cells at every lane count (`runs/synthesis.rst`,
   `runs/lanes.rst`). Most of the excess is flip-flops: 24,546 against the plan's 10,000.
 - `LANES` is 3, not the count nearest 50,000 cells (that would be 1), because only three lanes
@@ -96,10 +90,10 @@ Open (each sign-off failure is a row of `signoff/pending`):
   interface requires `rst_core_n` to stay low until `rst_reg_n` has been low for four `clk_reg`
   cycles (`tests/sim/README.rst`).
 - The stages before routing read the SDC ahead of their parasitic estimates, so their port
-  budgets count from a clock pin chosen without wires; the ECO stage repairs on the extracted
+  budgets count from a clock pin chosen without wires; the ECO stages repair on the extracted
   wires, so this was left as it is.
 - The port-register skew and insertion delay are left to the sign-off command's clocks check,
-  which measures them (port skew 41 ps, clock latency 404 ps at SS in the fourth run), so the
+  which measures them (port skew 41 ps, clock latency 404 ps at SS in the sixth run), so the
   project has no script of its own for them.
 
 ## Tools
@@ -116,7 +110,7 @@ Python 3, jemalloc (Debian's `libjemalloc2`) for the detailed router, and `rumur
 |---|---|
 | `make ci` | the test command that CI runs (`tests/run_ci.sh`): sign-off of lock, design, bench, mutants and coverage; the flow through global placement with its checks and `signoff run --early`; the floorplan check and its fault; the unit tests; the vector check; the four-state reset check and its fault |
 | `make place` | synthesis, floorplan, power grid, global placement with scan chains, and placement, each stage rebuilt only when its inputs change |
-| `make gds` | the stages above, then the clock trees, repair, global and detailed routing, the final database and the GDS |
+| `make gds` | the stages above, then the clock trees, repair, global and detailed routing, the ECO stage that finishes the route, the last ECO on its extraction (`make eco-final`), the final database and the GDS |
 | `make views` | the hand-off views in `build/aiu/views`: GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC |
 | `make signoff` | every stage to GDS, `signoff run signoff/aiu.toml`, and the project's own scripts with their faults (`tests/run_signoff.sh`) |
 | `make own-checks`, `make xcheck`, `make scan-flush` | the SLVT share and the reorder-loop report, the four-state reset simulation, and the scan flush of every chain |

@@ -156,8 +156,9 @@ $(ECO_ODB): $(ROUTED_ODB) FORCE
 # a last ECO on the ECO stage's routed database: hold and slew repair on its own extraction
 # The ECO stage timed the nets of the cells that it added with no wires, and on its routed
 # result three SRAM data inputs behind its new SRAM clock buffer missed hold at the fast corner
-# by up to 1.7 ps (runs/routing.rst, tenth run). On a finished route, this stage's router work
-# is the changed nets and their neighbours' alone.
+# by up to 1.7 ps (runs/routing.rst, tenth run). This stage is not yet in the chain to the final
+# database: in its first run the router stopped with DRT-1231 on the pins of untouched cells
+# in each of its three attempts, and no sign-off run has read its result.
 $(ECO_FINAL_ODB): $(ECO_ODB) FORCE
 	$(call stage,$(ECO_ODB) flow/extract.tcl flow/eco_final.tcl flow/eco_route.tcl flow/reset_hold.tcl $(FLOW_SETTINGS) $(FUNC_SDC),\
 	  INPUT=$(ECO_ODB) SPEF=$(FLOW_REPORTS)/eco_final_routed.spef $(OPENROAD_RUN) flow/extract.tcl > $(FLOW_OUT)/eco_final_extract.log 2>&1 && \
@@ -166,9 +167,9 @@ $(ECO_FINAL_ODB): $(ECO_ODB) FORCE
 	  steps $(ECO_ROUTE_STEPS))
 
 # final database, DEF and netlists
-$(FINAL_ODB): $(ECO_FINAL_ODB) FORCE
-	$(call stage,$(ECO_FINAL_ODB) flow/final.tcl $(FLOW_SETTINGS),\
-	  INPUT=$(ECO_FINAL_ODB) OUTPUT=$@ $(OPENROAD_RUN) flow/final.tcl > $(FLOW_OUT)/final.log 2>&1)
+$(FINAL_ODB): $(ECO_ODB) FORCE
+	$(call stage,$(ECO_ODB) flow/final.tcl $(FLOW_SETTINGS),\
+	  INPUT=$(ECO_ODB) OUTPUT=$@ $(OPENROAD_RUN) flow/final.tcl > $(FLOW_OUT)/final.log 2>&1)
 
 # GDS from the final DEF
 $(FINAL_GDS): $(FINAL_ODB) FORCE

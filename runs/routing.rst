@@ -813,8 +813,8 @@ A last ECO on the ECO stage's database
 A new stage, ``flow/eco_final.tcl`` (procedures in ``flow/eco_route.tcl``), extracts the ECO
 stage's routed database and repairs slew, setup and hold on it as the ECO stage does, without
 the clock buffer moves; it unroutes the nets of the new and resized cells, and the signal nets
-of the cells beside them in their row (within 1 um), then routes in the same passes. The final
-database is now made from its result.
+of the cells beside them in their row (within 1 um), then routes in the same passes. It is a
+target of its own (``make eco-final``), not yet in the chain to the final database.
 
 Its first form ran ``flow/eco.tcl`` a second time. Its repair gave 17 hold buffers (hold +5.00 ps
 after it at the functional mode's worst), but its router stopped in the incremental pass with

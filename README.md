@@ -66,9 +66,11 @@ Open (each sign-off failure is a row of `signoff/pending`):
   `u_vertex0` and one scan input, in both modes; SS (+9.6 ps) and TT (+7.3 ps) pass, and setup
   passes (+26.8 ps at SS). The ECO stage timed the nets of the SRAM clock buffers that it added
   with no wires, so on the routed wires the SRAM's clock came later than its hold repair
-  assumed (`runs/routing.rst`, tenth run). A last ECO stage (`flow/eco_final.tcl`) now repairs
-  on the ECO stage's routed, extracted database (17 hold buffers, +5.00 ps in its own timing)
-  and routes the changed nets; its database has not yet been signed off.
+  assumed (`runs/routing.rst`, tenth run). A last ECO stage (`flow/eco_final.tcl`, `make eco-final`)
+  repairs on the ECO stage's routed, extracted database (17 hold buffers, +5.00 ps in its own
+  timing) and routes the changed nets, but its router stopped with DRT-1231 on the pins of
+  untouched cells in its first attempts, so it is not yet in the chain to the final database
+  and no sign-off run has read its result.
 - `make signoff` has not run to its end in one command from an empty build folder: in the ninth
   run `make eco` built every stage, and `make signoff` then built the rest and ran the checks;
   the last ECO stage is new since. On this machine the stages take about 3 h 22 min to the ECO
@@ -110,7 +112,7 @@ Python 3, jemalloc (Debian's `libjemalloc2`) for the detailed router, and `rumur
 |---|---|
 | `make ci` | the test command that CI runs (`tests/run_ci.sh`): sign-off of lock, design, bench, mutants and coverage; the flow through global placement with its checks and `signoff run --early`; the floorplan check and its fault; the unit tests; the vector check; the four-state reset check and its fault |
 | `make place` | synthesis, floorplan, power grid, global placement with scan chains, and placement, each stage rebuilt only when its inputs change |
-| `make gds` | the stages above, then the clock trees, repair, global and detailed routing, the ECO stage that finishes the route, the last ECO on its extraction (`make eco-final`), the final database and the GDS |
+| `make gds` | the stages above, then the clock trees, repair, global and detailed routing, the ECO stage that finishes the route, the final database and the GDS; `make eco-final` runs a last ECO on the ECO stage's extraction, not yet in this chain |
 | `make views` | the hand-off views in `build/aiu/views`: GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC |
 | `make signoff` | every stage to GDS, `signoff run signoff/aiu.toml`, and the project's own scripts with their faults (`tests/run_signoff.sh`) |
 | `make own-checks`, `make xcheck`, `make scan-flush` | the SLVT share and the reorder-loop report, the four-state reset simulation, and the scan flush of every chain |

@@ -30,6 +30,7 @@ GRT_ODB := $(FLOW_OUT)/grt.odb
 ROUTED_ODB := $(FLOW_OUT)/routed.odb
 ECO_ODB := $(FLOW_OUT)/eco.odb
 ECO_FINAL_ODB := $(FLOW_OUT)/eco_final.odb
+ECO_VT_ODB := $(FLOW_OUT)/eco_vt.odb
 FINAL_ODB := $(FLOW_OUT)/final.odb
 FINAL_GDS := $(FLOW_OUT)/final.gds
 FLOW_REPORTS := $(FLOW_OUT)/reports
@@ -65,7 +66,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan power global place tree cts grt route eco eco-final final gds timing views congestion picture ci-flow FORCE
+.PHONY: synth floorplan power global place tree cts grt route eco eco-vt eco-final final gds timing views congestion picture ci-flow FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_ODB)
@@ -78,6 +79,7 @@ grt: $(GRT_ODB)
 route: $(ROUTED_ODB)
 eco: $(ECO_ODB)
 eco-final: $(ECO_FINAL_ODB)
+eco-vt: $(ECO_VT_ODB)
 final: $(FINAL_ODB)
 gds: $(FINAL_GDS)
 
@@ -166,10 +168,20 @@ $(ECO_FINAL_ODB): $(ECO_ODB) FORCE
 	  grep -E "^eco|^worst slack" $(FLOW_OUT)/eco_final.log,\
 	  steps $(ECO_ROUTE_STEPS))
 
+# hold repair by threshold-voltage swaps on the ECO stage's routed database, with no new wires
+# The ECO stage timed the nets of the cells that it added with no wires, and on its routed
+# result three SRAM data inputs behind its new SRAM clock buffer and one scan input missed hold
+# at the fast corner by up to 1.7 ps (runs/routing.rst, tenth run).
+$(ECO_VT_ODB): $(ECO_ODB) FORCE
+	$(call stage,$(ECO_ODB) flow/extract.tcl flow/eco_vt.tcl $(FLOW_SETTINGS) $(FUNC_SDC),\
+	  INPUT=$(ECO_ODB) SPEF=$(FLOW_REPORTS)/eco_vt_routed.spef $(OPENROAD_RUN) flow/extract.tcl > $(FLOW_OUT)/eco_vt_extract.log 2>&1 && \
+	  INPUT=$(ECO_ODB) SPEF=$(FLOW_REPORTS)/eco_vt_routed.spef OUTPUT=$@ $(OPENROAD_RUN) flow/eco_vt.tcl > $(FLOW_OUT)/eco_vt.log 2>&1 && \
+	  grep -E "^eco_vt:|^worst slack" $(FLOW_OUT)/eco_vt.log)
+
 # final database, DEF and netlists
-$(FINAL_ODB): $(ECO_ODB) FORCE
-	$(call stage,$(ECO_ODB) flow/final.tcl $(FLOW_SETTINGS),\
-	  INPUT=$(ECO_ODB) OUTPUT=$@ $(OPENROAD_RUN) flow/final.tcl > $(FLOW_OUT)/final.log 2>&1)
+$(FINAL_ODB): $(ECO_VT_ODB) FORCE
+	$(call stage,$(ECO_VT_ODB) flow/final.tcl $(FLOW_SETTINGS),\
+	  INPUT=$(ECO_VT_ODB) OUTPUT=$@ $(OPENROAD_RUN) flow/final.tcl > $(FLOW_OUT)/final.log 2>&1)
 
 # GDS from the final DEF
 $(FINAL_GDS): $(FINAL_ODB) FORCE

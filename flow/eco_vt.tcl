@@ -1,0 +1,91 @@
+# Hold repair on the routed database by threshold-voltage swaps alone, with no new wires
+#
+# The ECO stage times the nets of the cells that it adds with no wires. On its routed result the
+# clock of the SRAM u_vertex0 came later than its hold repair assumed, and three of its data
+# inputs and one scan input missed hold at the fast corner by up to 1.7 ps (runs/routing.rst,
+# tenth run). A second repair with new buffers needs a new route, whose router stopped with
+# DRT-1231 on untouched cells (flow/eco_final.tcl). The kit's LVT, RVT and SLVT twins of a cell
+# share one layout but for the implant, so a swap to a slower twin changes neither a pin nor a
+# wire ('signoff help closing': swapMaster between flavors needs no new routing, only a new GDS).
+# On each endpoint that misses hold by less than the margin, this stage takes the data path's
+# cells from the endpoint back to the start and swaps the first one with setup slack to spare to
+# its slower twin (SLVT to LVT, LVT to RVT), then times again, until no endpoint is left or no
+# cell can be swapped.
+
+source $::env(FLOW_DIR)/settings.tcl
+read_db $::env(INPUT)
+source $::env(FLOW_DIR)/kit.tcl
+set ::clock_tree_built 1
+
+# the extracted wires at both corners, then the constraints (the SPEF first: flow/eco.tcl says why)
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SPEF)
+}
+read_sdc $::env(SDC_FILE)
+
+# hold margin (ps), the same as the ECO stage's repair, and the setup slack that a swapped cell's
+# output must keep (ps); an RVT twin is at most about a third slower than its LVT one
+set hold_margin 5.0
+set setup_reserve 60.0
+
+report_worst_slack -max
+report_worst_slack -min
+
+# the slower twin of a standard cell's master, or none
+proc slower_twin {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> base vt]} { return "" }
+  set next [dict get {SL L L R R {}} $vt]
+  if {$next eq ""} { return "" }
+  set cells [get_lib_cells -quiet */$base$next]
+  if {[llength $cells] == 0} { return "" }
+  return [lindex $cells 0]
+}
+
+set swapped {}
+for {set round 1} {$round <= 10} {incr round} {
+  set ends [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 200 \
+    -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} break
+  # the paths' pins first: timing again, as the slack queries below do, frees the path ends
+  set paths {}
+  foreach end $ends {
+    set pins {}
+    foreach point [get_property $end points] {
+      lappend pins [get_property $point pin]
+    }
+    lappend paths [list [get_property $end slack] [get_full_name [$end pin]] $pins]
+  }
+  set count 0
+  foreach path $paths {
+    lassign $path slack endpoint pins
+    # from the endpoint back; the endpoint's own cell (an SRAM or a flip-flop) is left as it is,
+    # and so is an input port that starts the path
+    foreach pin [lreverse [lrange $pins 0 end-1]] {
+      if {[get_property $pin direction] ne "output" || [llength [get_cells -quiet -of_objects $pin]] == 0} continue
+      set inst [get_cells -of_objects $pin]
+      set name [get_full_name $inst]
+      if {[lsearch -exact $swapped $name] >= 0} continue
+      set twin [slower_twin [get_property [get_lib_cells -of_objects $inst] name]]
+      if {$twin eq ""} continue
+      set setup [get_property $pin slack_max]
+      if {$setup eq "INF" || $setup < $setup_reserve} continue
+      puts [format "eco_vt: %s %s -> %s (hold %.2f ps at %s, setup %.1f ps at its output)" $name \
+        [get_property [get_lib_cells -of_objects $inst] name] [get_property $twin name] \
+        $slack $endpoint $setup]
+      replace_cell $inst $twin
+      lappend swapped $name
+      incr count
+      break
+    }
+  }
+  puts "eco_vt: round $round, [llength $paths] endpoints under the margin, $count cells swapped"
+  if {$count == 0} break
+}
+puts "eco_vt: [llength $swapped] cells swapped in all"
+
+# after the swaps, the worst paths as found again (report_worst_slack -max read a stale -2161.7
+# ps after replace_cell in a trial on the same database without parasitics, where report_checks
+# found no path under -100 ps)
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+write_db $::env(OUTPUT)

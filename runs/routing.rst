@@ -814,7 +814,7 @@ A new stage, ``flow/eco_final.tcl`` (procedures in ``flow/eco_route.tcl``), extr
 stage's routed database and repairs slew, setup and hold on it as the ECO stage does, without
 the clock buffer moves; it unroutes the nets of the new and resized cells, and the signal nets
 of the cells beside them in their row (within 1 um), then routes in the same passes. It is a
-target of its own (``make eco-final``), not yet in the chain to the final database.
+target of its own (``make eco-final``), not in the chain to the final database.
 
 Its first form ran ``flow/eco.tcl`` a second time. Its repair gave 17 hold buffers (hold +5.00 ps
 after it at the functional mode's worst), but its router stopped in the incremental pass with
@@ -824,3 +824,51 @@ reaches Tcl holds only the code, so it found no cell and would have stopped the 
 stopped. ``flow/eco_route.tcl`` keeps the router's output (``utl::teeStringBegin``) and reads the
 pins from it, and unroutes the neighbours' nets ahead of the first attempt. ``flow/eco.tcl``
 keeps its own older copy of the retry, since a change there reruns its 2-hour stage.
+
+``make eco-final`` then ran the stage in this form (14 router threads). Its repair gave the same
+17 hold buffers and +5.00 ps; with the neighbours it unrouted 177 nets (17 changed cells, 73 cells
+beside them). The router stopped with DRT-1231 in each attempt, each time on a cell away from
+the changed ones:
+
+.. code-block:: text
+
+   attempt 1: Pin u_front.u_reorder.mask\[822\]$_DFF_P_/SE does not have access point
+              (after about 5 minutes of the incremental pass; 5 nets of that cell unrouted)
+   attempt 2: Pin u_front.u_reorder.g_entry\[4\].g_group\[0\].group_slot\[6\]$_DFF_P_/D
+              does not have access point (866 violations at 90% of the incremental pass,
+              22 minutes, peak 44.5 GB)
+   attempt 3: stopped at 20% of the incremental pass, to free the machine for CI
+
+Unrouting the named cell's nets let the next attempt past that cell, but not past the next one,
+and each attempt costs a whole incremental pass, so the stage is not in the chain to the final
+database. Its cause (pin access lost on untouched cells after a reroute on a filled, finished
+route) is not found.
+
+Hold repair by threshold-voltage swaps
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The kit's LVT, RVT and SLVT twins of a cell share one layout but for the implant, so swapping a
+cell to its slower twin changes no pin and no wire. ``flow/eco_vt.tcl`` (``make eco-vt``, now
+between the ECO stage and the final database) extracts the ECO stage's database, and on each
+endpoint under 5 ps of hold walks the data path from the endpoint back and swaps the first cell
+whose output keeps at least 60 ps of setup slack to its slower twin, then times again. On commit
+dbc0d32, in ``make signoff``:
+
+.. code-block:: text
+
+   worst slack max 26.84                      (functional mode, before the swaps)
+   worst slack min -1.69
+   eco_vt: wire1072 BUFx6f_ASAP7_75t_L -> BUFx6f_ASAP7_75t_R (hold -1.69 ps at
+           u_vertex0.u_macro/wd_in[137], setup 641.0 ps at its output)
+   ...
+   eco_vt: round 1, 17 endpoints under the margin, 17 cells swapped
+   eco_vt: round 2, 3 endpoints under the margin, 3 cells swapped
+   eco_vt: 20 cells swapped in all             (5 buffers and 15 flip-flops, LVT to RVT)
+
+   after the swaps:
+   hold:  u_back.u_attributes.g_scalar[11].value[94]$_DFF_P_/D   +5.00 ps (worst, clk_core)
+   setup: u_back.u_attributes.g_scalar[9].u_gate.u_icg/ENA      +26.84 ps (worst, clk_core)
+
+After ``replace_cell``, ``report_worst_slack -max`` read a stale -2,161.7 ps in a trial on the
+same database without parasitics, where ``report_checks`` found no path under -100 ps, so the
+stage reports its paths with ``report_checks``.

@@ -10,10 +10,10 @@ aiu,core_area_um2,39865.9
 aiu,die_area_um2,41658
 aiu,excepted_endpoints,472
 aiu,exceptions,24
-aiu,hold_slack_ns,-0.001688
+aiu,hold_slack_ns,0.005002
 aiu,max_delays_ns,6.25
 aiu,period_ns,1.25
-aiu,power_mw,78.1226
+aiu,power_mw,78.1223
 aiu,setup_slack_ns,0.02684
 aiu,synth_cells,121199
 aiu,timed_endpoints,100820

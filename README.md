@@ -25,7 +25,7 @@ section Floorplan derives.
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Core clock at the slow corner | 1.25 ns | sign-off (sixth run): setup +26.8 ps in `func` at SS, +232.4 ps at TT, +313.5 ps at FF (the SRAMs' timing views are typical only); OpenROAD's extraction on the same database: +26.84 ps | `runs/signoff.rst`, `runs/routing.rst` | eddcaa3 (flow and run) |
-| Hold | no violation | sign-off (sixth run): +9.6 ps at SS, +7.3 ps at TT, -1.7 ps at FF (4 endpoints, three of them `u_vertex0` data inputs behind its new clock buffer), in `func` and `shift`; open, with a last ECO stage added to the flow (not yet signed off) | `runs/signoff.rst`, `runs/routing.rst` | eddcaa3 |
+| Hold | no violation | sign-off (seventh run): +9.6 ps at SS, +7.9 ps at TT, +5.0 ps at FF, in `func` and `shift`, after 20 threshold-voltage swaps on the routed database (the sixth run's -1.7 ps at FF mended) | `runs/signoff.rst`, `runs/routing.rst` | dbc0d32 |
 | Detailed routing | no violation | 0 router and 0 antenna violations (tenth run); sign-off's `routing`, `drc` (sampled windows) and `lvs` pass (sixth run) | `runs/routing.rst`, `runs/signoff.rst` | eddcaa3 |
 | Clock slew | at most 60 ps | 55.0 ps at TT, sign-off (sixth run), with each SRAM clock pin on a slow leaf given a buffer of its own by the ECO stage | `runs/signoff.rst` | eddcaa3 |
 | Reorder loop in one cycle | no exception, report at both corners | 1,110 endpoints, worst setup +179.3 ps (slow) / +649.0 ps (fast), hold +68.7 / +29.7 ps, no exception (`make report-reorder-loop` on the final database with extracted parasitics) | `runs/signoff.rst` (sixth run) | eddcaa3 |
@@ -47,33 +47,31 @@ repair at both corners, global routing with no overflow, detailed routing finish
 stage with no router or antenna violation, fill, the final database, the GDS, routed timing and
 the hand-off views. In the ninth run every stage was rebuilt from an empty build folder on
 commit c3156cb (3 h 22 min to the ECO database on this machine). In the tenth run, `make
-signoff` on commit eddcaa3 reran the changed ECO stage (1 h 56 min), made the final database
-and the GDS, and ran `signoff run signoff/aiu.toml` in both modes at SS, TT and FF beside the
-project's own scripts (sixth sign-off run, `runs/signoff.rst`): every check but `slack` passes,
-`clocks` (55.0 ps of clock slew at TT) now among them, and the earlier hold misses at SS and TT
-are gone. The project's own checks passed on the same database, each with its fault: floorplan
-and scan targets, SLVT share, the reorder loop at both corners on extracted parasitics, the
-four-state reset simulation and the scan flush of every chain of the final netlist. `make ci`
-passed on a clean clone of commit cccdb78 with an empty HOME on this machine (10 passed,
-0 failed, 19 minutes).
+signoff` on commit eddcaa3 reran the changed ECO stage (1 h 56 min) and ran sign-off on its
+database (sixth sign-off run, `runs/signoff.rst`): every check but `slack` passed, `clocks` (55.0 ps of
+clock slew at TT) among them. `make signoff` on commit dbc0d32 then added 20 threshold-voltage
+swaps on the routed database (`flow/eco_vt.tcl`, no new wires) for the sixth run's hold misses
+at FF, and the seventh sign-off run on that final database found every check passing, `slack`
+too, but for the one pending row that it had read at its start for those misses (`runs/signoff.rst`, seventh run; verdict SIGNOFF FAIL, 27 passed, `slack` failed on that row alone).
+The project's own checks passed on the same database, each with its fault: floorplan and scan
+targets, SLVT share, the reorder loop at both corners on extracted parasitics, the four-state
+reset simulation and the scan flush of every chain of the final netlist. `make ci` passed on a
+clean clone of commit dbc0d32 with an empty HOME on this machine (10 passed, 0 failed,
+19 minutes, beside the seventh sign-off run).
 
 Open (each sign-off failure is a row of `signoff/pending`):
 
-- Nothing is signed off. The sixth sign-off run's verdict was SIGNOFF FAIL only because the
-  `clocks` row of `signoff/pending` named a failure that is gone; the row is removed, which
-  leaves `slack` open.
-- `slack`: hold -1.7 ps at FF on four endpoints (4.8 ps in all), three data inputs of the SRAM
-  `u_vertex0` and one scan input, in both modes; SS (+9.6 ps) and TT (+7.3 ps) pass, and setup
-  passes (+26.8 ps at SS). The ECO stage timed the nets of the SRAM clock buffers that it added
-  with no wires, so on the routed wires the SRAM's clock came later than its hold repair
-  assumed (`runs/routing.rst`, tenth run). A last ECO stage (`flow/eco_final.tcl`, `make eco-final`)
-  repairs on the ECO stage's routed, extracted database (17 hold buffers, +5.00 ps in its own
-  timing) and routes the changed nets, but its router stopped with DRT-1231 on the pins of
-  untouched cells in its first attempts, so it is not yet in the chain to the final database
-  and no sign-off run has read its result.
+- Nothing is signed off yet. The seventh sign-off run's verdict was SIGNOFF FAIL because the
+  `slack` row of `signoff/pending`, read at its start, named hold misses that the swaps had
+  mended; the row is removed and `signoff/pending` now holds none. No sign-off run has read the
+  database with the emptied list, so the design is not signed off until one gives SIGNOFF PASS
+  (`make signoff` reruns only the sign-off and the own scripts, about 70 minutes).
+- The last ECO stage with new buffers (`flow/eco_final.tcl`, `make eco-final`) stopped with
+  DRT-1231 on the pins of untouched cells in each attempt, so it is not in the chain to the
+  final database; the cause is not found (`runs/routing.rst`).
 - `make signoff` has not run to its end in one command from an empty build folder: in the ninth
   run `make eco` built every stage, and `make signoff` then built the rest and ran the checks;
-  the last ECO stage is new since. On this machine the stages take about 3 h 22 min to the ECO
+  the threshold-voltage swap stage is new since. On this machine the stages take about 3 h 22 min to the ECO
   database and sign-off about an hour.
 - `flow/eco.tcl` keeps its own copies of procedures that `flow/eco_route.tcl` now holds (and its
   retry after DRT-1231 cannot name the cells, since the error that reaches Tcl holds only its

@@ -60,10 +60,13 @@ step scan-flush make scan-flush
 step scan-flush-fault make scan-flush-fault
 
 # collect the sign-off verdict
+# The last line reads "SIGNOFF PASS NAME: ...", and only a pass with exit status 0 counts
+# (SIGNOFF OPEN exits 0 too).
 wait "$signoff_pid"
+signoff_code=$?
 tail -n 40 $log/signoff.log
 verdict=$(tail -n 1 $log/signoff.log)
-if [ "$verdict" = "SIGNOFF PASS" ]; then
+if [ "$signoff_code" -eq 0 ] && [[ "$verdict" == "SIGNOFF PASS "* ]]; then
   passed=$((passed + 1))
 else
   failed=$((failed + 1))

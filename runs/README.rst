@@ -218,6 +218,15 @@ extracted ones after it. Area is the cell area, macros left out.
      - 0 (32.89%)
      - 0 router and 0 antenna violations (the ECO stage's wires); lvs, drc (sampled) and routing pass at sign-off
      - 20,685 (final database)
+   * - ``signoff.rst``, eighth run (the same final database, ``signoff/pending`` empty)
+     - 3
+     - sign-off: SIGNOFF PASS, 28 passed, 6 not applicable
+     - +26.8 (sign-off, SS)
+     - 0
+     - +9.6 ps SS, +7.9 ps TT, +5.0 ps FF, func and shift (sign-off)
+     - 0 (32.89%)
+     - 0 router and 0 DRC violations; lvs, drc (sampled) and routing pass at sign-off
+     - 20,685 (final database)
 
 Bench figures (``signoff run signoff/aiu.toml --only design,bench``) and the lane decision are in
 ``lanes.rst``. ``placed.png`` is the placed layout of ``placement_lanes3.rst`` (commit b33f1b0), and

@@ -16,7 +16,9 @@ the index SRAM on the south edge, the vertex SRAMs on the north edge, half-densi
 `u_tile0`, and the signal wires by layer (supply grid and cell outlines left out). The placed
 layout is `runs/placed.png` (run `runs/placement_lanes3.rst`, commit b33f1b0).
 
-The design is not signed off. The RTL is frozen at commit 48a220e, with a core of 252.828 x
+The design is signed off: the eighth sign-off run, `make signoff` of commit 33df5ec on the
+final database of the flow of commit dbc0d32, gave SIGNOFF PASS with 28 checks passed and six
+not applicable (`runs/signoff.rst`). The RTL is frozen at commit 48a220e, with a core of 252.828 x
 157.680 um (39,866 um2) in a die of 257.148 x 162.000 um (41,658 um2), as the specification's
 section Floorplan derives.
 
@@ -24,17 +26,18 @@ section Floorplan derives.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at the slow corner | 1.25 ns | sign-off (sixth run): setup +26.8 ps in `func` at SS, +232.4 ps at TT, +313.5 ps at FF (the SRAMs' timing views are typical only); OpenROAD's extraction on the same database: +26.84 ps | `runs/signoff.rst`, `runs/routing.rst` | eddcaa3 (flow and run) |
-| Hold | no violation | sign-off (seventh run): +9.6 ps at SS, +7.9 ps at TT, +5.0 ps at FF, in `func` and `shift`, after 20 threshold-voltage swaps on the routed database (the sixth run's -1.7 ps at FF mended) | `runs/signoff.rst`, `runs/routing.rst` | dbc0d32 |
-| Detailed routing | no violation | 0 router and 0 antenna violations (tenth run); sign-off's `routing`, `drc` (sampled windows) and `lvs` pass (sixth run) | `runs/routing.rst`, `runs/signoff.rst` | eddcaa3 |
-| Clock slew | at most 60 ps | 55.0 ps at TT, sign-off (sixth run), with each SRAM clock pin on a slow leaf given a buffer of its own by the ECO stage | `runs/signoff.rst` | eddcaa3 |
-| Reorder loop in one cycle | no exception, report at both corners | 1,110 endpoints, worst setup +179.3 ps (slow) / +649.0 ps (fast), hold +68.7 / +29.7 ps, no exception (`make report-reorder-loop` on the final database with extracted parasitics) | `runs/signoff.rst` (sixth run) | eddcaa3 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record | `runs/signoff.rst` (eighth run) | 33df5ec (flow of dbc0d32) |
+| Core clock at the slow corner | 1.25 ns | sign-off (sixth to eighth runs): setup +26.8 ps in `func` at SS, +232.4 ps at TT, +313.5 ps at FF (the SRAMs' timing views are typical only); OpenROAD's extraction on the same database: +26.84 ps | `runs/signoff.rst`, `runs/routing.rst` | eddcaa3 (flow and run) |
+| Hold | no violation | sign-off (seventh and eighth runs): +9.6 ps at SS, +7.9 ps at TT, +5.0 ps at FF, in `func` and `shift`, after 20 threshold-voltage swaps on the routed database (the sixth run's -1.7 ps at FF mended) | `runs/signoff.rst`, `runs/routing.rst` | dbc0d32, 33df5ec |
+| Detailed routing | no violation | 0 router and 0 antenna violations (tenth run); sign-off's `routing`, `drc` (sampled windows) and `lvs` pass (sixth to eighth runs) | `runs/routing.rst`, `runs/signoff.rst` | eddcaa3, 33df5ec |
+| Clock slew | at most 60 ps | 55.0 ps at TT, sign-off (sixth to eighth runs), with each SRAM clock pin on a slow leaf given a buffer of its own by the ECO stage | `runs/signoff.rst` | eddcaa3, 33df5ec |
+| Reorder loop in one cycle | no exception, report at both corners | 1,110 endpoints, worst setup +179.3 ps (slow) / +649.0 ps (fast), hold +68.7 / +29.7 ps, no exception (`make report-reorder-loop` on the final database with extracted parasitics) | `runs/signoff.rst` (sixth to eighth runs) | eddcaa3, 33df5ec |
 | Size | about 50,000 placed cells | 121,204 synthesized (the flow's count; sign-off counts 121,199); 135,533 placed in the final database, with about 2,500 clock-tree buffers and 9,700 hold buffers | `runs/signoff.rst`, `runs/routing.rst` | eddcaa3 |
 | Throughput at N = 4 (`bench_cycles_per_pixel`) | at most 6.0 | 5.437 | `runs/lanes.rst` | 48a220e |
 | Issue rate under back-to-back fills (`bench_issues_per_cycle`) | at least 1.0 | 1.0 (16 issues in 16 cycles) | `runs/lanes.rst` | 48a220e |
-| SLVT share | at most 25% | 11.50% of the logic cells (15,587 of 135,533) on the final database (`make check-vt`) | `runs/signoff.rst` (sixth run) | eddcaa3 |
+| SLVT share | at most 25% | 11.50% of the logic cells (15,587 of 135,533) on the final database (`make check-vt`) | `runs/signoff.rst` (sixth to eighth runs) | eddcaa3, 33df5ec |
 | Outline | 1.6:1 at 56% starting utilization | 252.8 x 157.7 um core from the synthesized area, frozen | `runs/placement_lanes3.rst` | b33f1b0 |
-| Static IR drop | at most 2% a rail | 0.55% (3.87 mV) at sign-off (sixth run), at the workload's 78.1 mW at the typical corner; 8.32% (VDD) is the placement estimate at the slow corner with a uniform activity of 0.2 | `runs/power_grid.rst`, `runs/signoff.rst` | eddcaa3 |
+| Static IR drop | at most 2% a rail | 0.55% (3.87 mV) at sign-off (sixth to eighth runs), at the workload's 78.1 mW at the typical corner; 8.32% (VDD) is the placement estimate at the slow corner with a uniform activity of 0.2 | `runs/power_grid.rst`, `runs/signoff.rst` | eddcaa3, 33df5ec |
 | Coverage | 90% of lines and branches | 100% of 1,296 lines and 604 branches, 4 exclusions | `doc/verification.rst` | 7c5bd1c |
 
 ## What is closed and what is open
@@ -51,9 +54,11 @@ signoff` on commit eddcaa3 reran the changed ECO stage (1 h 56 min) and ran sign
 database (sixth sign-off run, `runs/signoff.rst`): every check but `slack` passed, `clocks` (55.0 ps of
 clock slew at TT) among them. `make signoff` on commit dbc0d32 then added 20 threshold-voltage
 swaps on the routed database (`flow/eco_vt.tcl`, no new wires) for the sixth run's hold misses
-at FF, and the seventh sign-off run on that final database found every check passing, `slack`
-too, but for the one pending row that it had read at its start for those misses (`runs/signoff.rst`, seventh run; verdict SIGNOFF FAIL, 27 passed, `slack` failed on that row alone).
-The project's own checks passed on the same database, each with its fault: floorplan and scan
+at FF. The seventh sign-off run on that final database failed only on the one pending row that
+it had read at its start for those misses, which was then removed, and the eighth, `make
+signoff` of commit 33df5ec on the same database with `signoff/pending` empty, gave SIGNOFF PASS
+(28 passed; frozen, antenna, rebuilt, levels, faults and record not applicable;
+`runs/signoff.rst`). The project's own checks passed on the same database, each with its fault: floorplan and scan
 targets, SLVT share, the reorder loop at both corners on extracted parasitics, the four-state
 reset simulation and the scan flush of every chain of the final netlist. `make ci` passed on a
 clean clone of commit dbc0d32 with an empty HOME on this machine (10 passed, 0 failed,
@@ -61,11 +66,11 @@ clean clone of commit dbc0d32 with an empty HOME on this machine (10 passed, 0 f
 
 Open (each sign-off failure is a row of `signoff/pending`):
 
-- Nothing is signed off yet. The seventh sign-off run's verdict was SIGNOFF FAIL because the
-  `slack` row of `signoff/pending`, read at its start, named hold misses that the swaps had
-  mended; the row is removed and `signoff/pending` now holds none. No sign-off run has read the
-  database with the emptied list, so the design is not signed off until one gives SIGNOFF PASS
-  (`make signoff` reruns only the sign-off and the own scripts, about 70 minutes).
+- `signoff/pending` holds no row: nothing that the sign-off command judges is open.
+- In the eighth run `tests/run_signoff.sh` counted the SIGNOFF PASS as a failed step, since it
+  compared the whole last line with the bare words `SIGNOFF PASS`; it now counts a pass when the
+  command exits with 0 and its last line begins with them. The corrected script has not yet ended
+  a whole `make signoff`.
 - The last ECO stage with new buffers (`flow/eco_final.tcl`, `make eco-final`) stopped with
   DRT-1231 on the pins of untouched cells in each attempt, so it is not in the chain to the
   final database; the cause is not found (`runs/routing.rst`).
@@ -93,7 +98,7 @@ Open (each sign-off failure is a row of `signoff/pending`):
   budgets count from a clock pin chosen without wires; the ECO stages repair on the extracted
   wires, so this was left as it is.
 - The port-register skew and insertion delay are left to the sign-off command's clocks check,
-  which measures them (port skew 41 ps, clock latency 404 ps at SS in the sixth run), so the
+  which measures them (port skew 41 ps, clock latency 404 ps at SS in the sixth to eighth runs), so the
   project has no script of its own for them.
 
 ## Tools

@@ -73,7 +73,10 @@ Open (each sign-off failure is a row of `signoff/pending`):
   a whole `make signoff`.
 - The last ECO stage with new buffers (`flow/eco_final.tcl`, `make eco-final`) stopped with
   DRT-1231 on the pins of untouched cells in each attempt, so it is not in the chain to the
-  final database; the cause is not found (`runs/routing.rst`).
+  final database (`runs/routing.rst`). The sign-off command's notes on closing describe the same
+  stop on nets an ECO did not touch, and a second route with those nets' wires destroyed too;
+  that has not been tried here, since the stage's retry gets only the error's code and not the
+  pin's name.
 - `make signoff` has not run to its end in one command from an empty build folder: in the ninth
   run `make eco` built every stage, and `make signoff` then built the rest and ran the checks;
   the threshold-voltage swap stage is new since. On this machine the stages take about 3 h 22 min to the ECO

@@ -872,3 +872,37 @@ dbc0d32, in ``make signoff``:
 After ``replace_cell``, ``report_worst_slack -max`` read a stale -2,161.7 ps in a trial on the
 same database without parasitics, where ``report_checks`` found no path under -100 ps, so the
 stage reports its paths with ``report_checks``.
+
+Eleventh run: ``make signoff`` from an empty build folder
+---------------------------------------------------------
+
+``make signoff`` of commit 33df5ec ran on a fresh clone of the repository whose ``build`` was an
+empty folder (``SIGNOFF_ARGS=--record SIGNOFF_JOBS=8``, eight flow threads, fourteen router
+threads). Its first hour ran beside the eighth sign-off run, and the route stage was held
+stopped for about seven minutes while that run's routing check ended, to keep the two within
+the machine's memory. The stages, as the flow printed them:
+
+.. code-block:: text
+
+   flow: build/aiu/synth.v took 287 s          121,204 cells
+   flow: build/aiu/floorplan.odb took 27 s     252.828 x 157.680 um core
+   flow: build/aiu/power.odb took 107 s
+   flow: build/aiu/global.odb took 56 s        24,546 of 24,546 scan flip-flops stitched
+   flow: build/aiu/placed.odb took 362 s       wns 70.1 ps
+   flow: build/aiu/tree.odb took 76 s
+   flow: build/aiu/cts.odb took 385 s
+   flow: build/aiu/grt.odb took 709 s
+   flow: build/aiu/routed.odb took 5416 s      37,255 violations after the first iteration,
+                                               4,806 after the second
+   flow: build/aiu/eco.odb took 7871 s         route passes: 5,026, 321, 20, 6, 6, 0 violations
+   flow: build/aiu/eco_vt.odb took 174 s       20 cells swapped, setup +26.84 ps, hold -1.69 ps
+                                               before the swaps
+   flow: build/aiu/final.odb took 14 s
+   flow: build/aiu/final.gds took 18 s
+
+That is 4 h 18 min from an empty folder to the GDS. The synthesized netlist, the ECO stage's
+database and the final database are the same to the byte as those of the tenth run and of the
+swap stage on commit dbc0d32, which the seventh and eighth sign-off runs read (``cmp``); the two GDS
+files hold the same 23,721,419 records, and differ only in the dates of the library's and the
+cells' begin records (read by a scratch script that compared every record but those dates). The ECO stage's printed lines are the tenth
+run's but for their times (7,459 s of routing against 6,670).

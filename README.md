@@ -18,7 +18,10 @@ layout is `runs/placed.png` (run `runs/placement_lanes3.rst`, commit b33f1b0).
 
 The design is signed off: the eighth sign-off run, `make signoff` of commit 33df5ec on the
 final database of the flow of commit dbc0d32, gave SIGNOFF PASS with 28 checks passed and six
-not applicable (`runs/signoff.rst`). The RTL is frozen at commit 48a220e, with a core of 252.828 x
+not applicable (`runs/signoff.rst`). The ninth, at the end of `make signoff` of the same commit
+from an empty build folder (eleventh run, 4 h 18 min of flow to the same final database),
+gave SIGNOFF PASS too, with `lock` not applicable there since the clone stood where the locked
+limits are not found. The RTL is frozen at commit 48a220e, with a core of 252.828 x
 157.680 um (39,866 um2) in a die of 257.148 x 162.000 um (41,658 um2), as the specification's
 section Floorplan derives.
 
@@ -26,7 +29,7 @@ section Floorplan derives.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record | `runs/signoff.rst` (eighth run) | 33df5ec (flow of dbc0d32) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record | `runs/signoff.rst` (eighth run; ninth run from an empty build folder) | 33df5ec (flow of dbc0d32) |
 | Core clock at the slow corner | 1.25 ns | sign-off (sixth to eighth runs): setup +26.8 ps in `func` at SS, +232.4 ps at TT, +313.5 ps at FF (the SRAMs' timing views are typical only); OpenROAD's extraction on the same database: +26.84 ps | `runs/signoff.rst`, `runs/routing.rst` | eddcaa3 (flow and run) |
 | Hold | no violation | sign-off (seventh and eighth runs): +9.6 ps at SS, +7.9 ps at TT, +5.0 ps at FF, in `func` and `shift`, after 20 threshold-voltage swaps on the routed database (the sixth run's -1.7 ps at FF mended) | `runs/signoff.rst`, `runs/routing.rst` | dbc0d32, 33df5ec |
 | Detailed routing | no violation | 0 router and 0 antenna violations (tenth run); sign-off's `routing`, `drc` (sampled windows) and `lvs` pass (sixth to eighth runs) | `runs/routing.rst`, `runs/signoff.rst` | eddcaa3, 33df5ec |
@@ -58,29 +61,28 @@ at FF. The seventh sign-off run on that final database failed only on the one pe
 it had read at its start for those misses, which was then removed, and the eighth, `make
 signoff` of commit 33df5ec on the same database with `signoff/pending` empty, gave SIGNOFF PASS
 (28 passed; frozen, antenna, rebuilt, levels, faults and record not applicable;
-`runs/signoff.rst`). The project's own checks passed on the same database, each with its fault: floorplan and scan
+`runs/signoff.rst`). In the eleventh run, `make signoff` of the same commit on a fresh clone with
+an empty build folder built every stage in 4 h 18 min, to a synthesized netlist, ECO database
+and final database equal to the byte to those that the eighth run read (`runs/routing.rst`),
+and its sign-off run, the ninth, gave SIGNOFF PASS as well. The project's own checks passed on the same database, each with its fault: floorplan and scan
 targets, SLVT share, the reorder loop at both corners on extracted parasitics, the four-state
 reset simulation and the scan flush of every chain of the final netlist. `make ci` passed on a
-clean clone of commit dbc0d32 with an empty HOME on this machine (10 passed, 0 failed,
-19 minutes, beside the seventh sign-off run).
+clean clone of commit 82e8f8c with an empty HOME on this machine (10 passed, 0 failed,
+20 minutes, beside the eleventh run's ECO stage).
 
 Open (each sign-off failure is a row of `signoff/pending`):
 
 - `signoff/pending` holds no row: nothing that the sign-off command judges is open.
-- In the eighth run `tests/run_signoff.sh` counted the SIGNOFF PASS as a failed step, since it
-  compared the whole last line with the bare words `SIGNOFF PASS`; it now counts a pass when the
-  command exits with 0 and its last line begins with them. The corrected script has not yet ended
-  a whole `make signoff`.
+- In the eighth and ninth sign-off runs `tests/run_signoff.sh` (of commit 33df5ec) counted the
+  SIGNOFF PASS as a failed step, since it compared the whole last line with the bare words
+  `SIGNOFF PASS`; it now counts a pass when the command exits with 0 and its last line begins
+  with them (commit c9cbd99). The corrected script has not yet ended a whole `make signoff`.
 - The last ECO stage with new buffers (`flow/eco_final.tcl`, `make eco-final`) stopped with
   DRT-1231 on the pins of untouched cells in each attempt, so it is not in the chain to the
   final database (`runs/routing.rst`). The sign-off command's notes on closing describe the same
   stop on nets an ECO did not touch, and a second route with those nets' wires destroyed too;
   that has not been tried here, since the stage's retry gets only the error's code and not the
   pin's name.
-- `make signoff` has not run to its end in one command from an empty build folder: in the ninth
-  run `make eco` built every stage, and `make signoff` then built the rest and ran the checks;
-  the threshold-voltage swap stage is new since. On this machine the stages take about 3 h 22 min to the ECO
-  database and sign-off about an hour.
 - `flow/eco.tcl` keeps its own copies of procedures that `flow/eco_route.tcl` now holds (and its
   retry after DRT-1231 cannot name the cells, since the error that reaches Tcl holds only its
   code), because a change there reruns its 2-hour stage.

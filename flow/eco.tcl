@@ -217,23 +217,9 @@ global_route -end_incremental
 # iterations do. Each pass prints its count, and the route ends at zero or after
 # ECO_ROUTE_STEPS passes, with what is left in the database and in the report.
 # The router can stop with DRT-1231 (a pin with no access point) on a net next to the changed
-# ones. The wires of every net on the cells that the message names are then taken up too, and the
-# router starts again, at most three times.
-proc unroute_named {message} {
-  set block [ord::get_db_block]
-  set count 0
-  foreach word [regexp -all -inline {[^\s:,()']+} $message] {
-    set inst [$block findInst [lindex [split $word /] 0]]
-    if {$inst eq "NULL"} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr count }
-    }
-  }
-  return $count
-}
+# ones. The error that reaches Tcl holds only its code, so the router's output is kept as well
+# (utl::teeStringBegin) and the pins are read from it; the wires of every net on the cells that
+# it names are then taken up too, and the router starts again, at most three times.
 proc finish_route {steps report} {
   set start [clock seconds]
   detailed_route -single_step_dr -output_drc $report -verbose 1
@@ -256,12 +242,34 @@ proc finish_route {steps report} {
   drt::step_end
   puts "eco: route finished after $pass passes with $count violations, [expr {[clock seconds] - $start}] s"
 }
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {finish_route $::env(ECO_ROUTE_STEPS) $::env(REPORT_DIR)/eco_drc.rpt} message]} break
-  if {$attempt >= 3 || ![string match *DRT-1231* $message]} { error $message }
-  puts "eco: routing attempt $attempt stopped: $message"
-  puts "eco: [unroute_named $message] more nets to route again"
+proc route_to_end {steps report} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {finish_route $steps $report} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} return
+    set nets {}
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+      set name [join [lrange [split $pin /] 0 end-1] /]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+      if {$inst eq "NULL"} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set nets [$net getName] $net
+      }
+    }
+    if {$attempt >= 3 || [dict size $nets] == 0} { error "eco: routing stopped: $message" }
+    puts "eco: routing attempt $attempt stopped: $message; [dict size $nets] nets named, routed again"
+    dict for {name net} $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+  }
 }
+route_to_end $::env(ECO_ROUTE_STEPS) $::env(REPORT_DIR)/eco_drc.rpt
 check_antennas
 
 # fill the rows

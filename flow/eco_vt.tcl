@@ -3,10 +3,11 @@
 # The ECO stage times the nets of the cells that it adds with no wires. On its routed result the
 # clock of the SRAM u_vertex0 came later than its hold repair assumed, and three of its data
 # inputs and one scan input missed hold at the fast corner by up to 1.7 ps (runs/routing.rst,
-# tenth run). A second repair with new buffers needs a new route, whose router stopped with
-# DRT-1231 on untouched cells (flow/eco_final.tcl). The kit's LVT, RVT and SLVT twins of a cell
-# share one layout but for the implant, so a swap to a slower twin changes neither a pin nor a
-# wire ('signoff help closing': swapMaster between flavors needs no new routing, only a new GDS).
+# tenth run). A second repair with new buffers needs a new route, and in a stage that tried it
+# the router stopped with DRT-1231 on untouched cells (runs/routing.rst). The kit's LVT, RVT and
+# SLVT twins of a cell share one layout but for the implant, so a swap to a slower twin changes
+# neither a pin nor a wire ('signoff help closing': swapMaster between flavors needs no new
+# routing, only a new GDS).
 # On each endpoint that misses hold by less than the margin, this stage takes the data path's
 # cells from the endpoint back to the start and swaps the first one with setup slack to spare to
 # its slower twin (SLVT to LVT, LVT to RVT), then times again, until no endpoint is left or no

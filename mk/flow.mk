@@ -29,7 +29,6 @@ CTS_ODB := $(FLOW_OUT)/cts.odb
 GRT_ODB := $(FLOW_OUT)/grt.odb
 ROUTED_ODB := $(FLOW_OUT)/routed.odb
 ECO_ODB := $(FLOW_OUT)/eco.odb
-ECO_FINAL_ODB := $(FLOW_OUT)/eco_final.odb
 ECO_VT_ODB := $(FLOW_OUT)/eco_vt.odb
 FINAL_ODB := $(FLOW_OUT)/final.odb
 FINAL_GDS := $(FLOW_OUT)/final.gds
@@ -66,7 +65,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan power global place tree cts grt route eco eco-vt eco-final final gds timing views congestion picture ci-flow FORCE
+.PHONY: synth floorplan power global place tree cts grt route eco eco-vt final gds timing views congestion picture ci-flow FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_ODB)
@@ -78,7 +77,6 @@ cts: $(CTS_ODB)
 grt: $(GRT_ODB)
 route: $(ROUTED_ODB)
 eco: $(ECO_ODB)
-eco-final: $(ECO_FINAL_ODB)
 eco-vt: $(ECO_VT_ODB)
 final: $(FINAL_ODB)
 gds: $(FINAL_GDS)
@@ -154,19 +152,6 @@ $(ECO_ODB): $(ROUTED_ODB) FORCE
 	  ECO=$(ECO) SPEF=$(FLOW_REPORTS)/eco_routed.spef ECO_ROUTE_STEPS=$(ECO_ROUTE_STEPS) INPUT=$(ROUTED_ODB) OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_ROUTE) flow/eco.tcl > $(FLOW_OUT)/eco.log 2>&1 && \
 	  grep -E "^eco:|^worst slack" $(FLOW_OUT)/eco.log,\
 	  eco $(ECO) steps $(ECO_ROUTE_STEPS))
-
-# a last ECO on the ECO stage's routed database: hold and slew repair on its own extraction
-# The ECO stage timed the nets of the cells that it added with no wires, and on its routed
-# result three SRAM data inputs behind its new SRAM clock buffer missed hold at the fast corner
-# by up to 1.7 ps (runs/routing.rst, tenth run). This stage is not yet in the chain to the final
-# database: in its first run the router stopped with DRT-1231 on the pins of untouched cells
-# in each of its three attempts, and no sign-off run has read its result.
-$(ECO_FINAL_ODB): $(ECO_ODB) FORCE
-	$(call stage,$(ECO_ODB) flow/extract.tcl flow/eco_final.tcl flow/eco_route.tcl flow/reset_hold.tcl $(FLOW_SETTINGS) $(FUNC_SDC),\
-	  INPUT=$(ECO_ODB) SPEF=$(FLOW_REPORTS)/eco_final_routed.spef $(OPENROAD_RUN) flow/extract.tcl > $(FLOW_OUT)/eco_final_extract.log 2>&1 && \
-	  SPEF=$(FLOW_REPORTS)/eco_final_routed.spef ECO_ROUTE_STEPS=$(ECO_ROUTE_STEPS) INPUT=$(ECO_ODB) OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_ROUTE) flow/eco_final.tcl > $(FLOW_OUT)/eco_final.log 2>&1 && \
-	  grep -E "^eco|^worst slack" $(FLOW_OUT)/eco_final.log,\
-	  steps $(ECO_ROUTE_STEPS))
 
 # hold repair by threshold-voltage swaps on the ECO stage's routed database, with no new wires
 # The ECO stage timed the nets of the cells that it added with no wires, and on its routed

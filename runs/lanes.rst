@@ -49,3 +49,29 @@ alternate. So the R1 cost holds at N = 4 and N = 12 but not at N = 1 and N = 3 (
 ``cycles_per_quad`` figures above, against 6, 12, 18 and 48 at three lanes). N = 3 is slower at
 three lanes than at two (30 against 24 cycles a quad) because the third lane's start waits for
 the second sample's weights. This is listed as open, since R1 asks for the formula at every N.
+
+What closing the R1 misses would take
+-------------------------------------
+
+This part is read from the RTL (the stage numbers of ``rtl/aiu_barycentric.sv`` and the slot
+and bank handling of ``rtl/aiu_back.sv``); no variant of it was built, simulated or synthesized.
+
+A group enters the barycentric unit at cycle t. The unit reads the slot's x and y at t to t+2
+and the slot's 1/w up to about t+15, and writes the first sample's weights at about t+34. The
+group enters the lanes once those weights are written (later at N = 1), and only then are its
+scalars copied out of the operand slot into the single attribute buffer, which frees the slot.
+A slot is thus held for about 36 cycles from the header, so two slots give one group every
+18 cycles, the floor that the unit test measures.
+
+A group costs at least 8 cycles in the barycentric unit, so meeting max(8, 3*ceil(E/LANES)) at
+N = 1 needs about six groups in the back end at once, each with its weights (384 bits) and its
+scalars (up to 1,152 bits): copying the scalars at acceptance into six banks takes about 9,200
+flip-flops where the weight banks and attribute buffer now take 2,300, or 6,900 more (the block
+has 24,546), and the lanes' scalar read becomes a 72-way multiplexer of 96 bits. The other way
+reads each vertex's scalars from the vertex SRAMs a second time, just before the lanes, and
+needs no new storage; but every quad then keeps its cache slots pinned and its reorder entry
+held about 40 cycles longer, the reader's SRAM reads double against the fills, and the fill
+protocol that the two Murphi models check changes. Either is an RTL change after freeze and a
+full run of the flow and sign-off (about 5.5 hours). Neither has been made: the workload's goal
+(at most 6.0 cycles a pixel at N = 4) is met without it, and the block is already 2.4 times its
+planned size, so the choice between low-N throughput and area is left open.

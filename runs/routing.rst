@@ -844,6 +844,11 @@ and each attempt costs a whole incremental pass, so the stage is not in the chai
 database. Its cause (pin access lost on untouched cells after a reroute on a filled, finished
 route) is not found.
 
+Once the threshold-voltage swaps below had taken its place in the chain, commit ddf094d removed
+this stage (``flow/eco_final.tcl``, ``make eco-final``) and its procedure file, and gave the ECO
+stage the retry that reads the pins from the router's kept output in place of its own, which
+read them from the error's text.
+
 Hold repair by threshold-voltage swaps
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 

@@ -77,22 +77,26 @@ Open (each sign-off failure is a row of `signoff/pending`):
   SIGNOFF PASS as a failed step, since it compared the whole last line with the bare words
   `SIGNOFF PASS`; it now counts a pass when the command exits with 0 and its last line begins
   with them (commit c9cbd99). The corrected script has not yet ended a whole `make signoff`.
-- The last ECO stage with new buffers (`flow/eco_final.tcl`, `make eco-final`) stopped with
-  DRT-1231 on the pins of untouched cells in each attempt, so it is not in the chain to the
-  final database (`runs/routing.rst`). The sign-off command's notes on closing describe the same
-  stop on nets an ECO did not touch, and a second route with those nets' wires destroyed too;
-  that has not been tried here, since the stage's retry gets only the error's code and not the
-  pin's name.
-- `flow/eco.tcl` keeps its own copies of procedures that `flow/eco_route.tcl` now holds (and its
-  retry after DRT-1231 cannot name the cells, since the error that reaches Tcl holds only its
-  code), because a change there reruns its 2-hour stage.
+- The ECO stage's retry after DRT-1231 (a pin with no access point) now reads the pins from the
+  router's kept output, since the error that reaches Tcl holds only its code (commit ddf094d).
+  No ECO run has reached it; its parsing was run only in a scratch Tcl session against a
+  made-up router message. A last ECO with new buffers after the ECO stage stopped with
+  DRT-1231 on untouched cells in each attempt and was never in the chain; the threshold-voltage
+  swaps took its place, and the stage is removed (`runs/routing.rst`). The remedy in the sign-off
+  command's notes, a second route with the named nets' wires destroyed too, is what the retry
+  does; in that stage it got past each named cell but stopped on the next. The notes' other way,
+  destroying every wire and keeping the guides, was not tried.
 - The block is 2.4 times the planned 50,000 cells at every lane count (`runs/synthesis.rst`,
   `runs/lanes.rst`). Most of the excess is flip-flops: 24,546 against the plan's 10,000.
 - `LANES` is 3, not the count nearest 50,000 cells (that would be 1), because only three lanes
   meet the throughput goal (`runs/lanes.rst`).
 - A group costs at least about 15 to 21 cycles, so the cost 3*ceil(E/LANES) of the design
   review's row R1 holds at N = 4 and 12 but not at N = 1 and 3. The back-end unit test lists
-  the 17 group shapes that miss it (`tests/unit/fp/listed_misses.txt`).
+  the 17 group shapes that miss it (`tests/unit/fp/listed_misses.txt`). A fix needs either
+  about 6,900 more flip-flops (six groups' weights and scalars in the back end at once) or a
+  second read of the scalars from the vertex SRAMs, which changes the fill protocol; both are
+  estimates read from the RTL, not built (`runs/lanes.rst`). The choice between low-N
+  throughput and area is open.
 - The mutant check passes at exactly its bar (26 of 30 over all modules). Four survivors change
   nothing at the ports, and two in the reciprocal are shown equivalent by a unit sweep
   (`runs/mutants.rst`).
@@ -120,7 +124,7 @@ Python 3, jemalloc (Debian's `libjemalloc2`) for the detailed router, and `rumur
 |---|---|
 | `make ci` | the test command that CI runs (`tests/run_ci.sh`): sign-off of lock, design, bench, mutants and coverage; the flow through global placement with its checks and `signoff run --early`; the floorplan check and its fault; the unit tests; the vector check; the four-state reset check and its fault |
 | `make place` | synthesis, floorplan, power grid, global placement with scan chains, and placement, each stage rebuilt only when its inputs change |
-| `make gds` | the stages above, then the clock trees, repair, global and detailed routing, the ECO stage that finishes the route, the final database and the GDS; `make eco-final` runs a last ECO on the ECO stage's extraction, not yet in this chain |
+| `make gds` | the stages above, then the clock trees, repair, global and detailed routing, the ECO stage that finishes the route, the threshold-voltage swaps, the final database and the GDS |
 | `make views` | the hand-off views in `build/aiu/views`: GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC |
 | `make signoff` | every stage to GDS, `signoff run signoff/aiu.toml`, and the project's own scripts with their faults (`tests/run_signoff.sh`) |
 | `make own-checks`, `make xcheck`, `make scan-flush` | the SLVT share and the reorder-loop report, the four-state reset simulation, and the scan flush of every chain |

@@ -236,6 +236,15 @@ extracted ones after it. Area is the cell area, macros left out.
      - 0 (32.89%)
      - 0 router and 0 DRC violations; lvs, drc (sampled) and routing pass at sign-off
      - 20,685 (final database)
+   * - ``routing.rst``, twelfth run (ECO stage with its new retry, commit ddf094d); ``signoff.rst``, tenth run
+     - 3
+     - ECO and swap stages again, to databases equal to the byte to the eleventh run's, and sign-off: SIGNOFF PASS, 28 passed
+     - +26.8 (sign-off, SS)
+     - 0
+     - +9.6 ps SS, +7.9 ps TT, +5.0 ps FF, func and shift (sign-off)
+     - 0 (32.89%)
+     - 0 router and 0 DRC violations; lvs, drc (sampled) and routing pass at sign-off
+     - 20,685 (final database)
 
 Bench figures (``signoff run signoff/aiu.toml --only design,bench``) and the lane decision are in
 ``lanes.rst``. ``placed.png`` is the placed layout of ``placement_lanes3.rst`` (commit b33f1b0), and

@@ -21,15 +21,17 @@ final database of the flow of commit dbc0d32, gave SIGNOFF PASS with 28 checks p
 not applicable (`runs/signoff.rst`). The ninth, at the end of `make signoff` of the same commit
 from an empty build folder (eleventh run, 4 h 18 min of flow to the same final database),
 gave SIGNOFF PASS too, with `lock` not applicable there since the clone stood where the locked
-limits are not found. The RTL is frozen at commit 48a220e, with a core of 252.828 x
-157.680 um (39,866 um2) in a die of 257.148 x 162.000 um (41,658 um2), as the specification's
-section Floorplan derives.
+limits are not found. The tenth, at the end of `make signoff` of commit ddf094d in the
+project's checkout (twelfth run: the ECO stage's script changed and the stage rebuilt the same
+database to the byte), gave SIGNOFF PASS with 28 checks passed. The RTL is frozen at commit
+48a220e, with a core of 252.828 x 157.680 um (39,866 um2) in a die of 257.148 x 162.000 um
+(41,658 um2), as the specification's section Floorplan derives.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record | `runs/signoff.rst` (eighth run; ninth run from an empty build folder) | 33df5ec (flow of dbc0d32) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record | `runs/signoff.rst` (eighth run; ninth run from an empty build folder; tenth run) | 33df5ec (flow of dbc0d32), ddf094d |
 | Core clock at the slow corner | 1.25 ns | sign-off (sixth to eighth runs): setup +26.8 ps in `func` at SS, +232.4 ps at TT, +313.5 ps at FF (the SRAMs' timing views are typical only); OpenROAD's extraction on the same database: +26.84 ps | `runs/signoff.rst`, `runs/routing.rst` | eddcaa3 (flow and run) |
 | Hold | no violation | sign-off (seventh and eighth runs): +9.6 ps at SS, +7.9 ps at TT, +5.0 ps at FF, in `func` and `shift`, after 20 threshold-voltage swaps on the routed database (the sixth run's -1.7 ps at FF mended) | `runs/signoff.rst`, `runs/routing.rst` | dbc0d32, 33df5ec |
 | Detailed routing | no violation | 0 router and 0 antenna violations (tenth run); sign-off's `routing`, `drc` (sampled windows) and `lvs` pass (sixth to eighth runs) | `runs/routing.rst`, `runs/signoff.rst` | eddcaa3, 33df5ec |
@@ -64,19 +66,19 @@ signoff` of commit 33df5ec on the same database with `signoff/pending` empty, ga
 `runs/signoff.rst`). In the eleventh run, `make signoff` of the same commit on a fresh clone with
 an empty build folder built every stage in 4 h 18 min, to a synthesized netlist, ECO database
 and final database equal to the byte to those that the eighth run read (`runs/routing.rst`),
-and its sign-off run, the ninth, gave SIGNOFF PASS as well. The project's own checks passed on the same database, each with its fault: floorplan and scan
-targets, SLVT share, the reorder loop at both corners on extracted parasitics, the four-state
-reset simulation and the scan flush of every chain of the final netlist. `make ci` passed on a
-clean clone of commit 82e8f8c with an empty HOME on this machine (10 passed, 0 failed,
-20 minutes, beside the eleventh run's ECO stage).
+and its sign-off run, the ninth, gave SIGNOFF PASS as well. In the twelfth run, `make signoff`
+of commit ddf094d reran the ECO stage, whose script had changed, to the same database, and its
+sign-off run, the tenth, gave SIGNOFF PASS; `tests/run_signoff.sh`, whose count of a PASS was
+corrected in commit c9cbd99, ended it with 13 passed and 0 failed. The project's own checks
+passed on the same database, each with its fault: floorplan and scan targets, SLVT share, the
+reorder loop at both corners on extracted parasitics, the four-state reset simulation and the
+scan flush of every chain of the final netlist. `make ci` passed on a clean clone of commit
+5e84fdd with an empty HOME on this machine (10 passed, 0 failed, 21 minutes, beside the tenth
+sign-off run).
 
 Open (each sign-off failure is a row of `signoff/pending`):
 
 - `signoff/pending` holds no row: nothing that the sign-off command judges is open.
-- In the eighth and ninth sign-off runs `tests/run_signoff.sh` (of commit 33df5ec) counted the
-  SIGNOFF PASS as a failed step, since it compared the whole last line with the bare words
-  `SIGNOFF PASS`; it now counts a pass when the command exits with 0 and its last line begins
-  with them (commit c9cbd99). The corrected script has not yet ended a whole `make signoff`.
 - The ECO stage's retry after DRT-1231 (a pin with no access point) now reads the pins from the
   router's kept output, since the error that reaches Tcl holds only its code (commit ddf094d).
   No ECO run has reached it; its parsing was run only in a scratch Tcl session against a

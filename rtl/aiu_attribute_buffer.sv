@@ -1,41 +1,54 @@
 // Lane attribute buffer
 
-module aiu_attribute_buffer (
+module aiu_attribute_buffer #(
+  parameter int WORDS = 36
+) (
   input  logic                         clk,
   input  logic                         scan_enable,
-  input  logic [3:0]                   attr_count,
-  // copy of one operand slot
-  input  logic                         load,
-  input  logic                         load_slot,
+  // one word a cycle from an operand slot: scalar k of the three vertices
+  input  logic                         write,
+  input  logic [5:0]                   write_word,
+  input  logic                         write_slot,
+  input  logic [3:0]                   write_scalar,
   input  logic [1:0][2:0][11:0][31:0]  operand_attr,
-  // scalar k of the three vertices
-  input  logic [3:0]                   read_scalar,
+  // the word of one evaluation
+  input  logic [5:0]                   read_word,
   output logic [2:0][31:0]             read_data
 );
 
-  logic [2:0][31:0] scalar_data [12];
+  // Groups hold N words each, in a ring of WORDS words, so that several groups
+  // can wait for the lanes with their operand slots already free.
 
-  // gate each scalar below N
-  for (genvar scalar = 0; scalar < 12; scalar++) begin : g_scalar
+  // select the word to copy
+  logic [2:0][31:0] write_data;
+
+  always_comb begin
+    for (int vertex = 0; vertex < 3; vertex++) begin
+      write_data[vertex] = operand_attr[write_slot][vertex][write_scalar];
+    end
+  end
+
+  // one gated word each
+  logic [2:0][31:0] word_data [WORDS];
+
+  for (genvar word = 0; word < WORDS; word++) begin : g_word
     logic             gated_clk;
     logic [2:0][31:0] value;
 
     aiu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (load & (attr_count > 4'(scalar))),
+      .enable      (write & (write_word == 6'(word))),
       .scan_enable (scan_enable),
       .gated_clk   (gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      for (int vertex = 0; vertex < 3; vertex++) begin
-        value[vertex] <= operand_attr[load_slot][vertex][scalar];
-      end
+      value <= write_data;
     end
 
-    assign scalar_data[scalar] = value;
+    assign word_data[word] = value;
   end
 
-  assign read_data = scalar_data[read_scalar];
+  assign read_data = word_data[read_word];
 
 endmodule

@@ -27,20 +27,26 @@ module aiu_back #(
   output logic                         out_last
 );
 
-  localparam int QUEUE = 8;
+  localparam int QUEUE = 16;
+  localparam int QB = $clog2(QUEUE);
   localparam int ROWS = 24;
   localparam int RESULT_STAGE = 14;
+  localparam int BANKS = 6;
+  localparam int WORDS = 36;
 
   // A group is held in the queue from acceptance until the output takes it. It
-  // owns a weight bank from acceptance until its last evaluation issues, and its
-  // operand slot until it enters the lanes, where its scalars are copied.
+  // owns a weight bank and N words of the attribute buffer from acceptance until
+  // its last evaluation issues. Its scalars are copied out of the operand slot one
+  // word a cycle from the cycle after acceptance, and the slot is released once
+  // they are copied and the barycentric unit has read x and y, which is three
+  // cycles after acceptance at the earliest.
 
   // queue the groups
-  logic [2:0] accept_pointer;
-  logic [2:0] start_pointer;
-  logic [2:0] output_pointer;
-  logic [3:0] queue_count;
-  logic [1:0] waiting_count;
+  logic [QB-1:0] accept_pointer;
+  logic [QB-1:0] start_pointer;
+  logic [QB-1:0] output_pointer;
+  logic [QB:0]   queue_count;
+  logic [2:0] waiting_count;
   logic       accept;
   logic       start;
   logic       group_taken;
@@ -50,7 +56,6 @@ module aiu_back #(
     logic [15:0] y;
     logic [15:0] triangle;
     logic [3:0]  covered;
-    logic        slot;
   } entry_t;
 
   entry_t queue [QUEUE];
@@ -61,68 +66,78 @@ module aiu_back #(
 
     aiu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (accept & (accept_pointer == 3'(entry))),
+      .enable      (accept & (accept_pointer == QB'(entry))),
       .scan_enable (scan_enable),
       .gated_clk   (gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      value <= '{x: group_x, y: group_y, triangle: group_triangle, covered: group_cover, slot: group_slot};
+      value <= '{x: group_x, y: group_y, triangle: group_triangle, covered: group_cover};
     end
 
     assign queue[entry] = value;
   end
 
   // assign weight banks in turn
-  logic [1:0] accept_bank;
-  logic [1:0] start_bank;
-  logic [2:0] bank_busy;
-  logic [2:0] bank_ready;
-  logic       start_ready;
-  logic       issue;
-  logic       issue_last;
-  logic [1:0] issue_bank;
+  logic [2:0]       accept_bank;
+  logic [2:0]       start_bank;
+  logic [BANKS-1:0] bank_busy;
+  logic [BANKS-1:0] bank_ready;
+  logic             start_ready;
+  logic             issue;
+  logic             issue_last;
+  logic [2:0]       issue_bank;
 
-  assign group_ready = start_ready & ~bank_busy[accept_bank] & (queue_count != 4'(QUEUE));
+  // count the words of the attribute buffer in use
+  logic [5:0] words_used;
+  logic [3:0] copy_count;
+  logic       words_room;
+
+  assign words_room = {1'b0, words_used} + {3'b000, cfg_attr_count} <= 7'(WORDS);
+  assign group_ready = start_ready & ~bank_busy[accept_bank] & (queue_count != (QB+1)'(QUEUE)) & words_room &
+                       (copy_count <= 4'd1);
   assign accept = group_valid & group_ready;
 
   always_ff @(posedge clk) begin
     if (logic_reset) begin
-      accept_pointer <= 3'd0;
-      start_pointer <= 3'd0;
-      output_pointer <= 3'd0;
-      queue_count <= 4'd0;
-      waiting_count <= 2'd0;
-      accept_bank <= 2'd0;
-      start_bank <= 2'd0;
-      bank_busy <= 3'b000;
+      accept_pointer <= '0;
+      start_pointer <= '0;
+      output_pointer <= '0;
+      queue_count <= '0;
+      waiting_count <= 3'd0;
+      accept_bank <= 3'd0;
+      start_bank <= 3'd0;
+      bank_busy <= '0;
+      words_used <= 6'd0;
     end else begin
       if (accept) begin
-        accept_pointer <= accept_pointer + 3'd1;
-        accept_bank <= (accept_bank == 2'd2) ? 2'd0 : accept_bank + 2'd1;
+        accept_pointer <= accept_pointer + 1'b1;
+        accept_bank <= (accept_bank == 3'(BANKS - 1)) ? 3'd0 : accept_bank + 3'd1;
       end
       if (start) begin
-        start_pointer <= start_pointer + 3'd1;
-        start_bank <= (start_bank == 2'd2) ? 2'd0 : start_bank + 2'd1;
+        start_pointer <= start_pointer + 1'b1;
+        start_bank <= (start_bank == 3'(BANKS - 1)) ? 3'd0 : start_bank + 3'd1;
       end
       if (group_taken) begin
-        output_pointer <= output_pointer + 3'd1;
+        output_pointer <= output_pointer + 1'b1;
       end
-      queue_count <= queue_count + {3'd0, accept} - {3'd0, group_taken};
-      waiting_count <= waiting_count + {1'b0, accept} - {1'b0, start};
-      for (int bank = 0; bank < 3; bank++) begin
-        if (accept & (accept_bank == 2'(bank))) begin
+      queue_count <= queue_count + (QB+1)'(accept) - (QB+1)'(group_taken);
+      waiting_count <= waiting_count + {2'b00, accept} - {2'b00, start};
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (accept & (accept_bank == 3'(bank))) begin
           bank_busy[bank] <= 1'b1;
-        end else if (issue & issue_last & (issue_bank == 2'(bank))) begin
+        end else if (issue & issue_last & (issue_bank == 3'(bank))) begin
           bank_busy[bank] <= 1'b0;
         end
       end
+      words_used <= words_used + (accept ? {2'b00, cfg_attr_count} : 6'd0) -
+                    ((issue & issue_last) ? {2'b00, cfg_attr_count} : 6'd0);
     end
   end
 
   // compute the weights
   logic       weight_written;
-  logic [1:0] written_bank;
+  logic [2:0] written_bank;
   logic [1:0] written_position;
   logic [1:0] issue_position;
   logic [2:0][31:0] weights;
@@ -164,12 +179,12 @@ module aiu_back #(
 
   always_ff @(posedge clk) begin
     if (logic_reset) begin
-      bank_ready <= 3'b000;
+      bank_ready <= '0;
     end else begin
-      for (int bank = 0; bank < 3; bank++) begin
-        if (start & (start_bank == 2'(bank))) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (start & (start_bank == 3'(bank))) begin
           bank_ready[bank] <= 1'b0;
-        end else if (weight_written & (written_bank == 2'(bank)) & (written_position == needed_position)) begin
+        end else if (weight_written & (written_bank == 3'(bank)) & (written_position == needed_position)) begin
           bank_ready[bank] <= 1'b1;
         end
       end
@@ -183,15 +198,17 @@ module aiu_back #(
   logic [4:0] issue_row;
   logic       issue_store;
   logic       issue_derivative;
+  logic [5:0] issue_word;
 
   aiu_sequencer #(
     .LANES (LANES),
-    .ROWS  (ROWS)
+    .ROWS  (ROWS),
+    .WORDS (WORDS)
   ) u_sequencer (
     .clk                (clk),
     .logic_reset        (logic_reset),
     .attr_count         (cfg_attr_count),
-    .next_valid         (waiting_count != 2'd0),
+    .next_valid         (waiting_count != 3'd0),
     .next_cover         (queue[start_pointer].covered),
     .next_bank          (start_bank),
     .next_weights_ready (weights_ready),
@@ -205,30 +222,58 @@ module aiu_back #(
     .issue_last         (issue_last),
     .issue_row          (issue_row),
     .issue_store        (issue_store),
-    .issue_derivative   (issue_derivative)
+    .issue_derivative   (issue_derivative),
+    .issue_word         (issue_word)
   );
 
-  // copy the scalars, free the slot
+  // copy the scalars, one word a cycle, then free the slot
+  // A copy runs for max(N, 2) cycles, so the release comes no earlier than the
+  // third cycle after acceptance, once the barycentric unit has read x and y.
+  logic             copy_slot;
+  logic [3:0]       copy_scalar;
+  logic [5:0]       copy_word;
   logic [2:0][31:0] scalars;
-
-  aiu_attribute_buffer u_attributes (
-    .clk          (clk),
-    .scan_enable  (scan_enable),
-    .attr_count   (cfg_attr_count),
-    .load         (start),
-    .load_slot    (queue[start_pointer].slot),
-    .operand_attr (operand_attr),
-    .read_scalar  (issue_scalar),
-    .read_data    (scalars)
-  );
 
   always_ff @(posedge clk) begin
     if (logic_reset) begin
+      copy_count <= 4'd0;
+      copy_word <= 6'd0;
       operand_release <= 1'b0;
     end else begin
-      operand_release <= start;
+      if (accept) begin
+        copy_count <= (cfg_attr_count == 4'd1) ? 4'd2 : cfg_attr_count;
+      end else if (copy_count != 4'd0) begin
+        copy_count <= copy_count - 4'd1;
+      end
+      if ((copy_count != 4'd0) & (copy_scalar < cfg_attr_count)) begin
+        copy_word <= (copy_word == 6'(WORDS - 1)) ? 6'd0 : copy_word + 6'd1;
+      end
+      operand_release <= copy_count == 4'd1;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      copy_slot <= group_slot;
+      copy_scalar <= 4'd0;
+    end else if (copy_count != 4'd0) begin
+      copy_scalar <= copy_scalar + 4'd1;
+    end
+  end
+
+  aiu_attribute_buffer #(
+    .WORDS (WORDS)
+  ) u_attributes (
+    .clk          (clk),
+    .scan_enable  (scan_enable),
+    .write        ((copy_count != 4'd0) & (copy_scalar < cfg_attr_count)),
+    .write_word   (copy_word),
+    .write_slot   (copy_slot),
+    .write_scalar (copy_scalar),
+    .operand_attr (operand_attr),
+    .read_word    (issue_word),
+    .read_data    (scalars)
+  );
 
   // interpolate in the lanes
   logic [LANES-1:0][31:0] lane_result;
@@ -314,9 +359,9 @@ module aiu_back #(
   logic        lod_valid;
   logic [15:0] lod;
   logic [15:0] lod_store [QUEUE];
-  logic [2:0]  lod_pointer;
-  logic [3:0]  lod_count;
-  logic [3:0]  complete_count;
+  logic [QB-1:0] lod_pointer;
+  logic [QB:0]   lod_count;
+  logic [QB:0]   complete_count;
 
   aiu_derivative u_derivative (
     .clk           (clk),
@@ -337,15 +382,15 @@ module aiu_back #(
 
   always_ff @(posedge clk) begin
     if (logic_reset) begin
-      lod_pointer <= 3'd0;
-      lod_count <= 4'd0;
-      complete_count <= 4'd0;
+      lod_pointer <= '0;
+      lod_count <= '0;
+      complete_count <= '0;
     end else begin
       if (lod_valid) begin
-        lod_pointer <= lod_pointer + 3'd1;
+        lod_pointer <= lod_pointer + 1'b1;
       end
-      lod_count <= lod_count + {3'd0, lod_valid} - {3'd0, group_taken};
-      complete_count <= complete_count + {3'd0, result_tag.valid & result_tag.last} - {3'd0, group_taken};
+      lod_count <= lod_count + (QB+1)'(lod_valid) - (QB+1)'(group_taken);
+      complete_count <= complete_count + (QB+1)'(result_tag.valid & result_tag.last) - (QB+1)'(group_taken);
     end
   end
 
@@ -359,7 +404,7 @@ module aiu_back #(
     .port_reset      (port_reset),
     .logic_reset     (logic_reset),
     .attr_count      (cfg_attr_count),
-    .group_available ((lod_count != 4'd0) & (complete_count != 4'd0)),
+    .group_available ((lod_count != '0) & (complete_count != '0)),
     .group_x         (queue[output_pointer].x),
     .group_y         (queue[output_pointer].y),
     .group_triangle  (queue[output_pointer].triangle),
@@ -376,6 +421,6 @@ module aiu_back #(
     .empty           (output_empty)
   );
 
-  assign back_idle = (queue_count == 4'd0) & output_empty;
+  assign back_idle = (queue_count == '0) & output_empty;
 
 endmodule

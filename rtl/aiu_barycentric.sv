@@ -10,16 +10,16 @@ module aiu_barycentric (
   input  logic                  start_slot,
   input  logic [15:0]           start_x,
   input  logic [15:0]           start_y,
-  input  logic [1:0]            start_bank,
+  input  logic [2:0]            start_bank,
   // operand slots
   input  logic [1:0][2:0][23:0] operand_x,
   input  logic [1:0][2:0][23:0] operand_y,
   input  logic [1:0][2:0][31:0] operand_w,
   // weight banks
   output logic                  weight_written,
-  output logic [1:0]            written_bank,
+  output logic [2:0]            written_bank,
   output logic [1:0]            written_position,
-  input  logic [1:0]            read_bank,
+  input  logic [2:0]            read_bank,
   input  logic [1:0]            read_position,
   output logic [2:0][31:0]      read_weights
 );
@@ -27,6 +27,10 @@ module aiu_barycentric (
   // A group starts on an even cycle at most every eight cycles. Its positions then
   // leave the setup one every two cycles, so g multiplications fall on odd cycles,
   // b multiplications on even cycles, and the two additions of s alternate too.
+  // The unit reads the operand slot's x and y in the start cycle and the two after
+  // it, and copies 1/w at the start, so the slot may be refilled from the fourth
+  // cycle on. Six weight banks let six groups hold their weights at once.
+  localparam int BANKS = 6;
 
   // position tag stages
   localparam int STAGE_MULTIPLY = 3;
@@ -60,7 +64,7 @@ module aiu_barycentric (
   logic        header_slot;
   logic [15:0] header_x;
   logic [15:0] header_y;
-  logic [1:0]  header_bank;
+  logic [2:0]  header_bank;
   logic        setup_active;
   logic [1:0]  setup_edge;
 
@@ -70,6 +74,42 @@ module aiu_barycentric (
       header_x <= start_x;
       header_y <= start_y;
       header_bank <= start_bank;
+    end
+  end
+
+  // Copy 1/w at the start, into the two copies in turn. A group reads its copy up to
+  // 15 cycles after its start; the next start but one comes at least 16 cycles after
+  // it and overwrites the copy at the end of that cycle.
+  logic                  header_copy;
+  logic                  next_copy;
+  logic [1:0][2:0][31:0] w_copy;
+
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      next_copy <= 1'b0;
+    end else if (start) begin
+      next_copy <= ~next_copy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      header_copy <= next_copy;
+    end
+  end
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_w_copy
+    logic w_clock;
+
+    aiu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (start & (next_copy == 1'(copy))),
+      .scan_enable (scan_enable),
+      .gated_clk   (w_clock)
+    );
+
+    always_ff @(posedge w_clock) begin
+      w_copy[copy] <= operand_w[start_slot];
     end
   end
 
@@ -219,8 +259,8 @@ module aiu_barycentric (
   logic [11:0] start_delay;
   logic        position_valid;
   logic [1:0]  position;
-  logic        position_slot;
-  logic [1:0]  position_bank;
+  logic        position_copy;
+  logic [2:0]  position_bank;
 
   always_ff @(posedge clk) begin
     if (logic_reset) begin
@@ -232,7 +272,7 @@ module aiu_barycentric (
 
   always_ff @(posedge clk) begin
     if (start_delay[4]) begin
-      position_slot <= header_slot;
+      position_copy <= header_copy;
       position_bank <= header_bank;
     end
   end
@@ -277,14 +317,14 @@ module aiu_barycentric (
   // position tags
   typedef struct packed {
     logic       valid;
-    logic       slot;
-    logic [1:0] bank;
+    logic       copy;
+    logic [2:0] bank;
     logic [1:0] position;
   } tag_t;
 
   tag_t tag [STAGE_WRITE_B+1];
 
-  assign tag[0] = '{valid: position_valid, slot: position_slot, bank: position_bank, position: position};
+  assign tag[0] = '{valid: position_valid, copy: position_copy, bank: position_bank, position: position};
 
   for (genvar stage = 1; stage <= STAGE_WRITE_B; stage++) begin : g_tag
     always_ff @(posedge clk) begin
@@ -293,7 +333,7 @@ module aiu_barycentric (
       end else begin
         tag[stage].valid <= tag[stage-1].valid;
       end
-      tag[stage].slot <= tag[stage-1].slot;
+      tag[stage].copy <= tag[stage-1].copy;
       tag[stage].bank <= tag[stage-1].bank;
       tag[stage].position <= tag[stage-1].position;
     end
@@ -316,7 +356,7 @@ module aiu_barycentric (
     );
 
     assign multiply_a = tag[STAGE_MULTIPLY_B].valid ? stored_g[vertex] : converted[vertex];
-    assign multiply_b = tag[STAGE_MULTIPLY_B].valid ? reciprocal : operand_w[tag[STAGE_MULTIPLY].slot][vertex];
+    assign multiply_b = tag[STAGE_MULTIPLY_B].valid ? reciprocal : w_copy[tag[STAGE_MULTIPLY].copy][vertex];
 
     aiu_fp_mul u_multiply (
       .clk     (clk),
@@ -356,17 +396,17 @@ module aiu_barycentric (
   );
 
   // store g, then b
-  logic [31:0] bank_word [3][4][3];
+  logic [31:0] bank_word [BANKS][4][3];
 
-  for (genvar bank = 0; bank < 3; bank++) begin : g_bank
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     for (genvar sample = 0; sample < 4; sample++) begin : g_position
       logic write_g;
       logic write_b;
       logic gated_clk;
 
-      assign write_g = tag[STAGE_WRITE_G].valid & (tag[STAGE_WRITE_G].bank == 2'(bank)) &
+      assign write_g = tag[STAGE_WRITE_G].valid & (tag[STAGE_WRITE_G].bank == 3'(bank)) &
                        (tag[STAGE_WRITE_G].position == 2'(sample));
-      assign write_b = tag[STAGE_WRITE_B].valid & (tag[STAGE_WRITE_B].bank == 2'(bank)) &
+      assign write_b = tag[STAGE_WRITE_B].valid & (tag[STAGE_WRITE_B].bank == 3'(bank)) &
                        (tag[STAGE_WRITE_B].position == 2'(sample));
 
       aiu_clock_gate u_gate (

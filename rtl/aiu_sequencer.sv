@@ -2,7 +2,8 @@
 
 module aiu_sequencer #(
   parameter int LANES = 2,
-  parameter int ROWS = 24
+  parameter int ROWS = 24,
+  parameter int WORDS = 36
 ) (
   input  logic       clk,
   input  logic       logic_reset,
@@ -10,7 +11,7 @@ module aiu_sequencer #(
   // group waiting for the lanes
   input  logic       next_valid,
   input  logic [3:0] next_cover,
-  input  logic [1:0] next_bank,
+  input  logic [2:0] next_bank,
   input  logic       next_weights_ready,
   output logic       start,
   // result store rows
@@ -20,11 +21,12 @@ module aiu_sequencer #(
   output logic [1:0] issue_lane,
   output logic [3:0] issue_scalar,
   output logic [1:0] issue_position,
-  output logic [1:0] issue_bank,
+  output logic [2:0] issue_bank,
   output logic       issue_last,
   output logic [4:0] issue_row,
   output logic       issue_store,
-  output logic       issue_derivative
+  output logic       issue_derivative,
+  output logic [5:0] issue_word
 );
 
   // Evaluation order: scalars 0 and 1 at samples 0 to 3, then scalars 2 to N-1 at
@@ -89,7 +91,7 @@ module aiu_sequencer #(
   logic [1:0]      position;
   logic [3:0]      scalar;
   logic [3:0]      covered;
-  logic [1:0]      bank;
+  logic [2:0]      bank;
   logic [4:0]      base_row;
   logic [3:0][3:0] offset;
   logic [4:0]      write_row;
@@ -173,6 +175,58 @@ module aiu_sequencer #(
       end
     end
   end
+
+  // find the attribute buffer word
+  // Groups take N words each, in their order, so the next group's first word
+  // follows the current group's last. The word of each evaluation is kept in a
+  // register beside its scalar.
+  logic [5:0] next_base;
+  logic [5:0] group_base;
+  logic [5:0] word;
+  logic [6:0] base_plus_one;
+  logic [6:0] base_plus_two;
+  logic [6:0] word_plus_one;
+  logic [6:0] next_sum;
+
+  assign base_plus_one = {1'b0, group_base} + 7'd1;
+  assign base_plus_two = {1'b0, group_base} + 7'd2;
+  assign word_plus_one = {1'b0, word} + 7'd1;
+  assign next_sum = {1'b0, next_base} + {3'b000, attr_count};
+
+  function automatic logic [5:0] wrap(input logic [6:0] value);
+    return 6'((value >= 7'(WORDS)) ? value - 7'(WORDS) : value);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      next_base <= 6'd0;
+    end else if (start) begin
+      next_base <= wrap(next_sum);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      group_base <= next_base;
+      word <= next_base;
+    end else if (issue) begin
+      if (~second_part) begin
+        if (~scalar[0] & ~single_scalar) begin
+          word <= wrap(base_plus_one);
+        end else if (position != 2'd3) begin
+          word <= group_base;
+        end else begin
+          word <= wrap(base_plus_two);
+        end
+      end else if (scalar != last_scalar) begin
+        word <= wrap(word_plus_one);
+      end else begin
+        word <= wrap(base_plus_two);
+      end
+    end
+  end
+
+  assign issue_word = word;
 
   // place the result row
   logic [5:0] row_sum;

@@ -144,7 +144,7 @@ BACK_SOURCES = FP_SOURCES + [
 ]
 
 RANDOM_COUNTS = (1, 2, 3, 4, 7, 12)
-STEADY_COUNTS = (1, 3, 4, 12)
+STEADY_COUNTS = tuple(range(1, 13))
 STEADY_COVERS = (0b1111, 0b0001, 0b0110)
 
 
@@ -233,9 +233,8 @@ def back_tests(arguments, build, tally):
         mark = "" if meets else ("  missed, listed" if (lanes, attr_count, cover) in misses else "  missed")
         log(f"{lanes:5d} {attr_count:2d}  {cover:04b}  {goal:4d}  {measured:8.3f}{mark}")
     if not all(meets for *_, meets in throughput):
-        log("A missed group is shorter than the operand slot turnaround allows: a slot is held from its")
-        log("header to the group's entry into the lanes, about 36 cycles here, and two slots serve")
-        log("alternate groups, so no group finishes in less than about 18 cycles.")
+        log("A missed group costs more than max(8, 3*ceil(E/LANES)): read the back end's limits on groups")
+        log("in flight (weight banks, attribute buffer words, queue entries, operand slots).")
 
 
 def main():

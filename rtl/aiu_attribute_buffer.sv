@@ -4,12 +4,13 @@ module aiu_attribute_buffer #(
   parameter int WORDS = 36
 ) (
   input  logic                         clk,
+  input  logic                         logic_reset,
   input  logic                         scan_enable,
   // one word a cycle from an operand slot: scalar k of the three vertices
-  input  logic                         write,
-  input  logic [5:0]                   write_word,
-  input  logic                         write_slot,
-  input  logic [3:0]                   write_scalar,
+  input  logic                         copy,
+  input  logic [5:0]                   copy_word,
+  input  logic                         copy_slot,
+  input  logic [3:0]                   copy_scalar,
   input  logic [1:0][2:0][11:0][31:0]  operand_attr,
   // the word of one evaluation
   input  logic [5:0]                   read_word,
@@ -19,12 +20,38 @@ module aiu_attribute_buffer #(
   // Groups hold N words each, in a ring of WORDS words, so that several groups
   // can wait for the lanes with their operand slots already free.
 
-  // select the word to copy
-  logic [2:0][31:0] write_data;
+  // stage the selected word
+  // The slot and scalar selects fan out to every bit of the slot, so the word is
+  // registered before it fans out again to the ring.
+  logic             staged;
+  logic [5:0]       staged_word;
+  logic             staged_clock;
+  logic [2:0][31:0] staged_data;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      staged <= 1'b0;
+    end else begin
+      staged <= copy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (copy) begin
+      staged_word <= copy_word;
+    end
+  end
+
+  aiu_clock_gate u_staged_gate (
+    .clk         (clk),
+    .enable      (copy),
+    .scan_enable (scan_enable),
+    .gated_clk   (staged_clock)
+  );
+
+  always_ff @(posedge staged_clock) begin
     for (int vertex = 0; vertex < 3; vertex++) begin
-      write_data[vertex] = operand_attr[write_slot][vertex][write_scalar];
+      staged_data[vertex] <= operand_attr[copy_slot][vertex][copy_scalar];
     end
   end
 
@@ -37,13 +64,13 @@ module aiu_attribute_buffer #(
 
     aiu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write & (write_word == 6'(word))),
+      .enable      (staged & (staged_word == 6'(word))),
       .scan_enable (scan_enable),
       .gated_clk   (gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      value <= write_data;
+      value <= staged_data;
     end
 
     assign word_data[word] = value;

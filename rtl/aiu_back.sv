@@ -36,7 +36,7 @@ module aiu_back #(
 
   // A group is held in the queue from acceptance until the output takes it. It
   // owns a weight bank and N words of the attribute buffer from acceptance until
-  // its last evaluation issues. Its scalars are copied out of the operand slot one
+  // its last evaluation issues. Its scalars are read out of the operand slot one
   // word a cycle from the cycle after acceptance, and the slot is released once
   // they are copied and the barycentric unit has read x and y, which is three
   // cycles after acceptance at the earliest.
@@ -265,11 +265,12 @@ module aiu_back #(
     .WORDS (WORDS)
   ) u_attributes (
     .clk          (clk),
+    .logic_reset  (logic_reset),
     .scan_enable  (scan_enable),
-    .write        ((copy_count != 4'd0) & (copy_scalar < cfg_attr_count)),
-    .write_word   (copy_word),
-    .write_slot   (copy_slot),
-    .write_scalar (copy_scalar),
+    .copy         ((copy_count != 4'd0) & (copy_scalar < cfg_attr_count)),
+    .copy_word    (copy_word),
+    .copy_slot    (copy_slot),
+    .copy_scalar  (copy_scalar),
     .operand_attr (operand_attr),
     .read_word    (issue_word),
     .read_data    (scalars)

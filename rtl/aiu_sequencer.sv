@@ -31,7 +31,7 @@ module aiu_sequencer #(
 
   // Evaluation order: scalars 0 and 1 at samples 0 to 3, then scalars 2 to N-1 at
   // each covered sample. Lane l takes the evaluations issued in cycles with phase l,
-  // and a group starts only at phase 0, so it costs 3*ceil(E/LANES) cycles.
+  // and a group of N > 1 starts only at phase 0, so it costs 3*ceil(E/LANES) cycles.
 
   // count the lane phase
   logic [1:0] phase;
@@ -125,7 +125,10 @@ module aiu_sequencer #(
   assign issue = active & (phase < 2'(LANES));
   assign finishing = issue & group_end;
   assign room = {1'b0, used_rows} + {2'b00, next_rows} <= 6'(ROWS);
-  assign start = (phase == 2'd2) & (~active | finishing) & next_valid & next_weights_ready & room;
+  // A group of one scalar needs at most 6 lane cycles, fewer than the barycentric unit's 8, so it
+  // starts at any phase; the lanes' load slots stay three cycles apart.
+  assign start = ((phase == 2'd2) | single_scalar) & (~active | finishing) & next_valid & next_weights_ready &
+                 room;
 
   always_ff @(posedge clk) begin
     if (logic_reset) begin

@@ -187,7 +187,10 @@ runs, which together take about 20 s under Verilator:
      - holds the 16 single-use vertex reads, then returns them on consecutive cycles; prints ``FIGURE issues_per_cycle``; an error on a shared vertex, and fixed memory latencies 0 to 40
      - R2, R7
    * - ``lanes``
-     - cases attr1, attr3, workload and attr12 in turn; prints cycles a fully covered quad against the lane cost
+     - cases attr1, attr3, workload and attr12 in turn; prints the median cycles a fully covered quad against
+       max(8, 3*ceil(4N/LANES)), with ``LANES`` read from the default in ``rtl/aiu.sv``, and fails where it is
+       over, except for the N values that the run lists as misses with their cause; a listed N that meets its
+       bound fails too
      - R1
    * - ``core_reset``
      - core reset in mid-tile with the rasterizer still sending, in mid-pixel and with reads outstanding; a transfer in the first cycle after the reset; the programmed configuration stays in force; a core reset with ``scan_mode`` high, which bypasses the synchronizer

@@ -650,14 +650,56 @@ module aiu_tb;
     return real'(deltas[deltas.size() / 2]);
   endfunction
 
+  // Read the default of LANES from the design's top file. The bench may neither set the design's
+  // parameters nor reach into dut, and a gate netlist keeps no parameters.
+  function automatic int design_lanes();
+    int    file;
+    string line;
+    string name;
+    int    value;
+    value = 0;
+    file = $fopen(DESIGN_TOP_FILE, "r");
+    if (file == 0)
+      return 0;
+    while (value == 0 && $fgets(line, file) != 0)
+      if ($sscanf(line, " parameter int %s = %d", name, value) != 2 || name != "LANES")
+        value = 0;
+    $fclose(file);
+    return value;
+  endfunction
+
+  // Steady cycles of a fully covered quad, whose one group has E = 4N evaluations
+  function automatic int full_quad_bound(int attr_count, int lanes);
+    int cost;
+    cost = 3 * ((4 * attr_count + lanes - 1) / lanes);
+    return (cost > 8) ? cost : 8;
+  endfunction
+
   task automatic run_lanes();
     string      names [4];
+    string      listed_misses [int];
+    bit         attr_measured [int];
     case_info_t info;
     int         tiles;
+    int         lanes;
+    int         bound;
     real        measured;
-    int         formula;
     names = '{"attr1", "attr3", "workload", "attr12"};
     cycle_limit = 300000;
+
+    // list the N values whose median stays above the bound, each with its cause
+    listed_misses[1] = {"groups are accepted every 8 cycles, but the lanes start one only every third ",
+                        "cycle, so fully covered quads leave 9, 9 and 6 cycles apart (mean 8, median 9)"};
+
+    // take the lane count of the design under test
+    lanes = design_lanes();
+    if (lanes < 1) begin
+      fail($sformatf("lanes: no default of LANES found in %s, so the bounds are unknown",
+                     DESIGN_TOP_FILE));
+      finish_bench();
+    end
+    $display("lanes: LANES = %0d, the default in %s", lanes, DESIGN_TOP_FILE);
+
     memory.set_timing(16, 48, 100, 0, 1'b1);
     foreach (names[n]) begin
       read_case(names[n], info);
@@ -676,16 +718,39 @@ module aiu_tb;
           fail("lanes: no index beat could be placed inside a vertex burst");
         memory.index_inside_burst = 1'b0;
       end
-      formula = 3 * ((4 * info.attr_count + 1) / 2);
+
+      // measure against max(8, 3*ceil(4N/LANES))
+      bound = full_quad_bound(info.attr_count, lanes);
       measured = median_full_quad_cycles(0, tiles);
-      if (measured < 0)
+      if (measured < 0) begin
         fail($sformatf("lanes: %s has no fully covered quad to measure", names[n]));
-      else begin
-        $display("lanes: N=%0d, %0.1f cycles a fully covered quad (median), 3*ceil(E/LANES) = %0d with LANES = 2",
-                 info.attr_count, measured, formula);
-        $display("FIGURE cycles_per_quad_n%0d %0.1f", info.attr_count, measured);
+        continue;
       end
+      attr_measured[info.attr_count] = 1'b1;
+      $display("lanes: N=%0d, %0.1f cycles a fully covered quad (median), bound max(8, 3*ceil(4N/LANES)) = %0d at LANES = %0d",
+               info.attr_count, measured, bound, lanes);
+      $display("FIGURE cycles_per_quad_n%0d %0.1f", info.attr_count, measured);
+
+      // judge the median, allowing the listed misses
+      if (listed_misses.exists(info.attr_count)) begin
+        if (measured <= bound)
+          fail($sformatf("lanes: N=%0d meets its bound of %0d with %0.1f cycles but is listed as a miss; remove it from the list",
+                         info.attr_count, bound, measured));
+        else
+          $display("lanes: N=%0d misses its bound by %0.1f cycles, listed: %s", info.attr_count,
+                   measured - bound, listed_misses[info.attr_count]);
+      end else if (measured > bound)
+        fail($sformatf("lanes: N=%0d takes %0.1f cycles a fully covered quad, over its bound of %0d",
+                       info.attr_count, measured, bound));
+      else
+        $display("lanes: N=%0d meets its bound", info.attr_count);
     end
+
+    // fail a listed N that no case measured
+    foreach (listed_misses[count])
+      if (!attr_measured.exists(count))
+        fail($sformatf("lanes: N=%0d is listed as a miss but was not measured; remove it from the list",
+                       count));
   endtask
 
   // Check that every core port offers a transfer in the first cycle after a reset

@@ -52,6 +52,9 @@ package aiu_tb_pkg;
     int          vertex_count;
   } case_info_t;
 
+  // design top, whose LANES default the lanes run reads
+  localparam string DESIGN_TOP_FILE = "rtl/aiu.sv";
+
   function automatic string case_file(string name, string kind);
     return {"tests/cases/", name, "/", kind, ".hex"};
   endfunction

@@ -687,9 +687,7 @@ module aiu_tb;
     names = '{"attr1", "attr3", "workload", "attr12"};
     cycle_limit = 300000;
 
-    // list the N values whose median stays above the bound, each with its cause
-    listed_misses[1] = {"groups are accepted every 8 cycles, but the lanes start one only every third ",
-                        "cycle, so fully covered quads leave 9, 9 and 6 cycles apart (mean 8, median 9)"};
+    // list the N values whose median stays above the bound, each with its cause (none stands)
 
     // take the lane count of the design under test
     lanes = design_lanes();

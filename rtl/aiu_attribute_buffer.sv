@@ -9,8 +9,7 @@ module aiu_attribute_buffer #(
   // one word a cycle from an operand slot: scalar k of the three vertices
   input  logic                         copy,
   input  logic [5:0]                   copy_word,
-  input  logic                         copy_slot,
-  input  logic [3:0]                   copy_scalar,
+  input  logic [1:0][11:0]             copy_select,
   input  logic [1:0][2:0][11:0][31:0]  operand_attr,
   // the word of one evaluation
   input  logic [5:0]                   read_word,
@@ -21,8 +20,9 @@ module aiu_attribute_buffer #(
   // can wait for the lanes with their operand slots already free.
 
   // stage the selected word
-  // The slot and scalar selects fan out to every bit of the slot, so the word is
-  // registered before it fans out again to the ring.
+  // The select is one-hot by slot and scalar, so each select bit drives one AND
+  // gate a bit of its word, and the word is registered before it fans out again to
+  // the ring. A binary select fanned out to every bit of both slots.
   logic             staged;
   logic [5:0]       staged_word;
   logic             staged_clock;
@@ -49,10 +49,21 @@ module aiu_attribute_buffer #(
     .gated_clk   (staged_clock)
   );
 
-  always_ff @(posedge staged_clock) begin
-    for (int vertex = 0; vertex < 3; vertex++) begin
-      staged_data[vertex] <= operand_attr[copy_slot][vertex][copy_scalar];
+  logic [2:0][31:0] selected;
+
+  always_comb begin
+    selected = '0;
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int scalar = 0; scalar < 12; scalar++) begin
+        for (int vertex = 0; vertex < 3; vertex++) begin
+          selected[vertex] = selected[vertex] | ({32{copy_select[slot][scalar]}} & operand_attr[slot][vertex][scalar]);
+        end
+      end
     end
+  end
+
+  always_ff @(posedge staged_clock) begin
+    staged_data <= selected;
   end
 
   // one gated word each

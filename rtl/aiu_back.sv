@@ -229,7 +229,7 @@ module aiu_back #(
   // copy the scalars, one word a cycle, then free the slot
   // A copy runs for max(N, 2) cycles, so the release comes no earlier than the
   // third cycle after acceptance, once the barycentric unit has read x and y.
-  logic             copy_slot;
+  logic [1:0][11:0] copy_select;
   logic [3:0]       copy_scalar;
   logic [5:0]       copy_word;
   logic [2:0][31:0] scalars;
@@ -252,11 +252,13 @@ module aiu_back #(
     end
   end
 
+  // step a one-hot select through the slot's scalars
   always_ff @(posedge clk) begin
     if (accept) begin
-      copy_slot <= group_slot;
+      copy_select <= group_slot ? {12'd1, 12'd0} : {12'd0, 12'd1};
       copy_scalar <= 4'd0;
     end else if (copy_count != 4'd0) begin
+      copy_select <= {copy_select[1][10:0], 1'b0, copy_select[0][10:0], 1'b0};
       copy_scalar <= copy_scalar + 4'd1;
     end
   end
@@ -269,8 +271,7 @@ module aiu_back #(
     .scan_enable  (scan_enable),
     .copy         ((copy_count != 4'd0) & (copy_scalar < cfg_attr_count)),
     .copy_word    (copy_word),
-    .copy_slot    (copy_slot),
-    .copy_scalar  (copy_scalar),
+    .copy_select  (copy_select),
     .operand_attr (operand_attr),
     .read_word    (issue_word),
     .read_data    (scalars)

@@ -12,7 +12,7 @@ module aiu_attribute_buffer #(
   input  logic [1:0][11:0]             copy_select,
   input  logic [1:0][2:0][11:0][31:0]  operand_attr,
   // the word of one evaluation
-  input  logic [5:0]                   read_word,
+  input  logic [WORDS-1:0]             read_word,
   output logic [2:0][31:0]             read_data
 );
 
@@ -87,6 +87,12 @@ module aiu_attribute_buffer #(
     assign word_data[word] = value;
   end
 
-  assign read_data = word_data[read_word];
+  // read the one-hot word
+  always_comb begin
+    read_data = '0;
+    for (int word = 0; word < WORDS; word++) begin
+      read_data = read_data | ({96{read_word[word]}} & word_data[word]);
+    end
+  end
 
 endmodule

@@ -198,7 +198,7 @@ module aiu_back #(
   logic [4:0] issue_row;
   logic       issue_store;
   logic       issue_derivative;
-  logic [5:0] issue_word;
+  logic [WORDS-1:0] issue_word;
 
   aiu_sequencer #(
     .LANES (LANES),

@@ -26,7 +26,7 @@ module aiu_sequencer #(
   output logic [4:0] issue_row,
   output logic       issue_store,
   output logic       issue_derivative,
-  output logic [5:0] issue_word
+  output logic [WORDS-1:0] issue_word
 );
 
   // Evaluation order: scalars 0 and 1 at samples 0 to 3, then scalars 2 to N-1 at
@@ -181,30 +181,22 @@ module aiu_sequencer #(
 
   // find the attribute buffer word
   // Groups take N words each, in their order, so the next group's first word
-  // follows the current group's last. The word of each evaluation is kept in a
-  // register beside its scalar.
-  logic [5:0] next_base;
-  logic [5:0] group_base;
-  logic [5:0] word;
-  logic [6:0] base_plus_one;
-  logic [6:0] base_plus_two;
-  logic [6:0] word_plus_one;
-  logic [6:0] next_sum;
+  // follows the current group's last. The word of each evaluation is kept one-hot
+  // in a register beside its scalar, because a binary select fanned out to every
+  // bit of the ring's read multiplexer and missed setup after global routing.
+  logic [WORDS-1:0] next_base;
+  logic [WORDS-1:0] group_base;
+  logic [WORDS-1:0] word;
 
-  assign base_plus_one = {1'b0, group_base} + 7'd1;
-  assign base_plus_two = {1'b0, group_base} + 7'd2;
-  assign word_plus_one = {1'b0, word} + 7'd1;
-  assign next_sum = {1'b0, next_base} + {3'b000, attr_count};
-
-  function automatic logic [5:0] wrap(input logic [6:0] value);
-    return 6'((value >= 7'(WORDS)) ? value - 7'(WORDS) : value);
+  function automatic logic [WORDS-1:0] rotate(input logic [WORDS-1:0] value, input int unsigned count);
+    return (value << count) | (value >> (WORDS - count));
   endfunction
 
   always_ff @(posedge clk) begin
     if (logic_reset) begin
-      next_base <= 6'd0;
+      next_base <= WORDS'(1);
     end else if (start) begin
-      next_base <= wrap(next_sum);
+      next_base <= rotate(next_base, 32'(attr_count));
     end
   end
 
@@ -215,16 +207,16 @@ module aiu_sequencer #(
     end else if (issue) begin
       if (~second_part) begin
         if (~scalar[0] & ~single_scalar) begin
-          word <= wrap(base_plus_one);
+          word <= rotate(group_base, 1);
         end else if (position != 2'd3) begin
           word <= group_base;
         end else begin
-          word <= wrap(base_plus_two);
+          word <= rotate(group_base, 2);
         end
       end else if (scalar != last_scalar) begin
-        word <= wrap(word_plus_one);
+        word <= rotate(word, 1);
       end else begin
-        word <= wrap(base_plus_two);
+        word <= rotate(group_base, 2);
       end
     end
   end

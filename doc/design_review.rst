@@ -22,11 +22,12 @@ its plusargs (``test=NAME``).
      - serious
      - The evaluations of a group go to the lanes in turn, so a group costs
        3*ceil(E/LANES) cycles. The lane count is chosen from this cost.
-     - ``test=lanes`` (cycles a quad at N = 1, 3, 4, 12 against the formula); the LANES
-       decision in ``runs/``. Open: the formula holds at N = 4 and 12 but not at N = 1 and 3,
-       since an operand slot is held until its group enters the lanes and two slots alternate
-       (at least about 18 cycles a group); the unit test lists the missed group shapes, and
-       ``runs/lanes.rst`` gives what a fix would take.
+     - ``test=lanes`` (cycles a fully covered quad at N = 1, 3, 4, 12 against
+       max(8, 3*ceil(E/LANES))); the back-end unit test, which times every N from 1 to 12 with
+       three covers at one, two and three lanes against the same cost; the LANES decision in
+       ``runs/``. A group's operand slot is freed a few cycles after the back end takes it, and
+       six groups can wait for the lanes, so the cost holds without the floor of about
+       18 cycles that two slots held until the lanes once set.
    * - R2
      - Fill events at N = 4 come one every two cycles, so 16 fills give 0.5 issues a cycle.
        One-beat fills every cycle lock the reader out of the SRAM, and a shallow issue queue

@@ -109,7 +109,18 @@ A quad with c covered samples in its group's triangle has E = 4*min(N,2) + c*max
 evaluations, each one scalar at one position. The evaluations of a group go to the lanes in
 turn, and a lane takes 3 cycles for one, so a group costs 3*ceil(E/LANES) cycles. A fully covered
 quad at N = 4 with two lanes takes 24 cycles, which is 6 cycles a pixel. The barycentric unit
-bounds a group at 8 cycles.
+bounds a group at 8 cycles, so a group costs max(8, 3*ceil(E/LANES)) cycles in steady state.
+
+That cost holds only if enough groups wait between the barycentric unit and the lanes. A group's
+weights are written 34 to 40 cycles after the back end takes it, and at N = 1 its last
+evaluation issues about 42 cycles after it was taken, so six groups are in flight. The back end therefore
+keeps each group's weights in one of six banks and its N scalars in a ring of 36 words (scalar k
+of the three vertices, 96 bits each) from acceptance until its last evaluation issues. The
+barycentric unit copies 1/w when it takes the group, the scalars are copied one word a cycle from
+the next cycle on, and the operand slot is released after max(N, 2) cycles, so the two operand
+slots do not limit the rate. A queue of 16 group headers carries each group from acceptance to
+the output. At N = 12 three groups fill the ring, which is enough for the 18 cycles of a group
+that covers one sample.
 
 Reorder loop
 ~~~~~~~~~~~~

@@ -124,7 +124,8 @@ Signal                                        Dir   Function
 ============================================= ===== ==============================================
 
 A slot's operands are stable from the cycle its header is offered until the back end releases
-it. The back end releases slots in the order it took them. Scalars at or above N are don't care.
+it. The back end releases slots in the order it took them, max(N, 2) + 1 cycles after taking
+each, once it has copied the scalars and read x, y and 1/w. Scalars at or above N are don't care.
 ``group_cover`` is never zero.
 
 ``front_idle`` is high when both tile buffers are empty, the walker and the gather hold nothing,

@@ -245,7 +245,44 @@ extracted ones after it. Area is the cell area, macros left out.
      - 0 (32.89%)
      - 0 router and 0 DRC violations; lvs, drc (sampled) and routing pass at sign-off
      - 20,685 (final database)
+   * - ``back_end.rst``, thirteenth run (six groups in flight, commit de41df4)
+     - 3
+     - global routing
+     - -66.75 (global routing, slow)
+     - -1,733.04
+     - -15.05 ps FF (estimate)
+     - 0 (37.14%)
+     - not run
+     - 29,093 (global route)
+   * - ``back_end.rst``, fourteenth run (staged copy word, commit 2b7ac17)
+     - 3
+     - clock trees; stopped during global routing
+     - -25.3 (placed, ideal clocks); +35.74 after the trees
+     - -257.0 (placed)
+     - +0.78 ps FF after the trees (estimate)
+     - not reached
+     - not run
+     - not reached
+   * - ``back_end.rst``, fifteenth run (one-hot copy select, commit a31c09b)
+     - 3
+     - global routing
+     - -92.86 (global routing, slow)
+     - -2,557.20
+     - -95.99 ps FF (estimate)
+     - 0 (38.30%)
+     - not run
+     - 29,001 (global route)
+   * - ``back_end.rst``, sixteenth run (one-hot ring read, commit 8c91941)
+     - 3
+     - global routing
+     - -34.15 (global routing, slow)
+     - -331.97
+     - -60.41 ps FF (estimate)
+     - 0 (38.36%)
+     - not run
+     - 28,798 (global route)
 
 Bench figures (``signoff run signoff/aiu.toml --only design,bench``) and the lane decision are in
-``lanes.rst``. ``placed.png`` is the placed layout of ``placement_lanes3.rst`` (commit b33f1b0), and
-``routed.png`` the routed layout of the tenth run's final database (flow of commit eddcaa3).
+``lanes.rst``. ``placed.png`` is the placed layout of ``placement_lanes3.rst`` (commit b33f1b0),
+``routed.png`` the routed layout of the tenth run's final database (flow of commit eddcaa3), and
+``placed_back_end.png`` the placed layout of the sixteenth run (commit 8c91941).

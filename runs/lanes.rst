@@ -40,38 +40,74 @@ cost, 3*ceil(E/LANES) summed over the workload's 1,594 groups, is already 6.113 
 9% to spare, for 5% more cells. The cell count is open: the block is 2.4 times the planned
 50,000 cells with any lane count, which is recorded in ``signoff/pending`` with its cause.
 
-What the runs show beyond the decision
---------------------------------------
+Groups in flight
+----------------
 
-A group costs at least about 15 to 21 cycles, whatever its evaluation count, because the back
-end holds an operand slot from the group header until the lanes take it and only two slots
-alternate. So the R1 cost holds at N = 4 and N = 12 but not at N = 1 and N = 3 (the bench's
-``cycles_per_quad`` figures above, against 6, 12, 18 and 48 at three lanes). N = 3 is slower at
-three lanes than at two (30 against 24 cycles a quad) because the third lane's start waits for
-the second sample's weights. This is listed as open, since R1 asks for the formula at every N.
+The first RTL missed the R1 cost at low N. A group costs at least about 15 to 21 cycles,
+whatever its evaluation count, because the back end held an operand slot from the group header
+until the lanes took the group (about 36 cycles through the barycentric unit) and only two slots
+alternated. The bench runs above gave 15 and 30 cycles a fully covered quad at N = 1 and 3 with
+three lanes, against 8 and 12, and the back-end unit test listed 17 group shapes that missed.
 
-What closing the R1 misses would take
--------------------------------------
+Commit ``de41df4`` changes the back end so that six groups can wait for the lanes. The
+barycentric unit copies 1/w when it takes a group, the scalars are copied one word a cycle into
+a ring of 36 words (the attribute buffer, 96 bits a word) from the next cycle on, and the slot is
+released after max(N, 2) cycles. The weight banks go from three to six and the group queue from
+8 to 16 entries. Synthesis grows from 121,204 to 139,450 cells (24,546 to 28,785 flip-flops) and
+from 22,206 to 24,606 um2, so the outline that the floorplan derives at 56% grows with it.
 
-This part is read from the RTL (the stage numbers of ``rtl/aiu_barycentric.sv`` and the slot
-and bank handling of ``rtl/aiu_back.sv``); no variant of it was built, simulated or synthesized.
+The back-end unit test (``tests/unit/fp/run.py --only back``) now times N = 1 to 12 with three
+covers at one, two and three lanes. Every shape meets max(8, 3*ceil(E/LANES)) exactly (51,312
+passed, 0 failed). A few of its rows at three lanes, before and after, each from a run of the
+test on that commit:
 
-A group enters the barycentric unit at cycle t. The unit reads the slot's x and y at t to t+2
-and the slot's 1/w up to about t+15, and writes the first sample's weights at about t+34. The
-group enters the lanes once those weights are written (later at N = 1), and only then are its
-scalars copied out of the operand slot into the single attribute buffer, which frees the slot.
-A slot is thus held for about 36 cycles from the header, so two slots give one group every
-18 cycles, the floor that the unit test measures.
+=====  =====  ====  ============================  ===========================
+N      Cover  Cost  Before (commit ``63a2ca3``)    After (commit ``de41df4``)
+=====  =====  ====  ============================  ===========================
+1      1111   8     21.000                        8.000
+3      1111   12    18.000                        12.000
+3      0001   9     18.000                        9.000
+4      0001   12    18.000                        12.000
+12     0001   18    18.000                        18.000
+=====  =====  ====  ============================  ===========================
 
-A group costs at least 8 cycles in the barycentric unit, so meeting max(8, 3*ceil(E/LANES)) at
-N = 1 needs about six groups in the back end at once, each with its weights (384 bits) and its
-scalars (up to 1,152 bits): copying the scalars at acceptance into six banks takes about 9,200
-flip-flops where the weight banks and attribute buffer now take 2,300, or 6,900 more (the block
-has 24,546), and the lanes' scalar read becomes a 72-way multiplexer of 96 bits. The other way
-reads each vertex's scalars from the vertex SRAMs a second time, just before the lanes, and
-needs no new storage; but every quad then keeps its cache slots pinned and its reorder entry
-held about 40 cycles longer, the reader's SRAM reads double against the fills, and the fill
-protocol that the two Murphi models check changes. Either is an RTL change after freeze and a
-full run of the flow and sign-off (about 5.5 hours). Neither has been made: the workload's goal
-(at most 6.0 cycles a pixel at N = 4) is met without it, and the block is already 2.4 times its
-planned size, so the choice between low-N throughput and area is left open.
+The sign-off bench run on ``de41df4`` (``signoff run signoff/aiu.toml --only
+lock,design,bench,mutants,coverage``) passed and printed:
+
+.. code-block:: text
+
+   FIGURE cycles_per_pixel 4.565
+   FIGURE issues_per_cycle 1.000
+   FIGURE cycles_per_quad_n1 9.0
+   FIGURE cycles_per_quad_n3 12.0
+   FIGURE cycles_per_quad_n4 18.0
+   FIGURE cycles_per_quad_n12 48.0
+
+N = 3, 4 and 12 meet the cost at the top level. N = 1 took 9.0 cycles against 8. A trace of the
+bench's lanes run showed groups accepted every 8 cycles, but the sequencer started a group only
+at lane phase 2, every third cycle, so fully covered quads left 9, 9 and 6 cycles apart (a mean
+of 8 and a median of 9; the unit test averages and read 8.000). Commit ``2b7ac17`` lets a group
+of one scalar start at any phase, since it needs at most 6 lane cycles, and each lane still
+loads at most once in three cycles. The same commit stages the copied word in a register before
+it fans out to the ring, for the setup miss of the first flow run on ``de41df4``
+(``back_end.rst``).
+
+The bench's lanes run now fails when a median is over max(8, 3*ceil(4N/LANES)), with ``LANES``
+read from the design's default, unless that N is on its list of misses. With N = 1 still listed
+it failed as it should once the scratch change above gave 8.0 (``lanes: N=1 meets its bound of 8
+with 8.0 cycles but is listed as a miss``), and with N = 1 taken off the list on the RTL of
+``de41df4`` it failed with ``lanes: N=1 takes 9.0 cycles a fully covered quad, over its bound of
+8``. The list is empty. The sign-off bench run on the RTL of ``2b7ac17`` with that bench
+(commit ``128da22``) passed with:
+
+.. code-block:: text
+
+   FIGURE cycles_per_pixel 4.565
+   FIGURE issues_per_cycle 1.000
+   FIGURE cycles_per_quad_n1 8.0
+   FIGURE cycles_per_quad_n3 12.0
+   FIGURE cycles_per_quad_n4 18.0
+   FIGURE cycles_per_quad_n12 48.0
+
+LANES stays 3: two lanes still cost 6.113 cycles a pixel over the workload by the R1 cost, over
+the goal of 6.0, and the workload figure at three lanes went from 5.437 to 4.565.

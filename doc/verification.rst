@@ -119,6 +119,7 @@ frame_a      4  1     993    0x00_1000_0000  0x00_2000_0000  configuration chang
 frame_b      7  1     930    0x80_0000_1230  0xC0_0004_0040  configuration change
 rewrite_a    5  1     985    0x00_0600_0000  0x00_0700_0000  memory rewrite
 rewrite_b    5  1     985    0x00_0600_0000  0x00_0700_0000  memory rewrite
+pinned       4  1     1024   0x00_0800_0000  0x00_0900_0000  every vertex slot pinned
 ============ == ===== ====== =============== =============== ====================================
 
 ``workload`` is the throughput run that gives ``cycles_per_pixel``. Six tiles, (10,5) to (12,6),
@@ -152,7 +153,13 @@ moves four vertices and points four triangles at other vertices in the same buff
 the 985 pixels change. Run ``rewrite_b`` after ``rewrite_a`` with memory rewritten and
 ``CONTROL.INVALIDATE`` written, as the interface prescribes.
 
-The pixel counts above add up to 18,214 pixels in 20 tiles.
+``pinned`` is tile (6,12) with a thin triangle for each sample, which reaches across its quad
+from one quad edge to the other. Three vertices lie about each pixel row on every quad edge, so
+a quad has four groups and twelve vertices, and shares six of them with each neighbour in its
+row. Ten quads in a row use more vertices than the 64 slots hold. The triangle of sample s of
+quad q has ID 4q + s, so the two triangles of an index pair lie in one quad.
+
+The pixel counts above add up to 19,238 pixels in 21 tiles.
 
 To regenerate the cases, run ``make cases``. To confirm that the committed cases match the
 generator, run ``make cases-check``, which also runs the model's self-test.
@@ -205,7 +212,7 @@ runs, which together take about 20 s under Verilator:
      - SLVERR and DECERR on vertex and index reads; sticky status bits; later lookups read memory again
      - R8
    * - ``random`` (seeds 1 and 2)
-     - case small with random latency, arready, interleaving across IDs, output stalls and rasterizer gaps; then two tiles built in the testbench at N from 1 to 12 whose 1/w and scalars give infinite sums, NaN and signed zeros, checked against the arithmetic rules of the specification
+     - case small with random latency, arready, interleaving across IDs, output stalls and rasterizer gaps; small again with every vertex read held until the reorder buffer is full, and twice at vertex latencies of 600 to 1,200 cycles; case pinned at vertex latencies of 1 to 48 cycles, so every slot is pinned, a shared slot by two quads, while new vertices wait for a slot; then two tiles built in the testbench at N from 1 to 12 whose 1/w and scalars give infinite sums, NaN and signed zeros, checked against the arithmetic rules of the specification
      - R7
    * - ``invalidate``
      - rewrite_a, memory rewritten in place, INVALIDATE, rewrite_b

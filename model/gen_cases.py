@@ -410,6 +410,42 @@ def rewrite_b(rng):
     return Config(5, 0x00_0600_0000, 0x00_0700_0000), scene, tiles
 
 
+def pinned(rng):
+    scene = Scene()
+    count = 4
+    position = (6, 12)
+    left, top = 32 * position[0], 32 * position[1]
+    surface = Surface(rng, count, left, top)
+
+    def add(x, y):
+        inverse_w = depth_at(y, top, top + 32, 0.9, 0.6) * rng.uniform(0.97, 1.03)
+        return scene.vertex(x, y, inverse_w, surface.scalars(x, y, inverse_w))
+
+    # low, middle and high vertex about each pixel row, on the quad edges
+    column = {}
+    for i in range(17):
+        for row in range(32):
+            centre = top + row + 0.5
+            column[i, row] = [add(left + 2 * i, centre + offset + rng.uniform(-0.04, 0.04))
+                              for offset in (-0.45, 0.3, 0.45)]
+
+    # Give each sample a thin triangle across its quad: the left samples take the low and high
+    # vertex of the left edge and the middle one of the right edge, the right samples the
+    # reverse. A quad then has twelve vertices, six shared with each neighbour in its row.
+    buffer = [[UNCOVERED] * 32 for _ in range(32)]
+    for address in range(256):
+        qx, qy = address & 15, address >> 4
+        for s, (sx, sy) in enumerate(aiu_model.SAMPLES):
+            near, far = column[qx, 2 * qy + sy], column[qx + 1, 2 * qy + sy]
+            corners = (near[0], near[2], far[1]) if sx == 0 else (near[1], far[0], far[2])
+            buffer[2 * qy + sy][2 * qx + sx] = scene.triangle(corners, 4 * address + s)
+
+    # every sample lies in its own triangle and in no other
+    drawn = rasterize(scene, [position], sorted(scene.triangles))[position]
+    assert drawn == buffer, "a sample outside its triangle"
+    return Config(count, 0x00_0800_0000, 0x00_0900_0000), scene, [pack_tile(position, buffer)]
+
+
 CASES = {
     "workload": workload,
     "attr1": attr1,
@@ -421,6 +457,7 @@ CASES = {
     "frame_b": frame_b,
     "rewrite_a": rewrite_a,
     "rewrite_b": rewrite_b,
+    "pinned": pinned,
 }
 
 SEEDS = {name: 1000 + number for number, name in enumerate(CASES)}
@@ -435,6 +472,10 @@ def distinct_vertices(scene, tile):
         for triangle, _ in aiu_model.quad_groups(quad):
             vertices.update(scene.triangles[triangle])
     return len(vertices)
+
+
+def quad_vertices(scene, quad):
+    return {v for triangle, _ in aiu_model.quad_groups(quad) for v in scene.triangles[triangle]}
 
 
 def check_purpose(name, config, scene, tiles, pixels):
@@ -459,6 +500,15 @@ def check_purpose(name, config, scene, tiles, pixels):
         words = {s for p in pixels for s in p.scalars}
         assert 0x7FC00000 in words and (0x7F800000 in words or 0xFF800000 in words)
         assert any(p.lod == 0x7FFF for p in pixels)
+    if name == "pinned":
+        assert groups == [4] * 256, "a quad without four triangles"
+        quads = [quad_vertices(scene, q) for q in tiles[0].quads]
+        rows = [quads[16 * row:16 * row + 16] for row in range(16)]
+        assert all(len(q) == 12 for q in quads), "a quad without twelve vertices"
+        assert all(len(a & b) == 6 for row in rows for a, b in zip(row, row[1:])), \
+            "neighbours in a row do not share six vertices"
+        assert all(len(set().union(*row[k:k + 10])) > 64 for row in rows for k in range(7)), \
+            "ten quads in a row fit in the vertex slots"
     if name == "rewrite_b":
         _, _, before = rewrite_a(random.Random(SEEDS["rewrite_a"]))
         assert [t.quads for t in before] == [t.quads for t in tiles]
@@ -503,6 +553,7 @@ PURPOSES = {
     "frame_b": "configuration change, second frame",
     "rewrite_a": "memory rewrite, before",
     "rewrite_b": "memory rewrite, after",
+    "pinned": "thin triangles across each quad, every vertex slot pinned",
 }
 
 

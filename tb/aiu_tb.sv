@@ -1427,6 +1427,7 @@ module aiu_tb;
 
   task automatic run_random();
     case_info_t  info;
+    case_info_t  mesh;
     int          partial_tile;
     int          partial_count;
     int          latencies [2];
@@ -1497,6 +1498,21 @@ module aiu_tb;
       run_pass($sformatf("random: vertex cache thrash at latency %0d", latencies[n]), 0,
                info.tile_count, info.tile_count);
     end
+
+    // Hold every vertex slot with the quads of case pinned. A quad has twelve vertices, six shared
+    // with each neighbour in its row, so about ten quads take all 64 slots and each slot has two
+    // pins while the lanes work through the quads ahead. Keep the fills short: at long latencies
+    // the gather waits for the read queue rather than for a slot to unpin.
+    read_case("pinned", mesh);
+    memory.clear();
+    prepare(mesh, 0);
+    configure_case(mesh);
+    wait_idle("random: pinned configuration");
+    memory.set_timing(1, 48, 100, 0, 1'b1);
+    memory.set_index_timing(2, 6);
+    rasterizer.gap_percent = 10;
+    output_checker.set_stalls(20, 4);
+    run_pass("random: every vertex slot pinned", 0, mesh.tile_count, mesh.tile_count);
 
     // special values at a small and a large N, with random bases and timing
     memory.set_timing(1, 80, 60, 20, 1'b1);

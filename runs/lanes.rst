@@ -109,5 +109,8 @@ with 8.0 cycles but is listed as a miss``), and with N = 1 taken off the list on
    FIGURE cycles_per_quad_n4 18.0
    FIGURE cycles_per_quad_n12 48.0
 
+The same run on the RTL of ``8c91941`` (one-hot selects, ``back_end.rst``) printed the same six
+figures, and CI on commit ``953c13a`` did too.
+
 LANES stays 3: two lanes still cost 6.113 cycles a pixel over the workload by the R1 cost, over
 the goal of 6.0, and the workload figure at three lanes went from 5.437 to 4.565.

@@ -70,3 +70,38 @@ error that either mutant adds to the refined estimate, so both change no result 
 which the sign-off proof did not settle within its time. No test can catch them.
 
 The bar is met with no margin: one more survivor over all modules would fail it.
+
+Runs on the new back end
+------------------------
+
+The back-end change of commits de41df4 to 8c91941 changed the draw. The check passed on each
+of the four RTL commits, run as ``signoff run signoff/aiu.toml --only
+lock,design,bench,mutants,coverage``. On 8c91941:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2240 s
+   86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+   95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+Over all modules 0, 5, 18 and 27 survived, and 91 in control logic. 0, 91 and 27 are the
+mutants 0, 91 and 26 of the second run, and 5 is its 6, each described above. 18 is the pin
+count decrement of a vertex slot stuck on (``aiu_vertex_tags.sv:100``), which the first run's
+16 was too, then caught by a one-cycle coincidence in the random run's thrash phase. With it an
+idle slot's count falls by two a cycle, so a slot pinned twice passes through zero every 16
+cycles and can be taken for another vertex while two quads still wait on it.
+
+Commit 953c13a gives the random run a pass over the new case ``pinned``, whose quads hold every
+vertex slot and two pins on each shared slot, at vertex latencies of 1 to 48 cycles. With
+mutant 18 applied by hand to a scratch copy of the RTL, the bench's random run fails on it; the
+unmutated bench passes (``--only lock,design,bench``, 15 of 15). The mutant check in CI on a
+clean clone of commit 953c13a then caught it:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1670 s
+   90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+   95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+The survivors are 0, 5 and 27 over all modules and 91 in control logic, so the bar over all
+modules now holds with one mutant to spare.

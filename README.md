@@ -16,16 +16,25 @@ the index SRAM on the south edge, the vertex SRAMs on the north edge, half-densi
 `u_tile0`, and the signal wires by layer (supply grid and cell outlines left out). The placed
 layout is `runs/placed.png` (run `runs/placement_lanes3.rst`, commit b33f1b0).
 
-The design is signed off: the eighth sign-off run, `make signoff` of commit 33df5ec on the
-final database of the flow of commit dbc0d32, gave SIGNOFF PASS with 28 checks passed and six
-not applicable (`runs/signoff.rst`). The ninth, at the end of `make signoff` of the same commit
-from an empty build folder (eleventh run, 4 h 18 min of flow to the same final database),
-gave SIGNOFF PASS too, with `lock` not applicable there since the clone stood where the locked
-limits are not found. The tenth, at the end of `make signoff` of commit ddf094d in the
-project's checkout (twelfth run: the ECO stage's script changed and the stage rebuilt the same
-database to the byte), gave SIGNOFF PASS with 28 checks passed. The RTL is frozen at commit
-48a220e, with a core of 252.828 x 157.680 um (39,866 um2) in a die of 257.148 x 162.000 um
-(41,658 um2), as the specification's section Floorplan derives.
+The signed-off design is the RTL before commit de41df4. The eighth sign-off run, `make signoff`
+of commit 33df5ec on the final database of the flow of commit dbc0d32, gave SIGNOFF PASS with
+28 checks passed and six not applicable (`runs/signoff.rst`). The ninth, at the end of `make
+signoff` of the same commit from an empty build folder (eleventh run, 4 h 18 min of flow to the
+same final database), gave SIGNOFF PASS too, with `lock` not applicable there since the clone
+stood where the locked limits are not found. The tenth, at the end of `make signoff` of commit
+ddf094d in the project's checkout (twelfth run), gave SIGNOFF PASS with 28 checks passed. That
+RTL was frozen at commit 48a220e, with a core of 252.828 x 157.680 um (39,866 um2) in a die of
+257.148 x 162.000 um (41,658 um2).
+
+**The RTL at the head of this branch is not signed off.** Commits de41df4 to 8c91941 change the
+back end so that a group costs max(8, 3*ceil(E/LANES)) cycles at every N, as the design
+review's row R1 asks (`runs/lanes.rst`): up to six groups now wait for the lanes with their
+operand slots already free. The block grows to 132,792 synthesized cells, and the outline that
+the floorplan derives at 56% to a core of 265.518 x 164.160 um (43,590 um2). The RTL of 8c91941
+passes the bench, coverage and the mutant bar, and its flow has reached global routing with no
+overflow, 34.15 ps short of setup and 60.41 ps short of hold on the flow's estimates
+(sixteenth run, `runs/back_end.rst`). It has no routed database and no sign-off run. The
+figures below name the run and commit that gave them.
 
 ## Targets and results
 
@@ -37,19 +46,21 @@ database to the byte), gave SIGNOFF PASS with 28 checks passed. The RTL is froze
 | Detailed routing | no violation | 0 router and 0 antenna violations (tenth run); sign-off's `routing`, `drc` (sampled windows) and `lvs` pass (sixth to eighth runs) | `runs/routing.rst`, `runs/signoff.rst` | eddcaa3, 33df5ec |
 | Clock slew | at most 60 ps | 55.0 ps at TT, sign-off (sixth to eighth runs), with each SRAM clock pin on a slow leaf given a buffer of its own by the ECO stage | `runs/signoff.rst` | eddcaa3, 33df5ec |
 | Reorder loop in one cycle | no exception, report at both corners | 1,110 endpoints, worst setup +179.3 ps (slow) / +649.0 ps (fast), hold +68.7 / +29.7 ps, no exception (`make report-reorder-loop` on the final database with extracted parasitics) | `runs/signoff.rst` (sixth to eighth runs) | eddcaa3, 33df5ec |
-| Size | about 50,000 placed cells | 121,204 synthesized (the flow's count; sign-off counts 121,199); 135,533 placed in the final database, with about 2,500 clock-tree buffers and 9,700 hold buffers | `runs/signoff.rst`, `runs/routing.rst` | eddcaa3 |
-| Throughput at N = 4 (`bench_cycles_per_pixel`) | at most 6.0 | 5.437 | `runs/lanes.rst` | 48a220e |
-| Issue rate under back-to-back fills (`bench_issues_per_cycle`) | at least 1.0 | 1.0 (16 issues in 16 cycles) | `runs/lanes.rst` | 48a220e |
+| Size | about 50,000 placed cells | signed-off RTL: 121,204 synthesized (the flow's count; sign-off counts 121,199), 135,533 placed in the final database, with about 2,500 clock-tree buffers and 9,700 hold buffers; head RTL: 132,792 synthesized | `runs/signoff.rst`, `runs/routing.rst`, `runs/back_end.rst` | eddcaa3; 8c91941 |
+| Throughput at N = 4 (`bench_cycles_per_pixel`) | at most 6.0 | 4.565 (5.437 on the signed-off RTL) | `runs/lanes.rst`; `signoff run --only lock,design,bench,mutants,coverage` | 8c91941 (48a220e) |
+| Group cost of row R1 | max(8, 3*ceil(E/LANES)) cycles | met by every group shape at N = 1 to 12 and one to three lanes in the back-end unit test; 8.0, 12.0, 18.0 and 48.0 cycles a fully covered quad at N = 1, 3, 4 and 12 in the bench (the signed-off RTL: 15, 30, 21 and 48) | `runs/lanes.rst` | 8c91941 |
+| Issue rate under back-to-back fills (`bench_issues_per_cycle`) | at least 1.0 | 1.0 (16 issues in 16 cycles) | `runs/lanes.rst` | 48a220e, 8c91941 |
 | SLVT share | at most 25% | 11.50% of the logic cells (15,587 of 135,533) on the final database (`make check-vt`) | `runs/signoff.rst` (sixth to eighth runs) | eddcaa3, 33df5ec |
-| Outline | 1.6:1 at 56% starting utilization | 252.8 x 157.7 um core from the synthesized area, frozen | `runs/placement_lanes3.rst` | b33f1b0 |
+| Outline | 1.6:1 at 56% starting utilization | signed-off RTL: 252.8 x 157.7 um core from the synthesized area; head RTL: 265.5 x 164.2 um | `runs/placement_lanes3.rst`, `runs/back_end.rst` | b33f1b0; 8c91941 |
 | Static IR drop | at most 2% a rail | 0.55% (3.87 mV) at sign-off (sixth to eighth runs), at the workload's 78.1 mW at the typical corner; 8.32% (VDD) is the placement estimate at the slow corner with a uniform activity of 0.2 | `runs/power_grid.rst`, `runs/signoff.rst` | eddcaa3, 33df5ec |
 | Coverage | 90% of lines and branches | 100% of 1,296 lines and 604 branches, 4 exclusions | `doc/verification.rst` | 7c5bd1c |
 
 ## What is closed and what is open
 
-Closed: the specification and interface documents, the bit-exact reference model and its
-vectors, the two Murphi models of the fill protocol, the full RTL with all five SRAMs (frozen),
-the testbench (eleven runs, all passing, with full coverage and the mutant bar met), the
+Closed on the signed-off RTL (on the head RTL the bench, coverage, the mutant bar and the unit
+tests pass again, and the layout is open): the specification and interface documents, the bit-exact reference model and its vectors, the two
+Murphi models of the fill protocol, the full RTL with all five SRAMs, the testbench (eleven
+runs, all passing, with full coverage and the mutant bar met), the
 constraints for `func` and `shift`, and the flow from synthesis through clock trees, timing
 repair at both corners, global routing with no overflow, detailed routing finished by the ECO
 stage with no router or antenna violation, fill, the final database, the GDS, routed timing and
@@ -74,11 +85,21 @@ passed on the same database, each with its fault: floorplan and scan targets, SL
 reorder loop at both corners on extracted parasitics, the four-state reset simulation and the
 scan flush of every chain of the final netlist. `make ci` passed on a clean clone of commit
 5e84fdd with an empty HOME on this machine (10 passed, 0 failed, 21 minutes, beside the tenth
-sign-off run).
+sign-off run), and `.ci/run` on a clean clone of commit 953c13a, the head RTL with its bench
+(10 passed, 0 failed, 28 minutes).
 
 Open (each sign-off failure is a row of `signoff/pending`):
 
-- `signoff/pending` holds no row: nothing that the sign-off command judges is open.
+- The RTL of commit 8c91941 (six groups in flight) has been through global routing only. Its
+  estimates miss setup by 34.15 ps, on the reorder loop from `u_front.u_fetch.fill_mask` into
+  the issue queue, and hold by 60.41 ps at the fast corner on scan shift paths between gated
+  trees of the operand store and the attribute ring, with hold repair stopping at RSZ-0064
+  (`runs/back_end.rst`). The next steps are the detailed route, the ECO stage and a sign-off
+  run of that database (about four to five hours on this machine), with a flow or RTL change
+  first if the routed timing confirms the misses. Until then `make signoff` of this branch
+  rebuilds the new RTL and is expected to fail sign-off, and the signed-off figures above stay
+  those of the twelfth run.
+- `signoff/pending` holds no row: no sign-off run has read a database of the new RTL.
 - The ECO stage's retry after DRT-1231 (a pin with no access point) now reads the pins from the
   router's kept output, since the error that reaches Tcl holds only its code (commit ddf094d).
   No ECO run has reached it; its parsing was run only in a scratch Tcl session against a
@@ -89,18 +110,15 @@ Open (each sign-off failure is a row of `signoff/pending`):
   does; in that stage it got past each named cell but stopped on the next. The notes' other way,
   destroying every wire and keeping the guides, was not tried.
 - The block is 2.4 times the planned 50,000 cells at every lane count (`runs/synthesis.rst`,
-  `runs/lanes.rst`). Most of the excess is flip-flops: 24,546 against the plan's 10,000.
+  `runs/lanes.rst`), and the new back end brings it to 2.7 times (132,792 synthesized cells).
+  Most of the excess is flip-flops: 29,003 scan flip-flops against the plan's 10,000.
 - `LANES` is 3, not the count nearest 50,000 cells (that would be 1), because only three lanes
   meet the throughput goal (`runs/lanes.rst`).
-- A group costs at least about 15 to 21 cycles, so the cost 3*ceil(E/LANES) of the design
-  review's row R1 holds at N = 4 and 12 but not at N = 1 and 3. The back-end unit test lists
-  the 17 group shapes that miss it (`tests/unit/fp/listed_misses.txt`). A fix needs either
-  about 6,900 more flip-flops (six groups' weights and scalars in the back end at once) or a
-  second read of the scalars from the vertex SRAMs, which changes the fill protocol; both are
-  estimates read from the RTL, not built (`runs/lanes.rst`). The choice between low-N
-  throughput and area is open.
-- The mutant check passes at exactly its bar (26 of 30 over all modules). Four survivors change
-  nothing at the ports, and two in the reciprocal are shown equivalent by a unit sweep
+- The outline derived from the new RTL is 9% larger than the one frozen with the earlier RTL,
+  since the flow derives it from the synthesized area at 56%; the frozen outline was not kept.
+- The mutant check passes with one mutant to spare (27 of 30 over all modules, bar 26; 19 of 20
+  in control logic), in CI on a clean clone of commit 953c13a. The survivors 0, 5 and 91 change
+  nothing at the ports, and 27 in the reciprocal is shown equivalent by a unit sweep
   (`runs/mutants.rst`).
 - At power-on the core has no guard against the register domain's unknown handshake, so the
   interface requires `rst_core_n` to stay low until `rst_reg_n` has been low for four `clk_reg`

@@ -178,7 +178,7 @@ Testbench runs
 
 The testbench ``tb/aiu_tb.sv`` drives the ports from the cases, checks every output beat
 against ``expected.hex`` and fails on any protocol error at the ports. ``design.json`` lists its
-runs, which together take about 20 s under Verilator:
+runs, which together take about 22 s under Verilator:
 
 .. list-table::
    :header-rows: 1

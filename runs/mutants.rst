@@ -86,15 +86,21 @@ lock,design,bench,mutants,coverage``. On 8c91941:
 
 Over all modules 0, 5, 18 and 27 survived, and 91 in control logic. 0, 91 and 27 are the
 mutants 0, 91 and 26 of the second run, and 5 is its 6, each described above. 18 is the pin
-count decrement of a vertex slot stuck on (``aiu_vertex_tags.sv:100``), which the first run's
-16 was too, then caught by a one-cycle coincidence in the random run's thrash phase. With it an
-idle slot's count falls by two a cycle, so a slot pinned twice passes through zero every 16
-cycles and can be taken for another vertex while two quads still wait on it.
+count decrement stuck on (``aiu_vertex_tags.sv:100``) in the copy of that line for slot 41 only,
+since the sign-off's mutated netlist unrolls the loop over the 64 slots; the first run's 16 was
+the same line, then caught by a one-cycle coincidence in the random run's thrash phase. With it
+the idle slot's count falls by two a cycle, so while the slot is pinned twice it passes through
+zero every 16 cycles and can be taken for another vertex while two quads still wait on it. The
+same fault on every slot at once is caught by the old bench.
 
 Commit 953c13a gives the random run a pass over the new case ``pinned``, whose quads hold every
 vertex slot and two pins on each shared slot, at vertex latencies of 1 to 48 cycles. With
-mutant 18 applied by hand to a scratch copy of the RTL, the bench's random run fails on it; the
-unmutated bench passes (``--only lock,design,bench``, 15 of 15). The mutant check in CI on a
+mutant 18 applied by hand to a scratch copy of the RTL, both random runs fail in the new pass
+(``ERROR 146083.125 ns output: pixel X=218 Y=387 does not match`` at seed 1), and with the fault
+moved to each single slot in turn the pass caught it on all 64 slots at both seeds. Short fills
+serve here: at vertex latencies of 100 to 400 cycles the gather waits on the read queue rather
+than on a slot, and the fault was caught on only 21 and 33 of the 64 slots. The unmutated bench
+passes (``--only lock,design,bench``, 15 of 15; the eleven runs take about 22 s together). The mutant check in CI on a
 clean clone of commit 953c13a then caught it:
 
 .. code-block:: text

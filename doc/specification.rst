@@ -127,7 +127,11 @@ Reorder loop
 
 The fill completion event is registered. In one cycle it clears the slot's bit in every entry's
 mask, selects the oldest entry whose mask is then empty, and writes that entry's number into the
-issue queue. An entry written in the cycle of a fill, or holding a slot whose fill is in flight,
+issue queue. Each entry's mask is reduced against the next fill a cycle early, from the decoded
+slot that the fill register takes in, so the wake-up starts at one clear bit an entry; the clear
+bit always equals the reduction of the mask against the registered fill (Indigirka-AIU
+verification, section Formal proof), and the loop holds only the select through the age matrix
+and the queue write. An entry written in the cycle of a fill, or holding a slot whose fill is in flight,
 sees the fill, so no entry can miss its wake-up. The entry frees and unpins its slots after the
 vertex reader has read it. A slot is never taken for a new vertex while it is pinned or pending,
 so no slot has two fills in flight.

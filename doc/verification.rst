@@ -173,6 +173,16 @@ outside CI, because they need the ``rumur`` package and take about two and a hal
 bench tests that follow from them are listed in the document Vertex fill protocol models, section
 Bench tests from the models.
 
+Formal proof
+------------
+
+The reorder buffer wakes an entry from a clear bit, its mask reduced a cycle early against the
+decoded slot that ``fill_mask`` registers next (see the specification, section Reorder loop).
+``tests/formal/reorder_clear.sby`` proves by induction, for every input sequence, that from the
+second cycle on each entry's clear bit equals ``(mask & ~fill_mask) == 0``, the condition that
+the loop woke the entry on before the change. Its task ``bad`` gives the buffer the decoded slot
+without the register and must fail. ``make formal`` runs both in a few seconds, and CI runs it.
+
 Testbench runs
 --------------
 

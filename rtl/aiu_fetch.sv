@@ -43,6 +43,7 @@ module aiu_fetch (
   // fill completion
   output logic          fill_valid,
   output logic [63:0]   fill_mask,
+  output logic [63:0]   fill_mask_next,
   output logic          fill_error,
   output logic          idle
 );
@@ -279,9 +280,13 @@ module aiu_fetch (
       fill_valid <= vertex_beat && read_last;
   end
 
-  // Register the completed slot decoded, which takes the decoder out of the reorder loop.
+  // Register the completed slot decoded, which takes the decoder out of the reorder loop. The
+  // reorder buffer reads the decoded slot a cycle early as well, to wake its entries from a
+  // register.
+  assign fill_mask_next = decode(vertex_beat && read_last, vertex_write_slot);
+
   always_ff @(posedge clk) begin
-    fill_mask <= decode(vertex_beat && read_last, vertex_write_slot);
+    fill_mask <= fill_mask_next;
     if (vertex_beat && read_last)
       fill_error <= burst_error || read_error;
   end

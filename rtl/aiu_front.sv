@@ -157,6 +157,7 @@ module aiu_front (
   logic [255:0]     vertex_write_data;
   logic             fill_valid;
   logic [63:0]      fill_mask;
+  logic [63:0]      fill_mask_next;
   logic             fill_error;
 
   // issue and read
@@ -380,6 +381,7 @@ module aiu_front (
     .vertex_write_data   (vertex_write_data),
     .fill_valid          (fill_valid),
     .fill_mask           (fill_mask),
+    .fill_mask_next      (fill_mask_next),
     .fill_error          (fill_error),
     .idle                (fetch_idle)
   );
@@ -403,6 +405,7 @@ module aiu_front (
     .finalize            (finalize),
     .finalize_mask       (finalize_mask),
     .fill_mask           (fill_mask),
+    .fill_mask_next      (fill_mask_next),
     .issue_push          (issue_push),
     .issue_entry         (issue_entry),
     .issue               (issue),

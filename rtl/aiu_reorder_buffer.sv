@@ -21,6 +21,7 @@ module aiu_reorder_buffer (
   input  logic [63:0] finalize_mask,
   // fill completion
   input  logic [63:0] fill_mask,
+  input  logic [63:0] fill_mask_next,
   // issue
   output logic        issue_push,
   output logic [3:0]  issue_entry,
@@ -48,6 +49,8 @@ module aiu_reorder_buffer (
   logic [15:0]            valid;
   logic [15:0]            issued;
   logic [15:0][63:0]      mask;
+  logic [15:0][63:0]      mask_next;
+  logic [15:0]            clear;
   logic [15:0][15:0]      older;
 
   logic [15:0]            ready;
@@ -73,11 +76,14 @@ module aiu_reorder_buffer (
     return number;
   endfunction
 
-  // Wake and select in one cycle from the registered fill: clear the slot in every mask, reduce
-  // each mask, and pick the oldest ready entry through the age matrix.
+  // Wake and select in one cycle from the registered fill: an entry is ready once its mask
+  // holds no slot but the one whose fill completes now, and the oldest ready entry is picked
+  // through the age matrix. Each mask is reduced a cycle early, against the decoded slot that
+  // fill_mask then registers, so the loop starts at the entry's clear bit, which equals
+  // (mask & ~fill_mask) == 0 in every cycle.
   always_comb begin
     for (int e = 0; e < 16; e++)
-      ready[e] = valid[e] && !issued[e] && (mask[e] & ~fill_mask) == '0;
+      ready[e] = valid[e] && !issued[e] && clear[e];
   end
 
   always_comb begin
@@ -120,12 +126,19 @@ module aiu_reorder_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int e = 0; e < 16; e++) begin
       if (finalize && write_entry == 4'(e))
-        mask[e] <= finalize_mask;
+        mask_next[e] = finalize_mask;
       else
-        mask[e] <= mask[e] & ~fill_mask;
+        mask_next[e] = mask[e] & ~fill_mask;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 16; e++) begin
+      mask[e] <= mask_next[e];
+      clear[e] <= (mask_next[e] & ~fill_mask_next) == '0;
     end
   end
 

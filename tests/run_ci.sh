@@ -48,6 +48,7 @@ step floorplan-fault make check-floorplan-fault
 step cases make cases-check
 step unit-control python3 tests/unit/control/run.py --build build/unit/control
 step unit-front python3 tests/unit/front/run.py --build build/unit/front
+step formal make formal
 step unit-fp python3 tests/unit/fp/run.py --build build/unit/fp --no-sweep --jobs 4
 
 # four-state reset check on the synthesized netlist, and its fault

@@ -92,19 +92,22 @@ if {[info exists ::env(FAULT)] && $::env(FAULT) ne ""} {
 }
 
 # find the loop registers
-# The loop starts at the registered fill mask and at the entry state (pending masks, valid and
-# issued bits, age matrix). It clears the fill in every mask, wakes the entries, picks the
-# oldest ready one and ends at the masks, the issued bits, the issue flag and the issue queue's
-# entries and tail.
+# The loop starts at the registered fill mask and at the entry state (pending masks, clear
+# bits, valid and issued bits, age matrix). It clears the fill in every mask, wakes the entries,
+# picks the oldest ready one and ends at the masks and clear bits, the issued bits, the issue
+# flag and the issue queue's entries and tail. A clear bit is its entry's mask reduced against
+# the fill that fill_mask registers next, so that the wake-up starts at a register.
 set start_patterns {
   u_front.u_fetch.fill_mask[*]$*
   u_front.u_reorder.mask[*]$*
+  u_front.u_reorder.clear[*]$*
   u_front.u_reorder.valid[*]$*
   u_front.u_reorder.issued[*]$*
   u_front.u_reorder.older[*]$*
 }
 set end_patterns {
   u_front.u_reorder.mask[*]$*
+  u_front.u_reorder.clear[*]$*
   u_front.u_reorder.issued[*]$*
   u_front.u_reorder.issue$*
   u_front.u_issue_queue.entries[*]$*

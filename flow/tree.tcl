@@ -29,7 +29,11 @@ foreach inst [$block getInsts] {
 # balancing is left to the clustering.
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable \
   -dont_use_dummy_load
-repair_clock_nets
+# Buffer every clock wire longer than 50 um. The flops of one gated group of the operand
+# store lie up to 190 um apart, and the builder gave their upper nets and leaves wires of 80 to
+# 190 um; at M5's 19 ohm/um and about 0.2 fF/um such a wire alone takes about 100 ps, and global
+# routing then read up to 193 ps at one leaf and 164 ps of hold skew (runs/back_end.rst).
+repair_clock_nets -max_wire_length 50
 
 # hang each SRAM on the nearest leaf of its clock's register tree
 # The builder gives the clock gates a tree of their own, named after the clock, and the ungated

@@ -84,7 +84,11 @@ set south $margin
 set east [expr {$margin + $width}]
 set north [expr {$margin + $height}]
 set index_x [expr {$west + $tile_width + $sram_channel}]
-set vertex1_x [expr {$east - $sram_channel - $vertex_width}]
+# u_vertex1 takes the north-east corner. With a 25 um strip east of it, the placer filled the
+# strip with attribute-ring and operand-store logic whose nets and clock wires could reach the
+# rest only around the SRAM: 101 fF on one ring select buffer and 264 ps on one clock leaf at
+# global routing (runs/back_end.rst, nineteenth run).
+set vertex1_x [expr {$east - $vertex_width}]
 set vertex0_x [expr {$vertex1_x - $vertex_channel - $vertex_width}]
 if {$vertex0_x < $west + $tile_width + $sram_channel + $macro_halo} {
   error "the outline is too narrow for the vertex SRAMs beside the tile channel"
@@ -153,7 +157,7 @@ proc constrain_pins {patterns edge from to} {
 set south_start [expr {$index_x + $tile_width + $sram_channel}]
 set south_middle [expr {($south_start + $east) / 2}]
 constrain_pins rast_* left [expr {$south + $tile_height + $macro_halo}] [expr {$north - $tile_height - $macro_halo}]
-constrain_pins out_* right [expr {$south + $macro_halo}] [expr {$north - $macro_halo}]
+constrain_pins out_* right [expr {$south + $macro_halo}] [expr {$north - $vertex_height - $macro_halo}]
 constrain_pins {axi_rvalid axi_rready axi_rdata* axi_rid* axi_rresp* axi_rlast} top [expr {$vertex0_x + $vertex_width + $macro_halo}] [expr {$vertex1_x - $macro_halo}]
 constrain_pins axi_ar* top [expr {$west + $tile_width + $macro_halo}] [expr {$vertex0_x - $macro_halo}]
 constrain_pins {clk_* rst_* scan_*} bottom $south_start $south_middle

@@ -75,7 +75,7 @@ set expected {
   u_tile1   {MY east {west north}}
   u_index   {MY east {south}}
   u_vertex0 {MY east {north}}
-  u_vertex1 {R0 west {north}}
+  u_vertex1 {R0 west {north east}}
 }
 set missing 0
 foreach {instance rule} $expected {

@@ -219,13 +219,18 @@ SRAM          Orient Edge                  Pin edge faces
 ``u_index``   MY     south, east of the    east, the index cache
                      tile0 channel
 ``u_vertex0`` MY     north                 east, the shared vertex channel
-``u_vertex1`` R0     north                 west, the shared vertex channel
+``u_vertex1`` R0     north, east corner    west, the shared vertex channel
 ============= ====== ===================== =========================================
+
+``u_vertex1`` takes the north-east corner. A strip of 25 um east of it, first left for the
+output registers, filled with logic that could reach the rest only around the SRAM, and its
+nets and clock wires missed timing at global routing (runs/back_end.rst, nineteenth and
+twenty-first runs).
 
 Each pin edge has a channel of 25 um (30 um shared between the vertex SRAMs) at 50% placement
 density, which leaves room for the hold buffers that the SRAM inputs need and keeps the read
 data registers next to the pins. The rasterizer pins lie on M4 in the west gap between the tile
-SRAMs, the output pins on M4 on the east edge, the AXI pins on M5 on the north edge near the
+SRAMs, the output pins on M4 on the east edge south of ``u_vertex1``, the AXI pins on M5 on the north edge near the
 vertex channel, and the register, clock, reset and scan pins on M5 on the south edge. Signals
 route on M2 to M7. M8 and M9 carry only the power mesh, whose top straps are the block's supply
 pins, and the SRAM supply pins on M4 are strapped by M5 and M6.

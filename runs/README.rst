@@ -281,8 +281,53 @@ extracted ones after it. Area is the cell area, macros left out.
      - 0 (38.36%)
      - not run
      - 28,798 (global route)
+   * - ``back_end.rst``, seventeenth run (the sixteenth rebuilt on a new machine, commit edbd96e)
+     - 3
+     - global routing; stopped at the start of detailed routing
+     - -34.15 (global routing, slow)
+     - -331.97
+     - -60.41 ps FF (estimate)
+     - 0 (38.36%)
+     - not run
+     - 28,798 (global route)
+   * - ``back_end.rst``, eighteenth run (reorder loop from a register, commit 9a693b0)
+     - 3
+     - global routing
+     - +68.5 (placed, ideal); -181.09 (global routing, slow)
+     - -3,775.94
+     - -160.36 ps FF (estimate)
+     - 0 (39.56%)
+     - not run
+     - 28,934 (global route)
+   * - ``back_end.rst``, nineteenth run (clock wires of at most 50 um, commit 2f8895c)
+     - 3
+     - global routing
+     - -166.09 (global routing, slow)
+     - -2,568.08
+     - -206.61 ps FF (estimate)
+     - 0 (39.54%)
+     - not run
+     - 28,908 (global route)
+   * - ``back_end.rst``, twentieth run (trial second repair round, not kept)
+     - 3
+     - global routing
+     - +30.96 (global routing, slow)
+     - 0
+     - -68.26 ps FF (estimate)
+     - 0 (39.54%)
+     - not run
+     - 29,131 (global route)
+   * - ``back_end.rst``, twenty-first run (``u_vertex1`` in the corner, commit 5ddec42)
+     - 3
+     - detailed routing, first two iterations (82 min); ECO stage started
+     - +25.5 (placed, ideal); -39.11 (global routing, slow)
+     - -41.53
+     - -10.01 ps FF (estimate)
+     - 0 (36.52%)
+     - 6,197 router violations after the second iteration (47,750 after the first)
+     - 28,677 (global route)
 
 Bench figures (``signoff run signoff/aiu.toml --only design,bench``) and the lane decision are in
 ``lanes.rst``. ``placed.png`` is the placed layout of ``placement_lanes3.rst`` (commit b33f1b0),
 ``routed.png`` the routed layout of the tenth run's final database (flow of commit eddcaa3), and
-``placed_back_end.png`` the placed layout of the sixteenth run (commit 8c91941).
+``placed_back_end.png`` the placed layout of the twenty-first run (commit 5ddec42).

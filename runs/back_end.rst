@@ -105,14 +105,175 @@ mostly scan shift paths between the gated trees of the operand store and the att
 The run was not routed: its detailed route and ECO stage take about four hours, which did not
 fit before the session's landing. ``placed_back_end.png`` is its placed layout.
 
+Seventeenth run: the sixteenth again, on a new machine
+------------------------------------------------------
+
+The build folder did not survive the move to a new machine, so ``make signoff`` of commit
+``edbd96e`` (the RTL of ``8c91941``) rebuilt every stage with ``FLOW_THREADS=8``: synthesis
+5 min, floorplan, power grid and global placement 3.5 min, placement 7 min, trees 1.5 min,
+repair after the trees 6 min and global routing 31 min. Every figure equalled the sixteenth
+run's (132,792 cells, core 265.518 x 164.160 um, placed -47.9 ps, +30.16 / +10.59 ps after the
+trees, -34.15 ps setup, -331.97 ps TNS and -60.41 ps hold at global routing, 38.36% usage,
+28,798 um2); the floorplan counted 29,002 scan flip-flops. The run was stopped at the start of
+detailed routing, since the RTL was then changed (eighteenth run).
+
+The setup miss is the reorder loop (endpoint ``u_front.u_issue_queue.entries[48]``). Read on
+the trees' database with placement estimates, before repair, its path from ``fill_mask[62]``
+to ``entries[60]`` runs through 14 cells, four of them the OR tree that reduces a 64-bit mask
+(``OR4``, ``OR5``, ``OR3``, ``OR4``), from an ``SDFHx1`` output with a slew of 136 ps. The
+hold misses are scan shift paths at the fast corner between
+two leaves of one gated tree of the operand store. A global route of the stored database in a
+session of its own read -164.18 ps there:
+
+.. code-block:: text
+
+   clkbuf_leaf_16_u_front.u_operands.g_slot[1].g_vertex[0]...  245.6  (launching leaf)
+   clkbuf_2_2_0_u_front.u_operands.g_slot[1].g_vertex[0]...     8 fanout, 71.0 fF
+   clkbuf_leaf_15_u_front.u_operands.g_slot[1].g_vertex[0]...  193.3 ps, 413.7  (capturing leaf)
+   u_front.u_operands.operand_attr[1461]$_DFF_P_/CLK           slew 214.6 ps
+                                                                -164.18   slack (VIOLATED)
+
+The tree builder gave the gated groups of the operand store, whose flops lie up to 190 um
+apart, upper nets and leaves with wires of 80 to 191 um (86 clock nets over 60 um in
+half-perimeter); at M5's 19 ohm/um such a wire alone takes about 100 ps.
+
+Eighteenth run: the reorder loop from a register
+------------------------------------------------
+
+Commit ``9a693b0`` reduces each reorder entry's mask a cycle early, against the decoded slot
+that ``fill_mask`` registers next, into one clear bit an entry, so the 64-bit reduction leaves
+the loop (the specification, section Reorder loop; proved equal to the old wake condition by
+``make formal``). The front-end unit test (51 passed, 0 failed), the bench (15 of 15 items,
+same figures) and CI (11 passed, 0 failed; mutants 27 of 30 and 19 of 20, survivors 0, 5, 27
+and 91 as before) pass on it. The run (``make grt FLOW_THREADS=6`` in a checkout of its own):
+
+=============================  =====================  =====================
+Figure                         Seventeenth run        Eighteenth run
+=============================  =====================  =====================
+Synthesized cells              132,792                132,606
+Scan flip-flops                29,002                 29,018
+Placed WNS, ideal (ps)         -47.9                  +68.5 (TNS 0)
+After the trees (ps)           +30.16 / +10.59        +52.23 / -5.83
+Setup after repair at grt      +26.71                 +35.18
+Hold at grt before repair      -79.30                 -165.45
+Global routing (ps)            -34.15 / -60.41        -181.09 / -160.36
+Global routing TNS (ps)        -331.97                -3,775.94
+Overflow                       0 (38.36%)             0 (39.56%)
+Area at global routing         28,798 um2             28,934 um2
+=============================  =====================  =====================
+
+The loop closed: placement met timing everywhere, and setup repair at global routing ended at
++35.18 ps with two endpoints to mend. The final figures are read after hold repair and the
+reroute of the nets that repair changed. Hold repair ended at -122.17 ps with 19 buffers
+(RSZ-0064), and on the rerouted nets setup missed by 181.09 ps on a path that the repair round
+had timed as met: ``u_back.u_sequencer.issue_word[5]`` drives 41.4 fF at a slew of 542 ps and
+its ``BUFx2`` 62.6 fF at 376 ps. Both cells have the same master as after the trees and moved by
+about 1 um, so the loads are those of the rerouted wires.
+
+Nineteenth run: clock wires of at most 50 um
+--------------------------------------------
+
+The trees stage then buffered every clock wire longer than 50 um (``repair_clock_nets
+-max_wire_length 50``): 66 buffers in 40 nets. After the trees the run read +55.49 / +10.13 ps,
+and hold at global routing before repair -107.24 ps (-165.45). Repair ended at +28.51 ps of
+setup and -44.49 ps of hold (43 buffers, RSZ-0064), and the final figures were -166.09 ps of
+setup and -206.61 ps of hold (TNS -2,568.08 ps, 39.54% usage, 28,908 um2). The setup path is a
+copy select, ``u_back.copy_select[19]``, through a ``BUFx2`` (``_148835_``) that drives
+100.8 fF at a slew of 501 ps; the hold path a ring word behind its gated tree. A global route in
+a session of its own showed the cause of the late leaves: a clock net of the operand store
+from a buffer in the channel between ``u_vertex0`` and ``u_vertex1`` to two sinks on both sides
+of ``u_vertex1`` carries 77.1 fF, for a route about 70 um long by its Steiner tree, and its
+sink leaf took 264 ps. The wire limit counts the Steiner length and not the way around a macro.
+
+Twentieth run: a second repair round at global routing
+------------------------------------------------------
+
+On the nineteenth run's trees, a trial ``flow/grt.tcl`` repaired a second time on the routes of
+the first round (``repair_design``, setup repair without buffer removal, then hold repair that
+keeps setup). The second round buffered 123 nets whose slew or load the first round's reroute
+had broken (254 buffers), mended 44 setup endpoints to +25.19 ps and ended hold repair at
+-42.21 ps (1,578 endpoints found, RSZ-0064). The final figures were +30.96 ps of setup (TNS 0)
+and -68.26 ps of hold at FF (-35.30 ps at SS), all on scan shift paths into the attribute ring,
+at 29,131 um2; the stage took 65 minutes against 35. The trial was not kept: the ECO stage
+repairs the same way on extracted wires, and the stage's time counts against a full rebuild.
+
+Twenty-first run: ``u_vertex1`` in the north-east corner
+--------------------------------------------------------
+
+Commit ``5ddec42`` places ``u_vertex1`` flush with the east edge (the strip east of it is
+gone, the vertex channel stays 30 um wide) and keeps the output pins south of it; with the
+50 um clock wires of commit ``2f8895c`` and the RTL of ``9a693b0``. The run (``make grt
+FLOW_THREADS=8`` in a checkout of its own, synthesis taken from the eighteenth run) took 3 min
+from the floorplan to global placement, 7 min to place, 6 min for the trees and their repair
+and 16 min for global routing:
+
+=============================  =====================  =====================
+Figure                         Nineteenth run         Twenty-first run
+=============================  =====================  =====================
+Placed WNS, ideal (ps)         +68.5 (TNS 0)          +25.5 (TNS 0)
+After the trees (ps)           +55.49 / +10.13        +21.81 / +10.76
+Setup after repair at grt      +28.51                 +27.29 (12 endpoints)
+Hold endpoints before repair   3,057 (-107.24 ps)     1,250
+Hold after repair at grt       -44.49 (RSZ-0064)      +15.00 (1,265 buffers)
+Global routing (ps)            -166.09 / -206.61      -39.11 / -10.01
+Global routing TNS (ps)        -2,568.08              -41.53
+Overflow                       0 (39.54%)             0 (36.52%)
+Wire length                    1,425,536 um           1,319,090 um
+Area at global routing         28,908 um2             28,677 um2
+=============================  =====================  =====================
+
+Hold repair now ends clean, and the final setup miss is two paths: the enable of the index
+cache's clock gate ``u_front.u_index_cache.g_queue[0].u_gate`` from the reorder buffer's
+``busy[0]`` (-39.11 ps; the gate's clock arrives 150 ps ahead of the launching flop's and the
+gate wants 57 ps of setup), and one at -2.42 ps. Hold misses by 10.01 ps at FF on a scan shift
+path into the attribute ring. ``placed_back_end.png`` is this run's placed layout. Its detailed
+route (``make route ROUTE_THREADS=14``, the router's first two iterations, as the flow sets)
+took 82 minutes at a peak of 45.7 GB and left 6,197 violations for the ECO stage to finish:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 47750.     (first iteration, 35 min)
+   [INFO DRT-0199]   Number of violations = 6197.      (second iteration, 43 min)
+   Total wire length = 1052371 um.
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    235      0     79      0     31      0      9      0
+   EOL                  0    394      0     62      0    141      0      8      0      2      0      0
+   Metal Spacing      139    147      0    178      0    175      0     47      0     23      0      5
+   Recheck              9    770      0    542      0     56      0      0      0      0      0      0
+   Short                0    183      4     47      2     57      2     10      0      7      0      0
+   eolKeepOut           0   1965      0    243      0    573      0     45      0      7      0      0
+
+The flow of the signed-off database left 37,255 and then 4,806 after the same two iterations
+(68 to 106 minutes over its runs, ``routing.rst``); most of the rest here are M2 end-of-line
+keep-outs, as there.
+
 What is open
 ------------
 
-The RTL of ``8c91941`` has no routed database and no sign-off run. Its global routing misses
-setup by 34.15 ps and hold by 60.41 ps on the flow's estimates, which a routed database may or
-may not confirm. The database that was signed off went from +9.43 ps of setup and -12.40 ps
-of hold at global routing to +26.8 ps and +9.6 ps at sign-off, after the ECO stage. The
-signed-off database remains that of the twelfth run, on the RTL before ``de41df4``.
+The RTL and flow of ``5ddec42`` have a detailed route with 6,197 violations left (twenty-first
+run) and no ECO database, final database or sign-off run. At global routing setup misses by
+39.11 ps on one clock-gate enable and by 2.42 ps on one more path, and hold by 10.01 ps at FF;
+the ECO stage repairs both on extracted wires and finishes the route, which took the signed-off
+database from +9.43 ps and -12.40 ps at global routing to +26.8 ps and +9.6 ps at sign-off.
+The ECO stage (``make eco ROUTE_THREADS=14``) was started on that routed database. On its
+extraction the routed design read -37.81 ps of setup and -6.25 ps of hold; its repair (157
+buffers in 96 nets for slew and load, 3 cells resized for the one setup endpoint, 4 hold buffers
+for 4 endpoints) ended at +8.17 ps and +5.33 ps on its own estimates, with 20 pins still over the
+320 ps slew limit (worst 345.3 ps at ``wire12397/A``), and 309 nets to route again. The run
+was stopped during its route passes, so there is no ECO database:
+
+.. code-block:: text
+
+   worst slack max -37.81       (routed, extracted, before repair)
+   worst slack min -6.25
+   eco: 4 clock buffers moved to their sinks, 4 macro clock pins given a buffer
+   worst slack max 8.17         (after repair)
+   worst slack min 5.33
+   eco: 309 nets to route again
+
+The signed-off database remains that of the twelfth run, on the RTL before
+``de41df4``.
 
 The figures after the trees are setup and hold with the wires estimated from placement. The
 thirteenth run read +29.52 ps of setup there and -66.75 ps once the global routes gave the

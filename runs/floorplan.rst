@@ -46,7 +46,8 @@ SRAM           Orient  x (um)           y (um)           Pin edge  Core edges
 
 Each pin edge has a channel at 50% placement density: 25 um east of each 256x64 SRAM and the
 30 um shared channel between the vertex SRAMs. ``u_vertex1`` ends 25 um from the east edge, to
-leave room for the output registers. The gap between the tile SRAMs, which holds the 87
+leave room for the output registers (since commit 5ddec42 it takes the north-east corner
+instead; ``back_end.rst``, twenty-first run). The gap between the tile SRAMs, which holds the 87
 rasterizer pins, is 73.68 um, against the 32 um first estimated, because the core is taller.
 
 Pins, taps and scan

@@ -111,3 +111,13 @@ clean clone of commit 953c13a then caught it:
 
 The survivors are 0, 5 and 27 over all modules and 91 in control logic, so the bar over all
 modules now holds with one mutant to spare.
+
+The reorder change of commit 9a693b0 left the draw as it was. CI on clean clones of commits
+9a693b0 and 5ddec42 (``.ci/run``, empty HOME) gave the same result both times, with the same
+survivors 0, 5, 27 and 91 (1,127 s on 9a693b0; the run on 5ddec42):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1197 s
+   all pass 90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+   control pass 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)

@@ -29,12 +29,18 @@ RTL was frozen at commit 48a220e, with a core of 252.828 x 157.680 um (39,866 um
 **The RTL at the head of this branch is not signed off.** Commits de41df4 to 8c91941 change the
 back end so that a group costs max(8, 3*ceil(E/LANES)) cycles at every N, as the design
 review's row R1 asks (`runs/lanes.rst`): up to six groups now wait for the lanes with their
-operand slots already free. The block grows to 132,792 synthesized cells, and the outline that
-the floorplan derives at 56% to a core of 265.518 x 164.160 um (43,590 um2). The RTL of 8c91941
-passes the bench, coverage and the mutant bar, and its flow has reached global routing with no
-overflow, 34.15 ps short of setup and 60.41 ps short of hold on the flow's estimates
-(sixteenth run, `runs/back_end.rst`). It has no routed database and no sign-off run. The
-figures below name the run and commit that gave them.
+operand slots already free. Commit 9a693b0 then takes the 64-bit mask reduction out of the
+reorder loop: each entry is woken from a clear bit that is registered a cycle early and proved
+equal to the old wake condition (`make formal`). The block is 132,606 synthesized cells, and
+the floorplan derives a core of 265.572 x 164.160 um (43,595 um2) at 56%. Commit 5ddec42 puts
+`u_vertex1` in the north-east corner, which ended the detours around it that had broken hold
+repair. On that flow and RTL (twenty-first run, `runs/back_end.rst`) placement meets timing by
+25.5 ps, and global routing, with no overflow, misses setup by 39.11 ps on one clock-gate enable
+(TNS -41.53 ps) and hold by 10.01 ps at the fast corner. Its detailed route left 6,197
+router violations after the flow's two iterations, and the ECO stage, started on it, repaired the
+extracted routed timing from -37.81 ps of setup and -6.25 ps of hold to +8.17 ps and +5.33 ps
+before its route passes, which were stopped before they ended. It has no ECO database and no
+sign-off run. The figures below name the run and commit that gave them.
 
 ## Targets and results
 
@@ -45,13 +51,13 @@ figures below name the run and commit that gave them.
 | Hold | no violation | sign-off (seventh and eighth runs): +9.6 ps at SS, +7.9 ps at TT, +5.0 ps at FF, in `func` and `shift`, after 20 threshold-voltage swaps on the routed database (the sixth run's -1.7 ps at FF mended) | `runs/signoff.rst`, `runs/routing.rst` | dbc0d32, 33df5ec |
 | Detailed routing | no violation | 0 router and 0 antenna violations (tenth run); sign-off's `routing`, `drc` (sampled windows) and `lvs` pass (sixth to eighth runs) | `runs/routing.rst`, `runs/signoff.rst` | eddcaa3, 33df5ec |
 | Clock slew | at most 60 ps | 55.0 ps at TT, sign-off (sixth to eighth runs), with each SRAM clock pin on a slow leaf given a buffer of its own by the ECO stage | `runs/signoff.rst` | eddcaa3, 33df5ec |
-| Reorder loop in one cycle | no exception, report at both corners | 1,110 endpoints, worst setup +179.3 ps (slow) / +649.0 ps (fast), hold +68.7 / +29.7 ps, no exception (`make report-reorder-loop` on the final database with extracted parasitics) | `runs/signoff.rst` (sixth to eighth runs) | eddcaa3, 33df5ec |
-| Size | about 50,000 placed cells | signed-off RTL: 121,204 synthesized (the flow's count; sign-off counts 121,199), 135,533 placed in the final database, with about 2,500 clock-tree buffers and 9,700 hold buffers; head RTL: 132,792 synthesized | `runs/signoff.rst`, `runs/routing.rst`, `runs/back_end.rst` | eddcaa3; 8c91941 |
-| Throughput at N = 4 (`bench_cycles_per_pixel`) | at most 6.0 | 4.565 (5.437 on the signed-off RTL) | `runs/lanes.rst`; `signoff run --only lock,design,bench,mutants,coverage` | 8c91941 (48a220e) |
+| Reorder loop in one cycle | no exception, report at both corners | signed-off RTL: 1,110 endpoints, worst setup +179.3 ps (slow) / +649.0 ps (fast), hold +68.7 / +29.7 ps, no exception (`make report-reorder-loop` on the final database with extracted parasitics); head RTL: the wake-up starts at a register (proved by `make formal`), and the loop is off the list of misses at placement and global routing (placed WNS +25.5 ps over the whole block) | `runs/signoff.rst` (sixth to eighth runs); `runs/back_end.rst` (twenty-first run) | eddcaa3, 33df5ec; 5ddec42 |
+| Size | about 50,000 placed cells | signed-off RTL: 121,204 synthesized (the flow's count; sign-off counts 121,199), 135,533 placed in the final database, with about 2,500 clock-tree buffers and 9,700 hold buffers; head RTL: 132,606 synthesized, 29,018 scan flip-flops | `runs/signoff.rst`, `runs/routing.rst`, `runs/back_end.rst` | eddcaa3; 9a693b0 |
+| Throughput at N = 4 (`bench_cycles_per_pixel`) | at most 6.0 | 4.565 (5.437 on the signed-off RTL) | `runs/lanes.rst`; `signoff run --only lock,design,bench,mutants,coverage` | 8c91941, 9a693b0 (48a220e) |
 | Group cost of row R1 | max(8, 3*ceil(E/LANES)) cycles | met by every group shape at N = 1 to 12 and one to three lanes in the back-end unit test; 8.0, 12.0, 18.0 and 48.0 cycles a fully covered quad at N = 1, 3, 4 and 12 in the bench (the signed-off RTL: 15, 30, 21 and 48) | `runs/lanes.rst` | 8c91941 |
 | Issue rate under back-to-back fills (`bench_issues_per_cycle`) | at least 1.0 | 1.0 (16 issues in 16 cycles) | `runs/lanes.rst` | 48a220e, 8c91941 |
 | SLVT share | at most 25% | 11.50% of the logic cells (15,587 of 135,533) on the final database (`make check-vt`) | `runs/signoff.rst` (sixth to eighth runs) | eddcaa3, 33df5ec |
-| Outline | 1.6:1 at 56% starting utilization | signed-off RTL: 252.8 x 157.7 um core from the synthesized area; head RTL: 265.5 x 164.2 um | `runs/placement_lanes3.rst`, `runs/back_end.rst` | b33f1b0; 8c91941 |
+| Outline | 1.6:1 at 56% starting utilization | signed-off RTL: 252.8 x 157.7 um core from the synthesized area; head RTL: 265.6 x 164.2 um, `u_vertex1` in the north-east corner | `runs/placement_lanes3.rst`, `runs/back_end.rst` | b33f1b0; 5ddec42 |
 | Static IR drop | at most 2% a rail | 0.55% (3.87 mV) at sign-off (sixth to eighth runs), at the workload's 78.1 mW at the typical corner; 8.32% (VDD) is the placement estimate at the slow corner with a uniform activity of 0.2 | `runs/power_grid.rst`, `runs/signoff.rst` | eddcaa3, 33df5ec |
 | Coverage | 90% of lines and branches | 100% of 1,296 lines and 604 branches, 4 exclusions | `doc/verification.rst` | 7c5bd1c |
 
@@ -85,20 +91,22 @@ passed on the same database, each with its fault: floorplan and scan targets, SL
 reorder loop at both corners on extracted parasitics, the four-state reset simulation and the
 scan flush of every chain of the final netlist. `make ci` passed on a clean clone of commit
 5e84fdd with an empty HOME on this machine (10 passed, 0 failed, 21 minutes, beside the tenth
-sign-off run), and `.ci/run` on a clean clone of commit 953c13a, the head RTL with its bench
-(10 passed, 0 failed, 28 minutes).
+sign-off run), `.ci/run` on a clean clone of commit 953c13a (10 passed, 0 failed, 28 minutes), and on a
+clean clone of commit 9a693b0, the head RTL with its proof (11 passed, 0 failed, 19 minutes).
 
 Open (each sign-off failure is a row of `signoff/pending`):
 
-- The RTL of commit 8c91941 (six groups in flight) has been through global routing only. Its
-  estimates miss setup by 34.15 ps, on the reorder loop from `u_front.u_fetch.fill_mask` into
-  the issue queue, and hold by 60.41 ps at the fast corner on scan shift paths between gated
-  trees of the operand store and the attribute ring, with hold repair stopping at RSZ-0064
-  (`runs/back_end.rst`). The next steps are the detailed route, the ECO stage and a sign-off
-  run of that database (about four to five hours on this machine), with a flow or RTL change
-  first if the routed timing confirms the misses. Until then `make signoff` of this branch
-  rebuilds the new RTL and is expected to fail sign-off, and the signed-off figures above stay
-  those of the twelfth run.
+- The head RTL and flow (commit 5ddec42) have been through global routing: setup misses by
+  39.11 ps on the enable of the index cache's clock gate `g_queue[0]` (the gate's clock arrives
+  about 150 ps ahead of the launching flop's) and 2.42 ps on one more path, and hold by 10.01 ps
+  at the fast corner on a scan shift path into the attribute ring (`runs/back_end.rst`,
+  twenty-first run). The detailed route left 6,197 violations; the ECO stage
+  repaired the extracted timing to +8.17 / +5.33 ps on its estimates (20 pins still over the
+  slew limit) but did not finish its route passes. The ECO stage (about two hours) and a
+  sign-off run (about one) remain. `make signoff` of this branch rebuilds every stage; from an empty build folder that
+  is about six hours on this machine (this checkout's build folder was rebuilt from empty for
+  the runs above), so it is best resumed from a kept build folder. Until it passes, the signed-off figures above stay those of
+  the twelfth run.
 - `signoff/pending` holds no row: no sign-off run has read a database of the new RTL.
 - The ECO stage's retry after DRT-1231 (a pin with no access point) now reads the pins from the
   router's kept output, since the error that reaches Tcl holds only its code (commit ddf094d).
@@ -110,14 +118,14 @@ Open (each sign-off failure is a row of `signoff/pending`):
   does; in that stage it got past each named cell but stopped on the next. The notes' other way,
   destroying every wire and keeping the guides, was not tried.
 - The block is 2.4 times the planned 50,000 cells at every lane count (`runs/synthesis.rst`,
-  `runs/lanes.rst`), and the new back end brings it to 2.7 times (132,792 synthesized cells).
-  Most of the excess is flip-flops: 29,003 scan flip-flops against the plan's 10,000.
+  `runs/lanes.rst`), and the new back end brings it to 2.7 times (132,606 synthesized cells).
+  Most of the excess is flip-flops: 29,018 scan flip-flops against the plan's 10,000.
 - `LANES` is 3, not the count nearest 50,000 cells (that would be 1), because only three lanes
   meet the throughput goal (`runs/lanes.rst`).
 - The outline derived from the new RTL is 9% larger than the one frozen with the earlier RTL,
   since the flow derives it from the synthesized area at 56%; the frozen outline was not kept.
 - The mutant check passes with one mutant to spare (27 of 30 over all modules, bar 26; 19 of 20
-  in control logic), in CI on a clean clone of commit 953c13a. The survivors 0, 5 and 91 change
+  in control logic), in CI on clean clones of commits 953c13a and 9a693b0. The survivors 0, 5 and 91 change
   nothing at the ports, and 27 in the reciprocal is shown equivalent by a unit sweep
   (`runs/mutants.rst`).
 - At power-on the core has no guard against the register domain's unknown handshake, so the
@@ -135,20 +143,21 @@ Open (each sign-off failure is a row of `signoff/pending`):
 The project needs these installed tools: `signoff` (the sign-off command, which judges every
 check), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
 `read_slang`, Verilator 5, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`),
-Python 3, jemalloc (Debian's `libjemalloc2`) for the detailed router, and `rumur` for
-`make model`.
+Python 3, jemalloc (Debian's `libjemalloc2`) for the detailed router, SymbiYosys (`sby`) with
+Yices for `make formal`, and `rumur` for `make model`.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs (`tests/run_ci.sh`): sign-off of lock, design, bench, mutants and coverage; the flow through global placement with its checks and `signoff run --early`; the floorplan check and its fault; the unit tests; the vector check; the four-state reset check and its fault |
+| `make ci` | the test command that CI runs (`tests/run_ci.sh`): sign-off of lock, design, bench, mutants and coverage; the flow through global placement with its checks and `signoff run --early`; the floorplan check and its fault; the unit tests; the vector check; the formal proof and its fault; the four-state reset check and its fault |
 | `make place` | synthesis, floorplan, power grid, global placement with scan chains, and placement, each stage rebuilt only when its inputs change |
 | `make gds` | the stages above, then the clock trees, repair, global and detailed routing, the ECO stage that finishes the route, the threshold-voltage swaps, the final database and the GDS |
 | `make views` | the hand-off views in `build/aiu/views`: GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC |
 | `make signoff` | every stage to GDS, `signoff run signoff/aiu.toml`, and the project's own scripts with their faults (`tests/run_signoff.sh`) |
 | `make own-checks`, `make xcheck`, `make scan-flush` | the SLVT share and the reorder-loop report, the four-state reset simulation, and the scan flush of every chain |
 | `make model` | runs the two Murphi models of the fill and reorder protocol |
+| `make formal` | proves the reorder buffer's registered wake-up equal to the reduction it replaced, and sees the proof fail on a broken input |
 | `make cases` | regenerates the test vectors in `tests/cases/` from the reference model |
 
 ## Documents

@@ -91,8 +91,9 @@ passed on the same database, each with its fault: floorplan and scan targets, SL
 reorder loop at both corners on extracted parasitics, the four-state reset simulation and the
 scan flush of every chain of the final netlist. `make ci` passed on a clean clone of commit
 5e84fdd with an empty HOME on this machine (10 passed, 0 failed, 21 minutes, beside the tenth
-sign-off run), `.ci/run` on a clean clone of commit 953c13a (10 passed, 0 failed, 28 minutes), and on a
-clean clone of commit 9a693b0, the head RTL with its proof (11 passed, 0 failed, 19 minutes).
+sign-off run), `.ci/run` on a clean clone of commit 953c13a (10 passed, 0 failed, 28 minutes), and on clean
+clones of commit 9a693b0, the head RTL with its proof, and of commit 5ddec42, the head flow
+(11 passed, 0 failed, 19 and 20 minutes).
 
 Open (each sign-off failure is a row of `signoff/pending`):
 

@@ -319,12 +319,12 @@ extracted ones after it. Area is the cell area, macros left out.
      - 29,131 (global route)
    * - ``back_end.rst``, twenty-first run (``u_vertex1`` in the corner, commit 5ddec42)
      - 3
-     - detailed routing, first two iterations (82 min); ECO stage started
+     - detailed routing, first two iterations (82 min); ECO stage repaired, stopped in its route passes
      - +25.5 (placed, ideal); -39.11 (global routing, slow)
      - -41.53
      - -10.01 ps FF (estimate)
      - 0 (36.52%)
-     - 6,197 router violations after the second iteration (47,750 after the first)
+     - 6,197 router violations after the second iteration (47,750 after the first); 8,389 after the ECO's incremental pass
      - 28,677 (global route)
 
 Bench figures (``signoff run signoff/aiu.toml --only design,bench``) and the lane decision are in

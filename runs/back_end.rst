@@ -260,8 +260,10 @@ The ECO stage (``make eco ROUTE_THREADS=14``) was started on that routed databas
 extraction the routed design read -37.81 ps of setup and -6.25 ps of hold; its repair (157
 buffers in 96 nets for slew and load, 3 cells resized for the one setup endpoint, 4 hold buffers
 for 4 endpoints) ended at +8.17 ps and +5.33 ps on its own estimates, with 20 pins still over the
-320 ps slew limit (worst 345.3 ps at ``wire12397/A``), and 309 nets to route again. The run
-was stopped during its route passes, so there is no ECO database:
+320 ps slew limit (worst 345.3 ps at ``wire12397/A``), and 309 nets to route again. Its
+first route pass, incremental over the changed nets, ended after 37 minutes with 8,389
+violations (6,197 before the repair), and the first pass over the violations stood at 4,771
+at 60% after 22 minutes, when the run was stopped; so there is no ECO database:
 
 .. code-block:: text
 
@@ -271,6 +273,7 @@ was stopped during its route passes, so there is no ECO database:
    worst slack max 8.17         (after repair)
    worst slack min 5.33
    eco: 309 nets to route again
+   eco: route pass 0 (incremental): 8389 violations, 2201 s
 
 The signed-off database remains that of the twelfth run, on the RTL before
 ``de41df4``.

@@ -12,6 +12,11 @@
 # cells from the endpoint back to the start and swaps the first one with setup slack to spare to
 # its slower twin (SLVT to LVT, LVT to RVT), then times again, until no endpoint is left or no
 # cell can be swapped.
+# Before that, each pin over its slew limit on the extracted wires has the driver of its net
+# swapped to the faster twin (RVT to LVT, LVT to SLVT), which drives more current from the same
+# layout. The ECO stage's repair_design times the nets of its new buffers with no wires, and on
+# the twenty-first run's routed design it left 20 pins over the slow corner's 320 ps (worst
+# 345.3 ps; runs/back_end.rst). A hold swap that would put a pin over its limit is undone.
 
 source $::env(FLOW_DIR)/settings.tcl
 read_db $::env(INPUT)
@@ -42,7 +47,78 @@ proc slower_twin {master} {
   return [lindex $cells 0]
 }
 
+# the faster twin of a standard cell's master, or none
+proc faster_twin {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> base vt]} { return "" }
+  set next [dict get {R L L SL SL {}} $vt]
+  if {$next eq ""} { return "" }
+  set cells [get_lib_cells -quiet */$base$next]
+  if {[llength $cells] == 0} { return "" }
+  return [lindex $cells 0]
+}
+
+# the pins over their slew limit, as report_check_types lists them; a listed line that does not
+# parse stops the stage
+proc slew_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set out [utl::teeStringEnd]
+  set pins {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $out] {
+    lappend pins $pin
+  }
+  set listed [regexp -all {\(VIOLATED\)} $out]
+  if {$listed != [llength $pins]} {
+    error "eco_vt: $listed slew violations listed, [llength $pins] parsed"
+  }
+  return [lsort -unique $pins]
+}
+
 set swapped {}
+set no_twin {}
+
+# slew: the driver of each net with a pin over its limit to its faster twin
+for {set round 1} {$round <= 3} {incr round} {
+  set pins [slew_violators]
+  if {[llength $pins] == 0} break
+  set count 0
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0} continue
+    # a clock net's buffers are the ECO stage's (its sink slew limit), and a swap there would move
+    # the clock's arrival at every register behind it
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      puts "eco_vt: slew at $name on the clock net [get_full_name $net], left to the ECO stage"
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      set inst [get_cells -quiet -of_objects $driver]
+      if {[llength $inst] == 0} continue
+      set inst_name [get_full_name $inst]
+      if {[lsearch -exact $swapped $inst_name] >= 0 || [lsearch -exact $no_twin $inst_name] >= 0} continue
+      set master [get_property [get_lib_cells -of_objects $inst] name]
+      set twin [faster_twin $master]
+      if {$twin eq ""} {
+        puts "eco_vt: slew at $name, driver $inst_name ($master) has no faster twin"
+        lappend no_twin $inst_name
+        continue
+      }
+      puts [format "eco_vt: %s %s -> %s (slew %.1f ps at %s)" $inst_name $master \
+        [get_property $twin name] [get_property $pin slew_max] $name]
+      replace_cell $inst $twin
+      lappend swapped $inst_name
+      incr count
+    }
+  }
+  puts "eco_vt: slew round $round, [llength $pins] pins over the limit, $count cells swapped"
+  if {$count == 0} break
+}
+puts "eco_vt: [llength $swapped] cells swapped for slew, [sta::max_slew_violation_count] pins over the slew limit after"
+
+# hold
+set slew_count [sta::max_slew_violation_count]
 for {set round 1} {$round <= 10} {incr round} {
   set ends [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 200 \
     -endpoint_path_count 1 -sort_by_slack]
@@ -73,8 +149,14 @@ for {set round 1} {$round <= 10} {incr round} {
       puts [format "eco_vt: %s %s -> %s (hold %.2f ps at %s, setup %.1f ps at its output)" $name \
         [get_property [get_lib_cells -of_objects $inst] name] [get_property $twin name] \
         $slack $endpoint $setup]
+      set original [get_lib_cells -of_objects $inst]
       replace_cell $inst $twin
       lappend swapped $name
+      if {[sta::max_slew_violation_count] > $slew_count} {
+        puts "eco_vt: $name back to [get_property $original name], a pin went over its slew limit"
+        replace_cell $inst $original
+        continue
+      }
       incr count
       break
     }

@@ -1,22 +1,26 @@
-# Hold repair on the routed database by threshold-voltage swaps alone, with no new wires
+# Slew, setup and hold repair on the routed database by threshold-voltage swaps alone, with no
+# new wires
 #
 # The ECO stage times the nets of the cells that it adds with no wires. On its routed result the
 # clock of the SRAM u_vertex0 came later than its hold repair assumed, and three of its data
 # inputs and one scan input missed hold at the fast corner by up to 1.7 ps (runs/routing.rst,
-# tenth run). A second repair with new buffers needs a new route, and in a stage that tried it
-# the router stopped with DRT-1231 on untouched cells (runs/routing.rst). The kit's LVT, RVT and
-# SLVT twins of a cell share one layout but for the implant, so a swap to a slower twin changes
-# neither a pin nor a wire ('signoff help closing': swapMaster between flavors needs no new
-# routing, only a new GDS).
-# On each endpoint that misses hold by less than the margin, this stage takes the data path's
-# cells from the endpoint back to the start and swaps the first one with setup slack to spare to
-# its slower twin (SLVT to LVT, LVT to RVT), then times again, until no endpoint is left or no
-# cell can be swapped.
-# Before that, each pin over its slew limit on the extracted wires has the driver of its net
-# swapped to the faster twin (RVT to LVT, LVT to SLVT), which drives more current from the same
-# layout. The ECO stage's repair_design times the nets of its new buffers with no wires, and on
-# the twenty-first run's routed design it left 20 pins over the slow corner's 320 ps (worst
-# 345.3 ps; runs/back_end.rst). A hold swap that would put a pin over its limit is undone.
+# tenth run); on the twenty-first run's routed design its repair_design left 20 pins over the
+# slow corner's 320 ps slew limit (worst 345.3 ps; runs/back_end.rst). A second repair with new
+# buffers needs a new route, and in a stage that tried it the router stopped with DRT-1231 on
+# untouched cells (runs/routing.rst). The kit's LVT, RVT and SLVT twins of a cell share one
+# layout but for the implant, so a swap changes neither a pin nor a wire ('signoff help
+# closing': swapMaster between flavors needs no new routing, only a new GDS).
+# On the extracted wires, in three passes:
+# - slew: the driver of each net with a pin over its limit goes to its faster twin (RVT to LVT,
+#   LVT to SLVT), which drives more current from the same layout; clock nets are left to the ECO
+#   stage;
+# - setup: on each endpoint under 2 ps, the data path's first cell from the endpoint back whose
+#   output keeps 15 ps of hold goes to its faster twin;
+# - hold: on each endpoint under 5 ps, with the test inputs free, the data path's first cell from
+#   the endpoint back whose output keeps 60 ps of setup goes to its slower twin (SLVT to LVT, LVT
+#   to RVT); a swap that puts a pin over its slew limit is undone.
+# Each pass times again after its swaps, until no endpoint is left or no cell can be swapped, and
+# no cell is swapped twice.
 
 source $::env(FLOW_DIR)/settings.tcl
 read_db $::env(INPUT)
@@ -117,7 +121,61 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "eco_vt: [llength $swapped] cells swapped for slew, [sta::max_slew_violation_count] pins over the slew limit after"
 
-# hold
+# setup: on each endpoint under the setup margin, the data path's first cell from the endpoint
+# back whose output keeps hold slack to spare goes to its faster twin. The ECO stage repairs
+# setup on its own estimates, with the nets of its new cells unrouted; this reads the routed
+# wires. A cell on a clock net is left as it is.
+set setup_margin 2.0
+set hold_reserve 15.0
+set setup_swapped 0
+for {set round 1} {$round <= 10} {incr round} {
+  set ends [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 200 \
+    -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} break
+  set paths {}
+  foreach end $ends {
+    set pins {}
+    foreach point [get_property $end points] {
+      lappend pins [get_property $point pin]
+    }
+    lappend paths [list [get_property $end slack] [get_full_name [$end pin]] $pins]
+  }
+  set count 0
+  foreach path $paths {
+    lassign $path slack endpoint pins
+    foreach pin [lreverse [lrange $pins 0 end-1]] {
+      if {[get_property $pin direction] ne "output" || [llength [get_cells -quiet -of_objects $pin]] == 0} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] == 0 || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+      set inst [get_cells -of_objects $pin]
+      set name [get_full_name $inst]
+      if {[lsearch -exact $swapped $name] >= 0} continue
+      set twin [faster_twin [get_property [get_lib_cells -of_objects $inst] name]]
+      if {$twin eq ""} continue
+      set hold [get_property $pin slack_min]
+      if {$hold eq "INF" || $hold < $hold_reserve} continue
+      puts [format "eco_vt: %s %s -> %s (setup %.2f ps at %s, hold %.1f ps at its output)" $name \
+        [get_property [get_lib_cells -of_objects $inst] name] [get_property $twin name] \
+        $slack $endpoint $hold]
+      replace_cell $inst $twin
+      lappend swapped $name
+      incr setup_swapped
+      incr count
+      break
+    }
+  }
+  puts "eco_vt: setup round $round, [llength $paths] endpoints under the margin, $count cells swapped"
+  if {$count == 0} break
+}
+puts "eco_vt: $setup_swapped cells swapped for setup"
+
+# hold, with the test inputs free as in the ECO stage's repair: the functional mode's case
+# analysis leaves the shift paths into the scan inputs untimed, and a flip-flop made faster above
+# shortens them
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+set_false_path -from [get_ports {scan_en scan_mode}]
+report_worst_slack -min
 set slew_count [sta::max_slew_violation_count]
 for {set round 1} {$round <= 10} {incr round} {
   set ends [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 200 \
@@ -165,6 +223,8 @@ for {set round 1} {$round <= 10} {incr round} {
   if {$count == 0} break
 }
 puts "eco_vt: [llength $swapped] cells swapped in all"
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
 
 # after the swaps, the worst paths as found again (report_worst_slack -max read a stale -2161.7
 # ps after replace_cell in a trial on the same database without parasitics, where report_checks

@@ -41,25 +41,17 @@ set setup_reserve 60.0
 report_worst_slack -max
 report_worst_slack -min
 
-# the slower twin of a standard cell's master, or none
-proc slower_twin {master} {
+# the slower or the faster twin of a standard cell's master, or none
+proc vt_twin {master step} {
   if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> base vt]} { return "" }
-  set next [dict get {SL L L R R {}} $vt]
+  set next [dict get [dict get {slower {SL L L R R {}} faster {R L L SL SL {}}} $step] $vt]
   if {$next eq ""} { return "" }
   set cells [get_lib_cells -quiet */$base$next]
   if {[llength $cells] == 0} { return "" }
   return [lindex $cells 0]
 }
-
-# the faster twin of a standard cell's master, or none
-proc faster_twin {master} {
-  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> base vt]} { return "" }
-  set next [dict get {R L L SL SL {}} $vt]
-  if {$next eq ""} { return "" }
-  set cells [get_lib_cells -quiet */$base$next]
-  if {[llength $cells] == 0} { return "" }
-  return [lindex $cells 0]
-}
+proc slower_twin {master} { return [vt_twin $master slower] }
+proc faster_twin {master} { return [vt_twin $master faster] }
 
 # the pins over their slew limit, as report_check_types lists them; a listed line that does not
 # parse stops the stage
@@ -121,53 +113,69 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "eco_vt: [llength $swapped] cells swapped for slew, [sta::max_slew_violation_count] pins over the slew limit after"
 
-# setup: on each endpoint under the setup margin, the data path's first cell from the endpoint
-# back whose output keeps hold slack to spare goes to its faster twin. The ECO stage repairs
-# setup on its own estimates, with the nets of its new cells unrouted; this reads the routed
-# wires. A cell on a clock net is left as it is.
-set setup_margin 2.0
-set hold_reserve 15.0
-set setup_swapped 0
-for {set round 1} {$round <= 10} {incr round} {
-  set ends [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 200 \
-    -endpoint_path_count 1 -sort_by_slack]
-  if {[llength $ends] == 0} break
-  set paths {}
-  foreach end $ends {
-    set pins {}
-    foreach point [get_property $end points] {
-      lappend pins [get_property $point pin]
+# swap, on each endpoint under the margin of one kind of check, the data path's first cell from
+# the endpoint back whose output keeps the reserve of the other kind, to the twin that mends it;
+# the endpoint's own cell (an SRAM or a flip-flop), an input port that starts the path and a cell
+# on a clock net are left as they are, and a swap that puts a pin over its slew limit is undone.
+# Returns the number of cells swapped.
+proc swap_on_paths {kind margin reserve} {
+  global swapped
+  lassign [dict get {setup {max min faster_twin slack_min hold}
+    hold {min max slower_twin slack_max setup}} $kind] delay other twin_of other_slack other_kind
+  set slew_count [sta::max_slew_violation_count]
+  set total 0
+  for {set round 1} {$round <= 10} {incr round} {
+    set ends [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 200 \
+      -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $ends] == 0} break
+    # the paths' pins first: timing again, as the slack queries below do, frees the path ends
+    set paths {}
+    foreach end $ends {
+      set pins {}
+      foreach point [get_property $end points] {
+        lappend pins [get_property $point pin]
+      }
+      lappend paths [list [get_property $end slack] [get_full_name [$end pin]] $pins]
     }
-    lappend paths [list [get_property $end slack] [get_full_name [$end pin]] $pins]
-  }
-  set count 0
-  foreach path $paths {
-    lassign $path slack endpoint pins
-    foreach pin [lreverse [lrange $pins 0 end-1]] {
-      if {[get_property $pin direction] ne "output" || [llength [get_cells -quiet -of_objects $pin]] == 0} continue
-      set net [get_nets -quiet -of_objects $pin]
-      if {[llength $net] == 0 || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
-      set inst [get_cells -of_objects $pin]
-      set name [get_full_name $inst]
-      if {[lsearch -exact $swapped $name] >= 0} continue
-      set twin [faster_twin [get_property [get_lib_cells -of_objects $inst] name]]
-      if {$twin eq ""} continue
-      set hold [get_property $pin slack_min]
-      if {$hold eq "INF" || $hold < $hold_reserve} continue
-      puts [format "eco_vt: %s %s -> %s (setup %.2f ps at %s, hold %.1f ps at its output)" $name \
-        [get_property [get_lib_cells -of_objects $inst] name] [get_property $twin name] \
-        $slack $endpoint $hold]
-      replace_cell $inst $twin
-      lappend swapped $name
-      incr setup_swapped
-      incr count
-      break
+    set count 0
+    foreach path $paths {
+      lassign $path slack endpoint pins
+      foreach pin [lreverse [lrange $pins 0 end-1]] {
+        if {[get_property $pin direction] ne "output" || [llength [get_cells -quiet -of_objects $pin]] == 0} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] == 0 || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+        set inst [get_cells -of_objects $pin]
+        set name [get_full_name $inst]
+        if {[lsearch -exact $swapped $name] >= 0} continue
+        set original [get_lib_cells -of_objects $inst]
+        set twin [$twin_of [get_property $original name]]
+        if {$twin eq ""} continue
+        set kept [get_property $pin $other_slack]
+        if {$kept eq "INF" || $kept < $reserve} continue
+        puts [format "eco_vt: %s %s -> %s (%s %.2f ps at %s, %s %.1f ps at its output)" $name \
+          [get_property $original name] [get_property $twin name] $kind $slack $endpoint \
+          $other_kind $kept]
+        replace_cell $inst $twin
+        lappend swapped $name
+        if {[sta::max_slew_violation_count] > $slew_count} {
+          puts "eco_vt: $name back to [get_property $original name], a pin went over its slew limit"
+          replace_cell $inst $original
+          continue
+        }
+        incr count
+        break
+      }
     }
+    puts "eco_vt: $kind round $round, [llength $paths] endpoints under the margin, $count cells swapped"
+    incr total $count
+    if {$count == 0} break
   }
-  puts "eco_vt: setup round $round, [llength $paths] endpoints under the margin, $count cells swapped"
-  if {$count == 0} break
+  return $total
 }
-puts "eco_vt: $setup_swapped cells swapped for setup"
+
+# setup: the ECO stage repairs setup on its own estimates, with the nets of its new cells
+# unrouted; this reads the routed wires
+puts "eco_vt: [swap_on_paths setup 2.0 15.0] cells swapped for setup"
 
 # hold, with the test inputs free as in the ECO stage's repair: the functional mode's case
 # analysis leaves the shift paths into the scan inputs untimed, and a flip-flop made faster above
@@ -176,52 +184,7 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 set_false_path -from [get_ports {scan_en scan_mode}]
 report_worst_slack -min
-set slew_count [sta::max_slew_violation_count]
-for {set round 1} {$round <= 10} {incr round} {
-  set ends [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 200 \
-    -endpoint_path_count 1 -sort_by_slack]
-  if {[llength $ends] == 0} break
-  # the paths' pins first: timing again, as the slack queries below do, frees the path ends
-  set paths {}
-  foreach end $ends {
-    set pins {}
-    foreach point [get_property $end points] {
-      lappend pins [get_property $point pin]
-    }
-    lappend paths [list [get_property $end slack] [get_full_name [$end pin]] $pins]
-  }
-  set count 0
-  foreach path $paths {
-    lassign $path slack endpoint pins
-    # from the endpoint back; the endpoint's own cell (an SRAM or a flip-flop) is left as it is,
-    # and so is an input port that starts the path
-    foreach pin [lreverse [lrange $pins 0 end-1]] {
-      if {[get_property $pin direction] ne "output" || [llength [get_cells -quiet -of_objects $pin]] == 0} continue
-      set inst [get_cells -of_objects $pin]
-      set name [get_full_name $inst]
-      if {[lsearch -exact $swapped $name] >= 0} continue
-      set twin [slower_twin [get_property [get_lib_cells -of_objects $inst] name]]
-      if {$twin eq ""} continue
-      set setup [get_property $pin slack_max]
-      if {$setup eq "INF" || $setup < $setup_reserve} continue
-      puts [format "eco_vt: %s %s -> %s (hold %.2f ps at %s, setup %.1f ps at its output)" $name \
-        [get_property [get_lib_cells -of_objects $inst] name] [get_property $twin name] \
-        $slack $endpoint $setup]
-      set original [get_lib_cells -of_objects $inst]
-      replace_cell $inst $twin
-      lappend swapped $name
-      if {[sta::max_slew_violation_count] > $slew_count} {
-        puts "eco_vt: $name back to [get_property $original name], a pin went over its slew limit"
-        replace_cell $inst $original
-        continue
-      }
-      incr count
-      break
-    }
-  }
-  puts "eco_vt: round $round, [llength $paths] endpoints under the margin, $count cells swapped"
-  if {$count == 0} break
-}
+puts "eco_vt: [swap_on_paths hold $hold_margin $setup_reserve] cells swapped for hold"
 puts "eco_vt: [llength $swapped] cells swapped in all"
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]

@@ -29,6 +29,7 @@ CTS_ODB := $(FLOW_OUT)/cts.odb
 GRT_ODB := $(FLOW_OUT)/grt.odb
 ROUTED_ODB := $(FLOW_OUT)/routed.odb
 ECO_ODB := $(FLOW_OUT)/eco.odb
+ECO_HOLD_ODB := $(FLOW_OUT)/eco_hold.odb
 ECO_VT_ODB := $(FLOW_OUT)/eco_vt.odb
 FINAL_ODB := $(FLOW_OUT)/final.odb
 FINAL_GDS := $(FLOW_OUT)/final.gds
@@ -65,7 +66,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan power global place tree cts grt route eco eco-vt final gds timing views congestion picture ci-flow FORCE
+.PHONY: synth floorplan power global place tree cts grt route eco eco-hold eco-vt final gds timing views congestion picture ci-flow FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_ODB)
@@ -77,6 +78,7 @@ cts: $(CTS_ODB)
 grt: $(GRT_ODB)
 route: $(ROUTED_ODB)
 eco: $(ECO_ODB)
+eco-hold: $(ECO_HOLD_ODB)
 eco-vt: $(ECO_VT_ODB)
 final: $(FINAL_ODB)
 gds: $(FINAL_GDS)
@@ -146,21 +148,30 @@ $(ROUTED_ODB): $(GRT_ODB) FORCE
 
 # timing repair on the routed wires, and the end of the route
 $(ECO_ODB): $(ROUTED_ODB) FORCE
-	$(call stage,$(ROUTED_ODB) flow/extract.tcl flow/eco.tcl flow/reset_hold.tcl $(FLOW_SETTINGS) $(FUNC_SDC),\
+	$(call stage,$(ROUTED_ODB) flow/extract.tcl flow/eco.tcl flow/eco_common.tcl flow/reset_hold.tcl $(FLOW_SETTINGS) $(FUNC_SDC),\
 	  mkdir -p $(FLOW_REPORTS) && $(ROUTE_ALLOCATOR_CHECK) && \
 	  { [ "$(ECO)" = off ] || INPUT=$(ROUTED_ODB) SPEF=$(FLOW_REPORTS)/eco_routed.spef $(OPENROAD_RUN) flow/extract.tcl > $(FLOW_OUT)/eco_extract.log 2>&1; } && \
 	  ECO=$(ECO) SPEF=$(FLOW_REPORTS)/eco_routed.spef ECO_ROUTE_STEPS=$(ECO_ROUTE_STEPS) INPUT=$(ROUTED_ODB) OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_ROUTE) flow/eco.tcl > $(FLOW_OUT)/eco.log 2>&1 && \
 	  grep -E "^eco:|^worst slack" $(FLOW_OUT)/eco.log,\
 	  eco $(ECO) steps $(ECO_ROUTE_STEPS))
 
-# hold repair by threshold-voltage swaps on the ECO stage's routed database, with no new wires
+# hold repair on the extraction of the ECO stage's route, and the route of its buffers
+$(ECO_HOLD_ODB): $(ECO_ODB) FORCE
+	$(call stage,$(ECO_ODB) flow/extract.tcl flow/eco_hold.tcl flow/eco_common.tcl flow/reset_hold.tcl $(FLOW_SETTINGS) $(FUNC_SDC),\
+	  mkdir -p $(FLOW_REPORTS) && $(ROUTE_ALLOCATOR_CHECK) && \
+	  INPUT=$(ECO_ODB) SPEF=$(FLOW_REPORTS)/eco_hold_routed.spef $(OPENROAD_RUN) flow/extract.tcl > $(FLOW_OUT)/eco_hold_extract.log 2>&1 && \
+	  SPEF=$(FLOW_REPORTS)/eco_hold_routed.spef ECO_ROUTE_STEPS=$(ECO_ROUTE_STEPS) INPUT=$(ECO_ODB) OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_ROUTE) flow/eco_hold.tcl > $(FLOW_OUT)/eco_hold.log 2>&1 && \
+	  grep -E "^eco:|^worst slack" $(FLOW_OUT)/eco_hold.log,\
+	  steps $(ECO_ROUTE_STEPS))
+
+# hold repair by threshold-voltage swaps on the hold ECO stage's routed database, with no new wires
 # The ECO stage timed the nets of the cells that it added with no wires, and on its routed
 # result three SRAM data inputs behind its new SRAM clock buffer and one scan input missed hold
 # at the fast corner by up to 1.7 ps (runs/routing.rst, tenth run).
-$(ECO_VT_ODB): $(ECO_ODB) FORCE
-	$(call stage,$(ECO_ODB) flow/extract.tcl flow/eco_vt.tcl $(FLOW_SETTINGS) $(FUNC_SDC),\
-	  INPUT=$(ECO_ODB) SPEF=$(FLOW_REPORTS)/eco_vt_routed.spef $(OPENROAD_RUN) flow/extract.tcl > $(FLOW_OUT)/eco_vt_extract.log 2>&1 && \
-	  INPUT=$(ECO_ODB) SPEF=$(FLOW_REPORTS)/eco_vt_routed.spef OUTPUT=$@ $(OPENROAD_RUN) flow/eco_vt.tcl > $(FLOW_OUT)/eco_vt.log 2>&1 && \
+$(ECO_VT_ODB): $(ECO_HOLD_ODB) FORCE
+	$(call stage,$(ECO_HOLD_ODB) flow/extract.tcl flow/eco_vt.tcl $(FLOW_SETTINGS) $(FUNC_SDC),\
+	  INPUT=$(ECO_HOLD_ODB) SPEF=$(FLOW_REPORTS)/eco_vt_routed.spef $(OPENROAD_RUN) flow/extract.tcl > $(FLOW_OUT)/eco_vt_extract.log 2>&1 && \
+	  INPUT=$(ECO_HOLD_ODB) SPEF=$(FLOW_REPORTS)/eco_vt_routed.spef OUTPUT=$@ $(OPENROAD_RUN) flow/eco_vt.tcl > $(FLOW_OUT)/eco_vt.log 2>&1 && \
 	  grep -E "^eco_vt:|^worst slack" $(FLOW_OUT)/eco_vt.log)
 
 # final database, DEF and netlists

@@ -326,8 +326,19 @@ extracted ones after it. Area is the cell area, macros left out.
      - 0 (36.52%)
      - 6,197 router violations after the second iteration (47,750 after the first); 8,389 after the ECO's incremental pass
      - 28,677 (global route)
+   * - ``back_end.rst``, twenty-second run (the twenty-first rebuilt and routed to the end, flow of commit 36af87a)
+     - 3
+     - final database, GDS and sign-off (eleventh sign-off run: fails ``slack`` and ``electrical``)
+     - +25.5 (placed, ideal); -39.11 (global routing, slow); +2.96 (routed, extracted, slow)
+     - 0 (routed, slow)
+     - -13.23 ps FF on 16 SRAM write-data inputs (routed, extracted)
+     - 0 (36.52%)
+     - 0 router violations (47,750 and 6,197 after the route stage's two iterations, 0 after the ECO stage's sixth pass); sign-off ``drc`` and ``lvs`` pass
+     - 28,677 (global route)
 
 Bench figures (``signoff run signoff/aiu.toml --only design,bench``) and the lane decision are in
 ``lanes.rst``. ``placed.png`` is the placed layout of ``placement_lanes3.rst`` (commit b33f1b0),
-``routed.png`` the routed layout of the tenth run's final database (flow of commit eddcaa3), and
-``placed_back_end.png`` the placed layout of the twenty-first run (commit 5ddec42).
+``routed.png`` the routed layout of the tenth run's final database (flow of commit eddcaa3),
+``placed_back_end.png`` the placed layout of the twenty-first run (commit 5ddec42), and
+``routed_back_end.png`` the routed layout of the twenty-second run's final database (flow of
+commit 36af87a, made with ``flow/picture.py --wires``).

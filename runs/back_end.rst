@@ -248,35 +248,106 @@ The flow of the signed-off database left 37,255 and then 4,806 after the same tw
 (68 to 106 minutes over its runs, ``routing.rst``); most of the rest here are M2 end-of-line
 keep-outs, as there.
 
-What is open
-------------
+Twenty-second run: the twenty-first again, to the end
+-----------------------------------------------------
 
-The RTL and flow of ``5ddec42`` have a detailed route with 6,197 violations left (twenty-first
-run) and no ECO database, final database or sign-off run. At global routing setup misses by
-39.11 ps on one clock-gate enable and by 2.42 ps on one more path, and hold by 10.01 ps at FF;
-the ECO stage repairs both on extracted wires and finishes the route, which took the signed-off
-database from +9.43 ps and -12.40 ps at global routing to +26.8 ps and +9.6 ps at sign-off.
-The ECO stage (``make eco ROUTE_THREADS=14``) was started on that routed database. On its
-extraction the routed design read -37.81 ps of setup and -6.25 ps of hold; its repair (157
-buffers in 96 nets for slew and load, 3 cells resized for the one setup endpoint, 4 hold buffers
-for 4 endpoints) ended at +8.17 ps and +5.33 ps on its own estimates, with 20 pins still over the
-320 ps slew limit (worst 345.3 ps at ``wire12397/A``), and 309 nets to route again. Its
-first route pass, incremental over the changed nets, ended after 37 minutes with 8,389
-violations (6,197 before the repair), and the first pass over the violations stood at 4,771
-at 60% after 22 minutes, when the run was stopped; so there is no ECO database:
+The build folder did not survive the move to a new machine, so the twenty-first run's RTL and
+flow (commit 5ddec42, synthesis to detailed routing unchanged since) were built again from an
+empty build folder with ``make route`` (``FLOW_THREADS=8``, ``ROUTE_THREADS=14``), and ``make
+signoff`` of commit 36af87a then ran the ECO stage, the threshold-voltage stage, the final
+database, the GDS, the sign-off command and the project's own scripts. Every figure up to the
+ECO stage's repair equals the twenty-first run's to the last digit: 132,606 synthesized cells,
+29,018 scan flip-flops, placed WNS +25.5 ps (TNS 0), global routing -39.11 / -10.01 ps, and
+47,750 and then 6,197 router violations after the route stage's two iterations, in 94 minutes
+(5,651 s with pin access and fill, beside a CI run at the lowest priority for its first 34
+minutes). Stage times from the empty folder: synthesis 284 s, floorplan 21 s, power grid 122 s,
+global placement 71 s, placement 440 s, trees 85 s, repair after the trees 303 s, global routing
+1,182 s.
+
+The ECO stage (6,413 s) read the routed, extracted design at -37.81 ps of setup and -6.25 ps of
+hold, moved four clock leaf buffers to their registers and gave the clock pins of ``u_tile0``,
+``u_tile1``, ``u_vertex0`` and ``u_vertex1`` a buffer each, repaired to +8.17 / +5.33 ps on its
+own estimates, with 20 pins still over the 320 ps slew limit on those estimates (worst 345.3 ps
+at ``wire12397/A``), and routed the 309 changed nets. The twenty-first run's ECO stage had
+read the same figures and was stopped in its second route pass (its first: 8,389 violations in
+2,201 s); this time the route passes ran to the end:
 
 .. code-block:: text
 
-   worst slack max -37.81       (routed, extracted, before repair)
-   worst slack min -6.25
-   eco: 4 clock buffers moved to their sinks, 4 macro clock pins given a buffer
-   worst slack max 8.17         (after repair)
-   worst slack min 5.33
-   eco: 309 nets to route again
-   eco: route pass 0 (incremental): 8389 violations, 2201 s
+   eco: route pass 0 (incremental): 8389 violations, 2166 s
+   eco: route pass 1 (offset 0, costs 8 32 8): 1779 violations, 4039 s
+   eco: route pass 2 (offset -1, costs 8 32 8): 30 violations, 4824 s
+   eco: route pass 3 (offset -2, costs 8 32 8): 3 violations, 5190 s
+   eco: route pass 4 (offset -3, costs 8 32 8): 2 violations, 5337 s
+   eco: route pass 5 (offset -4, costs 8 32 8): 2 violations, 5474 s
+   eco: route pass 6 (offset -5, costs 8 32 8): 0 violations, 6008 s
+   Total wire length = 1051925 um.       (router peak 47.8 GB)
 
-The signed-off database remains that of the twelfth run, on the RTL before
-``de41df4``.
+The threshold-voltage stage (commits 95cbb63 to 36af87a, 356 s with its extraction) read the
+ECO database's own extraction at +2.68 ps of setup and -24.29 ps of hold, with 12 pins over the
+320 ps slew limit (worst 331.6 ps). It swapped 5 drivers to their faster twins, which left one
+pin over (``_225602_/A1``, 321.0 ps, behind a BUFx2 that is already SLVT); no endpoint was under
+its 2 ps setup margin; and 110 cells went to slower twins for hold in five rounds, which left 20
+endpoints under the 5 ps margin, all of them write-data inputs of ``u_vertex0`` and
+``u_vertex1``, the worst ``u_vertex0.u_macro/wd_in[172]`` at -13.23 ps at FF. Setup after the
+stage is +2.96 ps on the reorder buffer's clear bits.
+
+The cause of the SRAM hold misses was read off in scratch sessions on the databases of this run. On the path into ``wd_in[172]`` (launch ``u_front.u_fetch.read_data[44]``, a hold
+buffer, an inverter and ``wire12389``, a buffer that the ECO stage's ``repair_design`` put into
+the long routed net to the SRAM), timing with the route stage's extraction, which the ECO
+stage's repair read, gives a data arrival of 360.76 ps and +48.34 ps of hold, and timing with
+the extraction of the ECO stage's own route gives 306.98 ps and -13.23 ps; the SRAM's clock
+moved by 8 ps only (283.4 against 291.3 ps). Where ``repair_design`` splits a routed net, the
+driver's part keeps the whole net's extracted wire in timing until the next extraction, so the
+ECO stage's hold repair saw these paths 54 ps slower than they are and passed over them.
+Threshold-voltage swaps cannot make up 13 ps there: the launching flop and the hold buffer are
+already RVT, and making the four SRAM clock buffers SLVT gained 1.9 ps in a trial.
+
+The flow now has a hold ECO stage between the ECO stage and the threshold-voltage stage
+(``flow/eco_hold.tcl``, ``make eco-hold``, commit a25ec95): it extracts the ECO stage's route
+in a session of its own, repairs hold on that extraction with the test inputs free, as the ECO
+stage does, but without giving up setup, legalises the new buffers alone and routes their nets
+with the ECO stage's route passes. A hold buffer stands at the load that it delays, so the net
+that it splits keeps nearly all of its extracted wire. The ECO stage's open, legalise, unroute,
+route and fill steps moved into ``flow/eco_common.tcl``, which both stages read, so the ECO
+stage runs again from the routed database on the next ``make``. What of it has run:
+
+* The ECO stage with its steps moved was started by the project's own reorder-loop fault step
+  in the same ``make signoff``, since that step's target makes the final database and the
+  script had changed in the checkout during the run; it was stopped after 20 minutes, in its
+  first route pass. Up to there its output equals the run's above, line for line (-37.81 /
+  -6.25 ps, the same four clock buffers moved and four SRAM clock pins buffered, +8.17 /
+  +5.33 ps, 147,863 cells locked, 309 nets to route again). The stage had removed the ECO
+  database before it started, so the build folder now holds no ECO database, and the next
+  ``make`` rebuilds it.
+* The hold ECO stage on this run's ECO database, with the extraction that the
+  threshold-voltage stage had made of it (a scratch session, 6 threads): hold repair found 64
+  endpoints and inserted 72 hold buffers, for +5.15 ps of hold on its estimates with setup
+  unchanged at +2.68 ps, and 143 nets to route again. Its route stood at 20% of the first pass
+  with no violation after 15 minutes, when it was stopped, since it and the sign-off run
+  together had filled the machine's memory and 22 of its 24 GB of swap. Its route has not
+  been run to the end.
+* With the procedures for the test inputs and the final route shared as well, the stage was
+  run again up to the unrouting on the threshold-voltage stage's database (a scratch session,
+  4 threads, 4 min 24 s): hold repair found the 20 endpoints under the margin and inserted 24
+  hold buffers, for +5.11 ps on its estimates with setup unchanged at +2.96 ps, and 47 nets to
+  route again.
+
+The eleventh sign-off run (``signoff run signoff/aiu.toml -j 8 --record`` in the same ``make
+signoff``, ``signoff.rst``) read the final database with the same figures: hold -13.235 ps at FF
+on ``wd_in[172]``, 16 of 59,118 endpoints under 0 (88.2 ps in all), in both modes, and one pin
+over its slew limit, ``_225602_/A1`` at 0.321 ns against 0.32. ``routed_back_end.png`` is this
+final database.
+
+What is open
+------------
+
+The head RTL is routed with no router violation (twenty-second run), and its final database
+fails ``slack`` (hold at FF on the vertex SRAMs' write-data inputs) and ``electrical`` (one pin
+at 321.0 ps). The hold ECO stage of commit a25ec95 is the fix for the first, run only up to its
+route; the second has no fix in the flow. Both stand in ``signoff/pending``. The build folder
+holds no ECO database (above), so the next ``make signoff`` starts at the ECO stage. The
+signed-off database remains that of the twelfth run, on the RTL before ``de41df4``.
 
 The figures after the trees are setup and hold with the wires estimated from placement. The
 thirteenth run read +29.52 ps of setup there and -66.75 ps once the global routes gave the

@@ -34,25 +34,29 @@ reorder loop: each entry is woken from a clear bit that is registered a cycle ea
 equal to the old wake condition (`make formal`). The block is 132,606 synthesized cells, and
 the floorplan derives a core of 265.572 x 164.160 um (43,595 um2) at 56%. Commit 5ddec42 puts
 `u_vertex1` in the north-east corner, which ended the detours around it that had broken hold
-repair. On that flow and RTL (twenty-first run, `runs/back_end.rst`) placement meets timing by
-25.5 ps, and global routing, with no overflow, misses setup by 39.11 ps on one clock-gate enable
-(TNS -41.53 ps) and hold by 10.01 ps at the fast corner. Its detailed route left 6,197
-router violations after the flow's two iterations, and the ECO stage, started on it, repaired the
-extracted routed timing from -37.81 ps of setup and -6.25 ps of hold to +8.17 ps and +5.33 ps
-before its route passes, which were stopped before they ended. It has no ECO database and no
-sign-off run. The figures below name the run and commit that gave them.
+repair. On that RTL and floorplan the twenty-second run (`runs/back_end.rst`; `make route` from
+an empty build folder, then `make signoff` of commit 36af87a) placed the design with +25.5 ps
+of setup, finished the route in the ECO stage with no router violation, and the eleventh sign-off
+run read its final database: every check passed but two, which missed on the vertex SRAMs and
+one pin. Hold misses by 13.2 ps at the fast corner on 16 write-data inputs of `u_vertex0` and
+`u_vertex1` (`slack`), and one pin's slew is 321.0 ps against 320 at the slow corner
+(`electrical`); setup is met (+2.96 ps at SS). The ECO stage timed the long nets that its
+`repair_design` split with their whole extracted wire, so it saw those hold paths 54 ps slower
+than they are. Commit a25ec95 adds a hold ECO stage on the extraction of the ECO stage's own
+route; it has been run only up to its route, so the fix is not yet signed off. The figures
+below name the run and commit that gave them.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record | `runs/signoff.rst` (eighth run; ninth run from an empty build folder; tenth run) | 33df5ec (flow of dbc0d32), ddf094d |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record; head RTL: eleventh sign-off run fails `slack` (hold -13.2 ps at FF on 16 vertex SRAM write-data inputs) and `electrical` (one pin at 321.0 ps against 320), every other check passes | `runs/signoff.rst` (eighth run; ninth run from an empty build folder; tenth run; eleventh run) | 33df5ec (flow of dbc0d32), ddf094d; 36af87a |
 | Core clock at the slow corner | 1.25 ns | sign-off (sixth to eighth runs): setup +26.8 ps in `func` at SS, +232.4 ps at TT, +313.5 ps at FF (the SRAMs' timing views are typical only); OpenROAD's extraction on the same database: +26.84 ps | `runs/signoff.rst`, `runs/routing.rst` | eddcaa3 (flow and run) |
 | Hold | no violation | sign-off (seventh and eighth runs): +9.6 ps at SS, +7.9 ps at TT, +5.0 ps at FF, in `func` and `shift`, after 20 threshold-voltage swaps on the routed database (the sixth run's -1.7 ps at FF mended) | `runs/signoff.rst`, `runs/routing.rst` | dbc0d32, 33df5ec |
 | Detailed routing | no violation | 0 router and 0 antenna violations (tenth run); sign-off's `routing`, `drc` (sampled windows) and `lvs` pass (sixth to eighth runs) | `runs/routing.rst`, `runs/signoff.rst` | eddcaa3, 33df5ec |
 | Clock slew | at most 60 ps | 55.0 ps at TT, sign-off (sixth to eighth runs), with each SRAM clock pin on a slow leaf given a buffer of its own by the ECO stage | `runs/signoff.rst` | eddcaa3, 33df5ec |
 | Reorder loop in one cycle | no exception, report at both corners | signed-off RTL: 1,110 endpoints, worst setup +179.3 ps (slow) / +649.0 ps (fast), hold +68.7 / +29.7 ps, no exception (`make report-reorder-loop` on the final database with extracted parasitics); head RTL: the wake-up starts at a register (proved by `make formal`), and the loop is off the list of misses at placement and global routing (placed WNS +25.5 ps over the whole block) | `runs/signoff.rst` (sixth to eighth runs); `runs/back_end.rst` (twenty-first run) | eddcaa3, 33df5ec; 5ddec42 |
-| Size | about 50,000 placed cells | signed-off RTL: 121,204 synthesized (the flow's count; sign-off counts 121,199), 135,533 placed in the final database, with about 2,500 clock-tree buffers and 9,700 hold buffers; head RTL: 132,606 synthesized, 29,018 scan flip-flops | `runs/signoff.rst`, `runs/routing.rst`, `runs/back_end.rst` | eddcaa3; 9a693b0 |
+| Size | about 50,000 placed cells | signed-off RTL: 121,204 synthesized (the flow's count; sign-off counts 121,199), 135,533 placed in the final database, with about 2,500 clock-tree buffers and 9,700 hold buffers; head RTL: 132,606 synthesized, 29,018 scan flip-flops, 148,047 logic cells in the final database (twenty-second run) | `runs/signoff.rst`, `runs/routing.rst`, `runs/back_end.rst` | eddcaa3; 9a693b0, 36af87a |
 | Throughput at N = 4 (`bench_cycles_per_pixel`) | at most 6.0 | 4.565 (5.437 on the signed-off RTL) | `runs/lanes.rst`; `signoff run --only lock,design,bench,mutants,coverage` | 8c91941, 9a693b0 (48a220e) |
 | Group cost of row R1 | max(8, 3*ceil(E/LANES)) cycles | met by every group shape at N = 1 to 12 and one to three lanes in the back-end unit test; 8.0, 12.0, 18.0 and 48.0 cycles a fully covered quad at N = 1, 3, 4 and 12 in the bench (the signed-off RTL: 15, 30, 21 and 48) | `runs/lanes.rst` | 8c91941 |
 | Issue rate under back-to-back fills (`bench_issues_per_cycle`) | at least 1.0 | 1.0 (16 issues in 16 cycles) | `runs/lanes.rst` | 48a220e, 8c91941 |
@@ -92,23 +96,26 @@ reorder loop at both corners on extracted parasitics, the four-state reset simul
 scan flush of every chain of the final netlist. `make ci` passed on a clean clone of commit
 5e84fdd with an empty HOME on this machine (10 passed, 0 failed, 21 minutes, beside the tenth
 sign-off run), `.ci/run` on a clean clone of commit 953c13a (10 passed, 0 failed, 28 minutes), and on clean
-clones of commit 9a693b0, the head RTL with its proof, and of commit 5ddec42, the head flow
-(11 passed, 0 failed, 19 and 20 minutes).
+clones of commit 9a693b0, the head RTL with its proof, of commit 5ddec42 (11 passed, 0 failed,
+19 and 20 minutes), of commit 95cbb63 (11 passed, 0 failed, 34 minutes beside the route stage)
+and of commit a25ec95, the head flow with the hold ECO stage (11 passed, 0 failed, 20 minutes,
+beside the eleventh sign-off run).
 
 Open (each sign-off failure is a row of `signoff/pending`):
 
-- The head RTL and flow (commit 5ddec42) have been through global routing: setup misses by
-  39.11 ps on the enable of the index cache's clock gate `g_queue[0]` (the gate's clock arrives
-  about 150 ps ahead of the launching flop's) and 2.42 ps on one more path, and hold by 10.01 ps
-  at the fast corner on a scan shift path into the attribute ring (`runs/back_end.rst`,
-  twenty-first run). The detailed route left 6,197 violations; the ECO stage
-  repaired the extracted timing to +8.17 / +5.33 ps on its estimates (20 pins still over the
-  slew limit) but did not finish its route passes. The ECO stage (about two hours) and a
-  sign-off run (about one) remain. `make signoff` of this branch rebuilds every stage; from an empty build folder that
-  is about six hours on this machine (this checkout's build folder was rebuilt from empty for
-  the runs above), so it is best resumed from a kept build folder. Until it passes, the signed-off figures above stay those of
-  the twelfth run.
-- `signoff/pending` holds no row: no sign-off run has read a database of the new RTL.
+- The head RTL (twenty-second run, flow of commit 36af87a, `runs/back_end.rst`) is routed with
+  no router violation and fails two sign-off checks (eleventh sign-off run, `runs/signoff.rst`):
+  `slack`, hold -13.2 ps at FF on 16 write-data inputs of the vertex SRAMs (88.2 ps in all), in
+  `func` and `shift`; and `electrical`, one pin (`_225602_/A1`) at 321.0 ps against the 320 ps
+  slew limit at SS, behind a BUFx2 that is already SLVT, so a threshold-voltage swap cannot
+  mend it. Both are rows of `signoff/pending`. The hold ECO stage of commit a25ec95 is the fix
+  for the first: in scratch sessions on this run's databases its repair found the missing
+  endpoints (64 on the ECO database, 72 buffers; 20 after the swaps, 24 buffers), but its route
+  has not run to the end, and the slew pin has no fix in the flow yet. The ECO stage's script
+  changed in that commit, and the build folder lost its ECO database (`runs/back_end.rst`), so
+  the next `make signoff` reruns the ECO stage (about 1 h 50 min), the new stage, the swaps and
+  sign-off (about one hour); from an empty build folder it is about 5 h 30 min on this machine.
+  Until it passes, the signed-off figures above stay those of the twelfth run.
 - The ECO stage's retry after DRT-1231 (a pin with no access point) now reads the pins from the
   router's kept output, since the error that reaches Tcl holds only its code (commit ddf094d).
   No ECO run has reached it; its parsing was run only in a scratch Tcl session against a

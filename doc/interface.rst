@@ -79,9 +79,15 @@ ID 16'hFFFF marks an uncovered sample. Any other value is a triangle ID.
 * when the next transfer would start a tile and no tile buffer is free;
 * when the next transfer would start a tile and a new configuration waits to be applied.
 
+``rast_ready`` can also be low in other cycles, and a transfer then waits for it. ``rast_valid``
+may fall, and the other inputs change, in any cycle without a transfer.
+
 A transfer with ``rast_first`` always starts a new tile. If it arrives before the current tile
 has its 256 transfers, the partial tile is discarded. After a core reset the block accepts and
 drops transfers until one carries ``rast_first``.
+
+A partial tile keeps the core busy until its 256th transfer or a later ``rast_first``. A tile
+that discards a partial tile starts under the configuration in force, even while a copy waits.
 
 Shader-core output
 ------------------
@@ -129,6 +135,8 @@ index pair    1       ``INDEX_BASE + 8*(id & ~1)``               0
 vertex        0       ``VERTEX_BASE + 64*index``                 ``ceil((3+N)/4) - 1``
 ============ ======= ========================================== =====================
 
+The sums wrap modulo 2^40.
+
 At most one index read and at most 16 vertex reads are outstanding. A vertex burst never
 crosses a 4 KB boundary, because ``VERTEX_BASE`` is 64-byte aligned.
 
@@ -157,11 +165,14 @@ An access is a four-phase handshake on ``clk_reg``:
 
 1. The requester drives ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``. It
    holds all four unchanged while ``reg_req`` is high.
-2. The block performs the access and raises ``reg_ack`` within four cycles. For a read,
+2. The block performs the access and raises ``reg_ack``. Counting the first rising edge of
+   ``clk_reg`` at which ``reg_req`` is high as edge 1, ``reg_ack`` rises at the latest on edge 4.
+   For a read,
    ``reg_rdata`` holds the data while ``reg_ack`` is high. ``reg_rdata`` is zero while
    ``reg_ack`` is low.
 3. The requester lowers ``reg_req``.
-4. The block lowers ``reg_ack`` within four cycles. The requester may raise ``reg_req`` again once
+4. The block lowers ``reg_ack``. Counting the first rising edge at which ``reg_req`` is low as
+   edge 1, ``reg_ack`` falls at the latest on edge 4. The requester may raise ``reg_req`` again once
    it has seen ``reg_ack`` low.
 
 Every access is acknowledged. Addresses not in the table read zero and ignore writes.
@@ -172,13 +183,14 @@ Address Register           Type Reset      Function
 ======= ================== ==== ========== =========================================================
 0x00    ``ID``             RO   0x41495501 block identifier
 0x04    ``ATTR_COUNT``     RW   1          bits 3:0: scalars a vertex, N; a write of 0 stores 1 and
-                                           a write above 12 stores 12
+                                           a write above 12 stores 12 (bits 3:0 alone, so a write
+                                           of 0x10 stores 1)
 0x08    ``INDEX_BASE_LO``  RW   0          bits 31:4: address bits 31:4; bits 3:0 read 0
 0x0C    ``INDEX_BASE_HI``  RW   0          bits 7:0: address bits 39:32
 0x10    ``VERTEX_BASE_LO`` RW   0          bits 31:6: address bits 31:6; bits 5:0 read 0
 0x14    ``VERTEX_BASE_HI`` RW   0          bits 7:0: address bits 39:32
 0x18    ``CONTROL``        WO   0          bit 0 ``INVALIDATE``: write 1 to send the configuration
-                                           again, which empties both caches when applied
+                                           again, which empties both caches when applied; reads 0
 0x1C    ``STATUS``         RO   0          bit 0 ``IDLE``, bit 1 ``VERTEX_ERROR``, bit 2
                                            ``INDEX_ERROR``, bit 3 ``CONFIG_WAITING``
 0x20    ``PERF_ISSUES``    RO   0          bits 15:0: quads issued since the core reset, saturating
@@ -194,7 +206,9 @@ Configuration
 The configuration is N, ``INDEX_BASE`` and ``VERTEX_BASE``. The core uses a copy of it. A write
 to any register from ``ATTR_COUNT`` to ``VERTEX_BASE_HI``, or a write of 1 to
 ``CONTROL.INVALIDATE``, marks the configuration as changed. The
-register block then sends a copy to the core as soon as no copy is in transfer. The core keeps
+register block then sends a copy to the core as soon as no copy is in transfer. A copy reaches
+the core at most 12 ``clk_reg`` cycles after ``reg_ack`` rises for the write, and from then the
+core starts no new tile until it has applied it. The core keeps
 the copy until it is idle, and then applies it and empties the index and vertex caches. The core
 is idle when both tile buffers are empty, no quad is in flight, no read is outstanding and the
 output is empty.
@@ -236,7 +250,9 @@ programmed values stay in force. The register block answers with the copy it sen
 
 A register reset alone returns the registers to their reset values and lowers ``reg_ack``. It
 does not change the copy that the core uses, and a transfer in progress still delivers a whole
-copy, old or new. Software must write the configuration again after a register reset. Until it
+copy, old or new. ``STATUS``, ``PERF_ISSUES`` and ``PERF_SPAN`` then read 0 until the next
+status update, which shows the core's error bits and counters again. A request still high when
+the reset ends is served as a new access. Software must write the configuration again after a register reset. Until it
 does, a later core reset leaves the core waiting for a configuration, with ``rast_ready`` low.
 
 At power-on the handshake flops of both domains hold unknown values until their own reset

@@ -84,7 +84,8 @@ Unit                      Function
 tile store                double buffer in ``u_tile0`` and ``u_tile1``; the rasterizer fills
                           one while the walker reads the other
 quad walker               reads the 256 quads of a tile in order, finds the distinct
-                          triangles of each quad and skips uncovered quads
+                          triangles of each quad, and passes uncovered quads at one a
+                          cycle
 index cache               direct mapped on id[7:0] in ``u_index``, tag id[15:8] in the
                           word's unused bits, valid bits in flip-flops; a miss blocks the
                           walker and one 16-byte read fills both triangles of the pair
@@ -161,8 +162,8 @@ synchronizers.
 
 Wide registers that load rarely (operand slots, reorder payload, tags, results, weights) are
 clock gated through ICG cells, whose test enable is ``scan_en``. The scan flops form eight
-chains: seven on ``clk_core`` of about 3,470 flops each and one of 270 on ``clk_reg``. Only the
-six reset synchronizer flops stay off the chains.
+chains: seven on ``clk_core`` of 4,106 to 4,108 flops each and one of 270 on ``clk_reg``. Only
+the six reset synchronizer flops stay off the chains.
 
 Each clock has its own tree of LVT buffers (BUFx12f), estimated on M5 and routed on M4 to M7.
 The SRAM clock pins are taken off ``clk_core`` before the tree is built and each is then

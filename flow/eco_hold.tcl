@@ -9,6 +9,11 @@
 # database's own extraction, repairs hold with the test inputs free, as the ECO stage does, without
 # giving up setup, legalises the new buffers alone and routes their nets. A hold buffer stands at
 # the load that it delays, so the net that it splits keeps nearly all of its extracted wire.
+# Ahead of the hold repair, the driver of each signal net with a pin over its slew limit on this
+# extraction is resized to the next stronger cell of its function and threshold voltage. On the
+# twenty-second run one pin stayed at 321.0 ps against the slow corner's 320 ps behind a BUFx2
+# that was already SLVT, so the threshold-voltage stage could not mend it. A resized cell is
+# legalised and its nets routed again with the hold buffers.
 
 set eco_wires 1
 source $::env(FLOW_DIR)/eco_common.tcl
@@ -20,6 +25,54 @@ remove_fillers
 set before [cell_state]
 global_route -start_incremental
 
+source $::env(FLOW_DIR)/slew.tcl
+
+# find the next stronger cell of a master's function and threshold voltage, or none
+# The kit keeps each threshold voltage's buffers and gates in libraries of their own, so the
+# equivalent cells of the master's own library share its threshold voltage.
+proc stronger_cell {master} {
+  set cell [lindex [get_lib_cells -quiet */$master] 0]
+  if {$cell eq ""} { return "" }
+  sta::make_equiv_cells [$cell liberty_library]
+  set area [get_property $cell area]
+  set best ""
+  foreach equiv [sta::find_equiv_cells $cell] {
+    set name [get_property $equiv name]
+    if {[string match *x1p* $name] || [string match *xp* $name] || [string match DFFHQx4* $name]} continue
+    set equiv_area [get_property $equiv area]
+    if {$equiv_area <= $area} continue
+    if {$best eq "" || $equiv_area < [get_property $best area]} { set best $equiv }
+  }
+  return $best
+}
+
+# resize the drivers of the pins over their slew limit
+set resized {}
+for {set round 1} {$round <= 3} {incr round} {
+  set pins [slew_violators]
+  if {[llength $pins] == 0} break
+  set count 0
+  dict for {name driver} [slew_drivers $pins] {
+    lassign $driver inst pin slew
+    if {[lsearch -exact $resized $name] >= 0} continue
+    set master [get_property [get_lib_cells -of_objects $inst] name]
+    set stronger [stronger_cell $master]
+    if {$stronger eq ""} {
+      puts "eco: slew at $pin, driver $name ($master) has no stronger cell"
+      continue
+    }
+    puts [format "eco: %s %s -> %s (slew %.1f ps at %s)" $name $master [get_property $stronger name] \
+      $slew $pin]
+    replace_cell $inst $stronger
+    lappend resized $name
+    incr count
+  }
+  puts "eco: slew round $round, [llength $pins] pins over the limit, $count drivers resized"
+  if {$count == 0} break
+}
+puts "eco: [llength $resized] drivers resized, [sta::max_slew_violation_count] pins over the slew limit after"
+
+# repair hold
 free_test_inputs
 source $::env(FLOW_DIR)/reset_hold.tcl
 repair_timing -hold -hold_margin 5

@@ -53,22 +53,7 @@ proc vt_twin {master step} {
 proc slower_twin {master} { return [vt_twin $master slower] }
 proc faster_twin {master} { return [vt_twin $master faster] }
 
-# the pins over their slew limit, as report_check_types lists them; a listed line that does not
-# parse stops the stage
-proc slew_violators {} {
-  utl::teeStringBegin
-  report_check_types -max_slew -violators
-  set out [utl::teeStringEnd]
-  set pins {}
-  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $out] {
-    lappend pins $pin
-  }
-  set listed [regexp -all {\(VIOLATED\)} $out]
-  if {$listed != [llength $pins]} {
-    error "eco_vt: $listed slew violations listed, [llength $pins] parsed"
-  }
-  return [lsort -unique $pins]
-}
+source $::env(FLOW_DIR)/slew.tcl
 
 set swapped {}
 set no_twin {}
@@ -78,35 +63,21 @@ for {set round 1} {$round <= 3} {incr round} {
   set pins [slew_violators]
   if {[llength $pins] == 0} break
   set count 0
-  foreach name $pins {
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] == 0} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net] == 0} continue
-    # a clock net's buffers are the ECO stage's (its sink slew limit), and a swap there would move
-    # the clock's arrival at every register behind it
-    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
-      puts "eco_vt: slew at $name on the clock net [get_full_name $net], left to the ECO stage"
+  dict for {inst_name driver} [slew_drivers $pins] {
+    lassign $driver inst name slew
+    if {[lsearch -exact $swapped $inst_name] >= 0 || [lsearch -exact $no_twin $inst_name] >= 0} continue
+    set master [get_property [get_lib_cells -of_objects $inst] name]
+    set twin [faster_twin $master]
+    if {$twin eq ""} {
+      puts "eco_vt: slew at $name, driver $inst_name ($master) has no faster twin"
+      lappend no_twin $inst_name
       continue
     }
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-      set inst [get_cells -quiet -of_objects $driver]
-      if {[llength $inst] == 0} continue
-      set inst_name [get_full_name $inst]
-      if {[lsearch -exact $swapped $inst_name] >= 0 || [lsearch -exact $no_twin $inst_name] >= 0} continue
-      set master [get_property [get_lib_cells -of_objects $inst] name]
-      set twin [faster_twin $master]
-      if {$twin eq ""} {
-        puts "eco_vt: slew at $name, driver $inst_name ($master) has no faster twin"
-        lappend no_twin $inst_name
-        continue
-      }
-      puts [format "eco_vt: %s %s -> %s (slew %.1f ps at %s)" $inst_name $master \
-        [get_property $twin name] [get_property $pin slew_max] $name]
-      replace_cell $inst $twin
-      lappend swapped $inst_name
-      incr count
-    }
+    puts [format "eco_vt: %s %s -> %s (slew %.1f ps at %s)" $inst_name $master \
+      [get_property $twin name] $slew $name]
+    replace_cell $inst $twin
+    lappend swapped $inst_name
+    incr count
   }
   puts "eco_vt: slew round $round, [llength $pins] pins over the limit, $count cells swapped"
   if {$count == 0} break

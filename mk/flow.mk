@@ -157,7 +157,7 @@ $(ECO_ODB): $(ROUTED_ODB) FORCE
 
 # hold repair on the extraction of the ECO stage's route, and the route of its buffers
 $(ECO_HOLD_ODB): $(ECO_ODB) FORCE
-	$(call stage,$(ECO_ODB) flow/extract.tcl flow/eco_hold.tcl flow/eco_common.tcl flow/reset_hold.tcl $(FLOW_SETTINGS) $(FUNC_SDC),\
+	$(call stage,$(ECO_ODB) flow/extract.tcl flow/eco_hold.tcl flow/eco_common.tcl flow/slew.tcl flow/reset_hold.tcl $(FLOW_SETTINGS) $(FUNC_SDC),\
 	  mkdir -p $(FLOW_REPORTS) && $(ROUTE_ALLOCATOR_CHECK) && \
 	  INPUT=$(ECO_ODB) SPEF=$(FLOW_REPORTS)/eco_hold_routed.spef $(OPENROAD_RUN) flow/extract.tcl > $(FLOW_OUT)/eco_hold_extract.log 2>&1 && \
 	  SPEF=$(FLOW_REPORTS)/eco_hold_routed.spef ECO_ROUTE_STEPS=$(ECO_ROUTE_STEPS) INPUT=$(ECO_ODB) OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_ROUTE) flow/eco_hold.tcl > $(FLOW_OUT)/eco_hold.log 2>&1 && \
@@ -169,7 +169,7 @@ $(ECO_HOLD_ODB): $(ECO_ODB) FORCE
 # result three SRAM data inputs behind its new SRAM clock buffer and one scan input missed hold
 # at the fast corner by up to 1.7 ps (runs/routing.rst, tenth run).
 $(ECO_VT_ODB): $(ECO_HOLD_ODB) FORCE
-	$(call stage,$(ECO_HOLD_ODB) flow/extract.tcl flow/eco_vt.tcl $(FLOW_SETTINGS) $(FUNC_SDC),\
+	$(call stage,$(ECO_HOLD_ODB) flow/extract.tcl flow/eco_vt.tcl flow/slew.tcl $(FLOW_SETTINGS) $(FUNC_SDC),\
 	  INPUT=$(ECO_HOLD_ODB) SPEF=$(FLOW_REPORTS)/eco_vt_routed.spef $(OPENROAD_RUN) flow/extract.tcl > $(FLOW_OUT)/eco_vt_extract.log 2>&1 && \
 	  INPUT=$(ECO_HOLD_ODB) SPEF=$(FLOW_REPORTS)/eco_vt_routed.spef OUTPUT=$@ $(OPENROAD_RUN) flow/eco_vt.tcl > $(FLOW_OUT)/eco_vt.log 2>&1 && \
 	  grep -E "^eco_vt:|^worst slack" $(FLOW_OUT)/eco_vt.log)

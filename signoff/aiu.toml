@@ -20,6 +20,10 @@ sdc = ["flow/aiu_func.sdc"]
 name = "shift"
 sdc = ["flow/aiu_shift.sdc"]
 
+# power and static IR drop at the slow corner, where the specification's targets hold
+[power]
+corner = "SS"
+
 # SRAM macros
 [[macro]]
 name = "fakeram_256x64"

@@ -93,7 +93,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=invalidate",
-      "+test=registers"
+      "+test=registers",
+      "+test=index_refill,config_in_tile"
     ]
   },
   "spec": "doc/specification.rst",

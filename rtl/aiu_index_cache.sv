@@ -154,13 +154,14 @@ module aiu_index_cache (
   assign index_write_data = {8'h00, triangle[15:8],
                              state == WAIT ? (triangle[0] ? fill_even : fill_odd) : held};
 
-  // set the pair valid unless the fill failed
+  // A fill writes the new tag into both words of the pair, so it sets both valid bits when it
+  // succeeds and clears both when it fails, which makes the next lookup read the pair again.
   always_ff @(posedge clk) begin
     if (logic_reset || cfg_apply) begin
       valid <= '0;
-    end else if (state == WRITE && !error) begin
-      valid[{triangle[7:1], 1'b0}] <= 1'b1;
-      valid[{triangle[7:1], 1'b1}] <= 1'b1;
+    end else if (state == WRITE) begin
+      valid[{triangle[7:1], 1'b0}] <= !error;
+      valid[{triangle[7:1], 1'b1}] <= !error;
     end
   end
 

@@ -54,6 +54,7 @@ module aiu_tile_store (
   logic        write_buffer;
   logic [7:0]  write_address;
   logic        complete;
+  logic        open_after;
   logic        need_start;
   logic        next_free;
   logic        ready_next;
@@ -112,9 +113,14 @@ module aiu_tile_store (
     end
   end
 
-  // Ready is one cycle late. A transfer may land on this edge and another sits in the port
-  // register, so the tile counts as ending once 254 quads are written.
-  assign need_start = !filling || fill_count[7:1] == 7'h7F;
+  // Ready is registered, so ready_next decides whether a transfer can land on the next edge.
+  // While rast_ready is high a transfer may land on this edge and another sits in the port
+  // register, so the tile counts as ending once 254 quads are written. While rast_ready is low
+  // nothing lands on this edge, so the start is exact: the tile ends only if the quad in the
+  // port register completes it or none is open. Waiting therefore never begins inside a tile
+  // for longer than one cycle, and a tile can always complete.
+  assign open_after = write_quad ? !complete : filling;
+  assign need_start = rast_ready ? (!filling || fill_count[7:1] == 7'h7F) : !open_after;
   assign next_free = !full[!fill_buffer];
   assign ready_next = !logic_reset && cfg_valid && (!need_start || (next_free && !cfg_waiting));
 

@@ -165,6 +165,7 @@ module aiu_tb;
   int     bench_errors;
   bit     finishing;
   longint cycle_limit;
+  longint test_start_cycle;
 
   initial begin
     clk_core = 1'b0;
@@ -181,10 +182,20 @@ module aiu_tb;
     bench_errors = 0;
     finishing = 1'b0;
     cycle_limit = 400000;
+    test_start_cycle = 0;
   end
 
   always @(posedge clk_core)
     core_cycle = core_cycle + 1;
+
+  // recent rasterizer handshake, newest cycle in bit 0
+  logic [15:0] rast_valid_history;
+  logic [15:0] rast_ready_history;
+
+  always @(posedge clk_core) begin
+    rast_valid_history <= {rast_valid_history[14:0], rast_valid};
+    rast_ready_history <= {rast_ready_history[14:0], rast_ready};
+  end
 
   function automatic int total_errors();
     return bench_errors + rasterizer.errors + memory.errors + output_checker.errors +
@@ -224,7 +235,7 @@ module aiu_tb;
 
   // Watchdog and error limit
   always @(posedge clk_core) begin
-    if (!finishing && core_cycle > cycle_limit) begin
+    if (!finishing && core_cycle - test_start_cycle > cycle_limit) begin
       fail($sformatf("watchdog: %0d core cycles", cycle_limit));
       finish_bench();
     end
@@ -1251,6 +1262,348 @@ module aiu_tb;
       fail($sformatf("errors: STATUS %h after an applied configuration", status));
   endtask
 
+  // First quad of a case tile that one triangle covers wholly, or -1
+  function automatic int whole_quad(int tile, int triangle);
+    for (int index = 0; index < 256; index++)
+      if (rasterizer.quad_of(tile, index) == {4{16'(triangle)}})
+        return index;
+    return -1;
+  endfunction
+
+  task automatic run_index_refill();
+    case_info_t   info;
+    int           chosen [2];
+    int           case_tile [3];
+    int           quad [3];
+    int           whole_tiles [$];
+    logic [9:0]   origin_x [3];
+    logic [9:0]   origin_y [3];
+    logic [447:0] pixels [3][4];
+    logic [447:0] pixel;
+    logic [15:0]  vertices [2][3];
+    logic [15:0]  first_ids [2];
+    logic [15:0]  second_ids [2];
+    logic [1:0]   responses [2];
+    logic [15:0]  id;
+    logic [15:0]  x;
+    logic [15:0]  y;
+    logic [39:0]  first_pair;
+    logic [39:0]  second_pair;
+    int           first_reads;
+    int           second_reads;
+    int           injected;
+    logic [31:0]  status;
+    string        label;
+    bit           found;
+    read_case("workload", info);
+    cycle_limit = 100000;
+    memory.set_timing(16, 48, 100, 0, 1'b1);
+    prepare(info, 0);
+
+    // find triangle B whole in a quad of two case tiles, and triangle A whole in a third
+    found = 1'b0;
+    for (int b = 0; b < info.triangle_count && !found; b++) begin
+      whole_tiles.delete();
+      for (int tile = 0; tile < info.tile_count; tile++)
+        if (whole_quad(tile, b) >= 0)
+          whole_tiles.push_back(tile);
+      if (whole_tiles.size() < 2)
+        continue;
+      for (int a = 0; a < info.triangle_count && !found; a++)
+        for (int tile = 0; tile < info.tile_count && !found; tile++)
+          if (a != b && tile != whole_tiles[0] && tile != whole_tiles[1] &&
+              whole_quad(tile, a) >= 0) begin
+            chosen = '{a, b};
+            case_tile = '{tile, whole_tiles[0], whole_tiles[1]};
+            found = 1'b1;
+          end
+    end
+    if (!found) begin
+      fail("index_refill: workload has no triangle whole in quads of two tiles beside another");
+      finish_bench();
+    end
+
+    // take the quads, their expected pixels and the vertices of both triangles
+    for (int k = 0; k < 3; k++) begin
+      quad[k] = whole_quad(case_tile[k], chosen[k == 0 ? 0 : 1]);
+      origin_x[k] = rasterizer.origin_x(case_tile[k]);
+      origin_y[k] = rasterizer.origin_y(case_tile[k]);
+      for (int s = 0; s < 4; s++) begin
+        x = 16'(32 * int'(origin_x[k]) + 2 * (quad[k] % 16) + s % 2);
+        y = 16'(32 * int'(origin_y[k]) + 2 * (quad[k] / 16) + s / 2);
+        pixels[k][s] = output_checker.expected0[output_checker.key_index0[{y, x}]];
+      end
+    end
+    for (int t = 0; t < 2; t++)
+      for (int corner = 0; corner < 3; corner++)
+        vertices[t][corner] = memory.triangle_vertex(0, chosen[t], corner);
+    $display("index_refill: triangle A is workload triangle %0d at quad %0d of tile (%0d, %0d); B is triangle %0d at quad %0d of tile (%0d, %0d) and quad %0d of tile (%0d, %0d)",
+             chosen[0], quad[0], origin_x[0], origin_y[0], chosen[1], quad[1], origin_x[1],
+             origin_y[1], quad[2], origin_x[2], origin_y[2]);
+
+    // Copy A and B to IDs that share id[7:0] with different tags. The IDs lie past the case's
+    // triangles, so the region is opened again over the loaded words to take their reads.
+    first_ids = '{16'h0048, 16'h0049};
+    second_ids = '{16'h0148, 16'h0149};
+    responses = '{RESPONSE_SLVERR, RESPONSE_DECERR};
+    memory.open_region(0, "workload", info.attr_count, info.index_base, info.vertex_base);
+    foreach (first_ids[round]) begin
+      memory.put_triangle(0, first_ids[round], vertices[0][0], vertices[0][1], vertices[0][2]);
+      memory.put_triangle(0, second_ids[round], vertices[1][0], vertices[1][1], vertices[1][2]);
+    end
+    configure_case(info);
+    wait_idle("index_refill: configuration");
+
+    foreach (responses[round]) begin
+      label = $sformatf("index_refill: %s on triangle %h", responses[round] == RESPONSE_SLVERR ?
+                        "SLVERR" : "DECERR", second_ids[round]);
+
+      // Give tile 0 one quad of A and tiles 1 and 2 one quad of B each. A's fill leaves the pair
+      // valid under tag 00, so B's failed fill overwrites a valid pair.
+      rasterizer.open_tiles("index_refill", 3);
+      output_checker.open_expected("index_refill", info.attr_count);
+      for (int k = 0; k < 3; k++) begin
+        id = (k == 0) ? first_ids[round] : second_ids[round];
+        rasterizer.put_origin(k, origin_x[k], origin_y[k]);
+        rasterizer.put_quad(k, quad[k], {4{id}});
+        for (int s = 0; s < 4; s++) begin
+          pixel = pixels[k][s];
+          pixel[415:400] = id;
+          output_checker.add_expected(pixel);
+        end
+      end
+
+      // fail the first read of B's pair; tile 1 waits for it, so its values are excused
+      first_pair = memory.pair_address(0, first_ids[round]);
+      second_pair = memory.pair_address(0, second_ids[round]);
+      first_reads = memory.reads_of(first_pair);
+      second_reads = memory.reads_of(second_pair);
+      injected = memory.errors_injected;
+      memory.plan_error(second_pair, responses[round], 1'b1);
+      begin_phase(1'b0);
+      output_checker.excuse_tile(origin_x[1], origin_y[1]);
+      $display("%s: tile 0 with triangle %h, tiles 1 and 2 with triangle %h, pair at %h fails once",
+               label, first_ids[round], second_ids[round], second_pair);
+      send_tiles(0, 3);
+      await_pixels(label);
+      wait_idle(label);
+      end_phase(label);
+
+      // check the reads and the status
+      $display("%s: reads of the pair at %h: %0d, of the pair at %h: %0d", label, first_pair,
+               memory.reads_of(first_pair) - first_reads, second_pair,
+               memory.reads_of(second_pair) - second_reads);
+      if (memory.errors_injected != injected + 1)
+        fail($sformatf("%s: %0d error responses given, 1 planned", label,
+                       memory.errors_injected - injected));
+      if (memory.reads_of(first_pair) != first_reads + 1)
+        fail($sformatf("%s: reads of the pair at %h: %0d, expected 1", label, first_pair,
+                       memory.reads_of(first_pair) - first_reads));
+      if (memory.reads_of(second_pair) != second_reads + 2)
+        fail($sformatf("%s: reads of the pair at %h: %0d, expected 2 (the failed one in tile 1 and another in tile 2)",
+                       label, second_pair, memory.reads_of(second_pair) - second_reads));
+      reg_read(REGISTER_STATUS, status);
+      if (!status[STATUS_INDEX_ERROR] || status[STATUS_VERTEX_ERROR])
+        fail($sformatf("%s: STATUS %h, expected INDEX_ERROR alone", label, status));
+
+      // empty the caches and clear the error bit for the next round
+      reg_write(REGISTER_CONTROL, 32'd1);
+      wait_idle("index_refill: INVALIDATE");
+    end
+  endtask
+
+  // Stream three tiles and write ATTR_COUNT, unchanged, once one of them has taken a number of
+  // transfers. Every tile must complete, and the first tile to start after the copy has reached
+  // the core must wait until every pixel of the tiles before it has left.
+  task automatic config_in_tile_pass(input case_info_t info, input string label,
+                                     input int first_tile, input int write_tile, input int point,
+                                     output bit hung);
+    int          held;
+    int          quiet;
+    int          accepted;
+    longint      beats;
+    longint      copy_cycle;
+    longint      last_leave;
+    logic [31:0] key;
+    logic [31:0] status;
+    hung = 1'b0;
+
+    // send the three tiles
+    begin_phase(1'b0);
+    forbid_tiles(0, first_tile);
+    forbid_tiles(first_tile + 3, info.tile_count - first_tile - 3);
+    send_tiles(first_tile, 3);
+
+    // write at the chosen transfer; the copy reaches the core within 12 clk_reg cycles of reg_ack
+    wait (rasterizer.current_tile == write_tile && rasterizer.current_transfer >= point);
+    $display("%s: ATTR_COUNT written at transfer %0d of tile %0d", label,
+             rasterizer.current_transfer, write_tile);
+    fork
+      reg_write(REGISTER_ATTR_COUNT, info.attr_count);
+      begin
+        wait (reg_ack);
+        #(12 * 5.0);
+        copy_cycle = core_cycle;
+      end
+    join
+
+    // Wait for the rasterizer to finish. A hang shows as no transfer and, once the output has
+    // drained, no beat.
+    quiet = 0;
+    accepted = rasterizer.pass_accepted;
+    beats = output_checker.beats_received;
+    while (rasterizer.sending && quiet < 5000) begin
+      @(posedge clk_core);
+      quiet++;
+      if (rasterizer.pass_accepted != accepted || output_checker.beats_received != beats) begin
+        quiet = 0;
+        accepted = rasterizer.pass_accepted;
+        beats = output_checker.beats_received;
+      end
+    end
+    if (rasterizer.sending) begin
+      reg_read(REGISTER_STATUS, status);
+      fail($sformatf("%s: tile %0d stopped at %0d of 256 transfers, no transfer or output beat for %0d cycles, STATUS %h (IDLE %b, CONFIG_WAITING %b), last 16 cycles rast_valid %b rast_ready %b",
+                     label, rasterizer.current_tile,
+                     rasterizer.tile_accepted[rasterizer.current_tile], quiet, status,
+                     status[STATUS_IDLE], status[STATUS_CONFIG_WAITING], rast_valid_history,
+                     rast_ready_history));
+      hung = 1'b1;
+
+      // Recover with a core reset, which drops the partial tile, so that later passes still run.
+      rasterizer.stop();
+      core_reset(6);
+      classify_tiles(first_tile, 3);
+      for (int tile = first_tile; tile < first_tile + 3; tile++)
+        if (rasterizer.tile_accepted[tile] == 0)
+          output_checker.set_tile_state(rasterizer.origin_x(tile), rasterizer.origin_y(tile),
+                                        TILE_FORBIDDEN);
+      output_checker.refresh_required();
+      await_pixels(label);
+      wait_idle(label);
+      end_phase(label);
+      return;
+    end
+    await_pixels(label);
+    wait_idle(label);
+    end_phase(label);
+
+    // find the first tile started after the copy arrived
+    held = -1;
+    for (int tile = first_tile + 2; tile >= write_tile; tile--)
+      if (rasterizer.tile_start_cycle[tile] > copy_cycle)
+        held = tile;
+    if (held < 0) begin
+      $display("%s: every tile started before the copy reached the core", label);
+      return;
+    end
+
+    // check that the pixels before it have left, since the copy is applied only at idle
+    last_leave = -1;
+    for (int n = 0; n < output_checker.received; n++) begin
+      key = output_checker.leave_key[n];
+      for (int tile = first_tile; tile < held; tile++)
+        if (key[15:5] == 11'(rasterizer.origin_x(tile)) &&
+            key[31:21] == 11'(rasterizer.origin_y(tile)) &&
+            output_checker.leave_cycle[n] > last_leave)
+          last_leave = output_checker.leave_cycle[n];
+    end
+    if (rasterizer.tile_start_cycle[held] <= last_leave)
+      fail($sformatf("%s: tile %0d started at cycle %0d, before the last pixel of the tiles before it left at cycle %0d",
+                     label, held, rasterizer.tile_start_cycle[held], last_leave));
+    else
+      $display("%s: tile %0d started %0d cycles after the bound for the copy to reach the core and %0d cycles after the last pixel before it left",
+               label, held, rasterizer.tile_start_cycle[held] - copy_cycle,
+               rasterizer.tile_start_cycle[held] - last_leave);
+  endtask
+
+  task automatic run_config_in_tile();
+    case_info_t info;
+    int         points [$];
+    int         write_tiles [$];
+    string      patterns [$];
+    bit         falling [$];
+    int         first_point;
+    int         point_step;
+    int         passes;
+    int         write_tile;
+    int         first_tile;
+    int         hangs;
+    bit         hung;
+    string      pattern;
+    string      gaps;
+    string      waiting;
+    string      label;
+    read_case("workload", info);
+    cycle_limit = 400000;
+    memory.set_seed(seed);
+    rasterizer.set_seed(seed);
+    memory.set_timing(16, 48, 100, 0, 1'b1);
+    prepare(info, 0);
+    configure_case(info);
+    wait_idle("config_in_tile: configuration");
+
+    // Write in the second tile of a pass, whose other buffer is still walked, or in the first,
+    // whose other buffer is free. Gaps are random at 50% or follow a pattern, and an offer is held
+    // while it waits or falls with the gaps. While a copy waits, rast_ready can be high only every
+    // other cycle at the end of a tile, and a falling offer whose pattern keeps to one parity, such
+    // as 1000, may then never be taken; the table keeps to patterns that do not.
+    points = '{16, 128, 200, 244, 252, 96, 232, 248, 251, 253};
+    write_tiles = '{1, 1, 1, 1, 1, 0, 0, 0, 0, 0};
+    patterns = '{"", "", "1100", "110", "", "", "", "100", "1100", "110"};
+    falling = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 1'b1};
+
+    // replace the table with a sweep when +pattern=P (a pattern or "random") is given
+    if ($value$plusargs("pattern=%s", pattern)) begin
+      if (!$value$plusargs("first_point=%d", first_point))
+        first_point = 8;
+      if (!$value$plusargs("point_step=%d", point_step))
+        point_step = 32;
+      if (!$value$plusargs("passes=%d", passes))
+        passes = 8;
+      if (!$value$plusargs("write_tile=%d", write_tile))
+        write_tile = 1;
+      if (pattern == "random")
+        pattern = "";
+      points.delete();
+      write_tiles.delete();
+      patterns.delete();
+      falling.delete();
+      for (int p = 0; p < passes; p++) begin
+        points.push_back(first_point + p * point_step);
+        write_tiles.push_back(write_tile);
+        patterns.push_back(pattern);
+        falling.push_back(!$test$plusargs("held"));
+      end
+      cycle_limit = 100000 + 40000 * passes;
+    end
+
+    // run the passes
+    hangs = 0;
+    foreach (points[p]) begin
+      rasterizer.gap_percent = 50;
+      rasterizer.valid_pattern = patterns[p];
+      rasterizer.gaps_while_waiting = falling[p];
+      if (patterns[p] == "")
+        gaps = "random gaps at 50%";
+      else
+        gaps = {"valid pattern ", patterns[p]};
+      if (falling[p])
+        waiting = "falling";
+      else
+        waiting = "held";
+      label = $sformatf("config_in_tile: pass %0d, %s, %s while waiting", p, gaps, waiting);
+      first_tile = p % (info.tile_count - 2);
+      config_in_tile_pass(info, label, first_tile, first_tile + write_tiles[p], points[p], hung);
+      if (hung)
+        hangs++;
+    end
+    rasterizer.gap_percent = 0;
+    rasterizer.valid_pattern = "";
+    rasterizer.gaps_while_waiting = 1'b0;
+    $display("config_in_tile: %0d of %0d passes stopped in a tile", hangs, points.size());
+  endtask
+
   // Special values
 
   localparam int WEIGHT_OVERFLOW = 0;
@@ -1662,6 +2015,9 @@ module aiu_tb;
 
   // Main sequence
   initial begin
+    string run_name;
+    string tests [$];
+    int    start;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -1687,19 +2043,35 @@ module aiu_tb;
     rst_core_n = 1'b1;
     repeat (8) @(posedge clk_core);
 
-    case (test_name)
-      "workload":   run_workload();
-      "fills":      run_fills();
-      "lanes":      run_lanes();
-      "core_reset": run_core_reset();
-      "reg_reset":  run_reg_reset();
-      "config":     run_config();
-      "errors":     run_errors();
-      "random":     run_random();
-      "invalidate": run_invalidate();
-      "registers":  run_registers();
-      default:      fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Run the tests of a comma-separated list in turn, in one simulation. The bench is held to
+    // twelve runs, so tests that need no reset between them may share one.
+    run_name = test_name;
+    start = 0;
+    for (int i = 0; i <= run_name.len(); i++)
+      if (i == run_name.len() || run_name.getc(i) == ",") begin
+        tests.push_back(run_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    foreach (tests[t]) begin
+      test_name = tests[t];
+      test_start_cycle = core_cycle;
+      case (test_name)
+        "workload":       run_workload();
+        "fills":          run_fills();
+        "lanes":          run_lanes();
+        "core_reset":     run_core_reset();
+        "reg_reset":      run_reg_reset();
+        "config":         run_config();
+        "errors":         run_errors();
+        "random":         run_random();
+        "invalidate":     run_invalidate();
+        "registers":      run_registers();
+        "index_refill":   run_index_refill();
+        "config_in_tile": run_config_in_tile();
+        default:          fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
+    test_name = run_name;
     finish_bench();
   end
 

@@ -29,6 +29,7 @@ module aiu_tb_output_checker
   int           arrivals [logic [31:0]];
   int           tile_state [logic [31:0]];
   bit           excused [int];
+  bit           excused_tiles [logic [31:0]];
   int           received;
   int           required_total;
   int           required_received;
@@ -203,6 +204,7 @@ module aiu_tb_output_checker
     arrivals.delete();
     tile_state.delete();
     excused.delete();
+    excused_tiles.delete();
     received = 0;
     mismatches = 0;
     excused_pixels = 0;
@@ -229,6 +231,16 @@ module aiu_tb_output_checker
   task automatic excuse_triangle(input int triangle);
     excused[triangle] = 1'b1;
   endtask
+
+  task automatic excuse_tile(input logic [9:0] tile_x, input logic [9:0] tile_y);
+    excused_tiles[{6'd0, tile_y, 6'd0, tile_x}] = 1'b1;
+  endtask
+
+  // Values of an excused pixel go unchecked; its position and triangle are still compared
+  function automatic bit is_excused(logic [447:0] pixel);
+    return excused.exists(int'(pixel[415:400])) ||
+           excused_tiles.exists(tile_key_of(key_of(pixel)));
+  endfunction
 
   task automatic refresh_required();
     logic [31:0] key;
@@ -287,7 +299,7 @@ module aiu_tb_output_checker
     logic [191:0] want;
     bit           values_excused;
     pixel = expected_pixel(set, index);
-    values_excused = excused.exists(int'(pixel[415:400]));
+    values_excused = is_excused(pixel);
     if (beat_count != beats_of(expected_attr_count[set]))
       return 1'b0;
     for (int beat = 0; beat < beat_count; beat++) begin
@@ -352,7 +364,7 @@ module aiu_tb_output_checker
       if (state == TILE_REQUIRED)
         required_received++;
     end
-    if (excused.exists(int'(expected0[index0][415:400])))
+    if (is_excused(expected0[index0]))
       excused_pixels++;
 
     match0 = pixel_matches(0, index0);

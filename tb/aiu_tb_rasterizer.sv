@@ -20,10 +20,13 @@ module aiu_tb_rasterizer
 
   // settings
   int          gap_percent;
+  string       valid_pattern;
+  bit          gaps_while_waiting;
   logic [31:0] random_state;
 
   // progress of the current pass
   int          tile_accepted [MAX_TILES];
+  longint      tile_start_cycle [MAX_TILES];
   int          current_tile;
   int          current_transfer;
   int          pass_accepted;
@@ -45,6 +48,8 @@ module aiu_tb_rasterizer
     tile_count = 0;
     case_name = "";
     gap_percent = 0;
+    valid_pattern = "";
+    gaps_while_waiting = 1'b0;
     random_state = random_seed(0, 1);
     current_tile = -1;
     current_transfer = 0;
@@ -56,8 +61,10 @@ module aiu_tb_rasterizer
     sending = 1'b0;
     cycle = 0;
     errors = 0;
-    foreach (tile_accepted[t])
+    foreach (tile_accepted[t]) begin
       tile_accepted[t] = 0;
+      tile_start_cycle[t] = -1;
+    end
   end
 
   always @(posedge clk)
@@ -128,8 +135,10 @@ module aiu_tb_rasterizer
   endfunction
 
   task automatic begin_pass();
-    foreach (tile_accepted[t])
+    foreach (tile_accepted[t]) begin
       tile_accepted[t] = 0;
+      tile_start_cycle[t] = -1;
+    end
     pass_accepted = 0;
     first_accept_cycle = -1;
     last_accept_cycle = -1;
@@ -146,14 +155,14 @@ module aiu_tb_rasterizer
     @(negedge clk);
   endtask
 
-  // Offer one transfer and wait until it is taken; returns 0 if stopped
-  task automatic transfer(input int tile, input int index, output bit taken);
-    taken = 1'b0;
-    while (gap_percent > 0 && random_below(100) < gap_percent) begin
-      idle_cycle();
-      if (stop_request)
-        return;
-    end
+  // Gap at the next edge: from the pattern of 1 (offer) and 0 (gap) if one is set, else at random
+  function automatic bit gap_next();
+    if (valid_pattern.len() > 0)
+      return valid_pattern.getc(int'((cycle + 1) % valid_pattern.len())) == "0";
+    return gap_percent > 0 && random_below(100) < gap_percent;
+  endfunction
+
+  task automatic offer(input int tile, input int index);
     valid = 1'b1;
     first = (index == 0);
     quad = quad_of(tile, index);
@@ -164,18 +173,43 @@ module aiu_tb_rasterizer
       tile_x = 10'(random_below(1024));
       tile_y = 10'(random_below(1024));
     end
-    forever begin
-      @(posedge clk);
-      if (ready)
-        break;
-      @(negedge clk);
-      if (stop_request) begin
-        valid = 1'b0;
-        return;
+  endtask
+
+  // Offer one transfer and wait until it is taken; returns 0 if stopped. An offer is held while
+  // it waits unless gaps_while_waiting is set, which lets valid fall and offers it again later.
+  task automatic transfer(input int tile, input int index, output bit taken);
+    bit offered;
+    taken = 1'b0;
+    while (!taken) begin
+      while (gap_next()) begin
+        idle_cycle();
+        if (stop_request)
+          return;
+      end
+      offer(tile, index);
+      offered = 1'b1;
+      while (offered && !taken) begin
+        @(posedge clk);
+        if (ready)
+          taken = 1'b1;
+        else begin
+          @(negedge clk);
+          if (stop_request) begin
+            valid = 1'b0;
+            return;
+          end
+          if (gaps_while_waiting && gap_next()) begin
+            offered = 1'b0;
+            idle_cycle();
+            if (stop_request)
+              return;
+          end
+        end
       end
     end
-    taken = 1'b1;
     tile_accepted[tile]++;
+    if (index == 0)
+      tile_start_cycle[tile] = cycle;
     current_transfer = index + 1;
     pass_accepted++;
     if (first_accept_cycle < 0) begin

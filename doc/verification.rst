@@ -188,7 +188,8 @@ Testbench runs
 
 The testbench ``tb/aiu_tb.sv`` drives the ports from the cases, checks every output beat
 against ``expected.hex`` and fails on any protocol error at the ports. ``design.json`` lists its
-runs, which together take about 22 s under Verilator:
+runs, which together take about 25 s under Verilator. A run's ``+test=`` can name several
+tests, separated by commas, which then run one after another in one simulation:
 
 .. list-table::
    :header-rows: 1
@@ -230,6 +231,9 @@ runs, which together take about 22 s under Verilator:
    * - ``registers``
      - register map, reset values, saturation, unaligned bases, unmapped addresses, counter saturation
      - R4
+   * - ``index_refill``, ``config_in_tile``
+     - index_refill: a pair filled OKAY, then a triangle of the same id[7:0] and another tag whose pair read fails (SLVERR, then DECERR after INVALIDATE), then that triangle again, which must read its pair again and give exact pixels. config_in_tile: fourteen passes of three workload tiles with ATTR_COUNT written at transfers 16 to 253 of a tile, with random gaps or the valid patterns 1100, 110, 100, 1000 and 0010, and offers that are held or fall while they wait; no tile may stop short of 256 transfers, every pixel is exact, and the first tile after the copy reaches the core (at most 12 ``clk_reg`` cycles after ``reg_ack``) starts after the last pixel of the tiles before it has left. ``+pattern``, ``+first_point``, ``+point_step``, ``+passes``, ``+write_tile`` and ``+held`` replace the passes with a sweep
+     - R8, S2
 
 Coverage
 --------

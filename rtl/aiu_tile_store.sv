@@ -55,6 +55,9 @@ module aiu_tile_store (
   logic [7:0]  write_address;
   logic        complete;
   logic        open_after;
+  logic [7:0]  count_after;
+  logic        start_if_none;
+  logic        start_if_transfer;
   logic        need_start;
   logic        next_free;
   logic        ready_next;
@@ -114,13 +117,15 @@ module aiu_tile_store (
   end
 
   // Ready is registered, so ready_next decides whether a transfer can land on the next edge.
-  // While rast_ready is high a transfer may land on this edge and another sits in the port
-  // register, so the tile counts as ending once 254 quads are written. While rast_ready is low
-  // nothing lands on this edge, so the start is exact: the tile ends only if the quad in the
-  // port register completes it or none is open. Waiting therefore never begins inside a tile
-  // for longer than one cycle, and a tile can always complete.
+  // The start is exact: it follows from the quad in the port register and from the transfer on
+  // this edge, which completes the tile when it is the 256th quad. Taking the transfer from the
+  // port keeps rast_ready from falling inside a tile, where a rasterizer that lowers rast_valid
+  // between offers could otherwise never be served while a copy waits.
   assign open_after = write_quad ? !complete : filling;
-  assign need_start = rast_ready ? (!filling || fill_count[7:1] == 7'h7F) : !open_after;
+  assign count_after = write_quad ? write_address + 8'd1 : fill_count;
+  assign start_if_none = !open_after;
+  assign start_if_transfer = !rast_first && (!open_after || count_after == 8'd255);
+  assign need_start = rast_valid && rast_ready ? start_if_transfer : start_if_none;
   assign next_free = !full[!fill_buffer];
   assign ready_next = !logic_reset && cfg_valid && (!need_start || (next_free && !cfg_waiting));
 

@@ -1545,13 +1545,14 @@ module aiu_tb;
 
     // Write in the second tile of a pass, whose other buffer is still walked, or in the first,
     // whose other buffer is free. Gaps are random at 50% or follow a pattern, and an offer is held
-    // while it waits or falls with the gaps. While a copy waits, rast_ready can be high only every
-    // other cycle at the end of a tile, and a falling offer whose pattern keeps to one parity, such
-    // as 1000, may then never be taken; the table keeps to patterns that do not.
-    points = '{16, 128, 200, 244, 252, 96, 232, 248, 251, 253};
-    write_tiles = '{1, 1, 1, 1, 1, 0, 0, 0, 0, 0};
-    patterns = '{"", "", "1100", "110", "", "", "", "100", "1100", "110"};
-    falling = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 1'b1};
+    // while it waits or falls with the gaps. A falling offer that keeps to one parity (1000, 0010)
+    // is never taken if rast_ready alternates at the end of a tile while a copy waits.
+    points = '{16, 128, 200, 244, 252, 96, 232, 248, 251, 253, 251, 252, 250, 253};
+    write_tiles = '{1, 1, 1, 1, 1, 0, 0, 0, 0, 0, 0, 0, 1, 1};
+    patterns = '{"", "", "1100", "110", "", "", "", "100", "1100", "110", "1000", "0010", "1000",
+                 "0010"};
+    falling = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1,
+                1'b1};
 
     // replace the table with a sweep when +pattern=P (a pattern or "random") is given
     if ($value$plusargs("pattern=%s", pattern)) begin

@@ -335,6 +335,15 @@ extracted ones after it. Area is the cell area, macros left out.
      - 0 (36.52%)
      - 0 router violations (47,750 and 6,197 after the route stage's two iterations, 0 after the ECO stage's sixth pass); sign-off ``drc`` and ``lvs`` pass
      - 28,677 (global route)
+   * - ``back_end.rst``, twenty-third run (RTL of commit 75b93cd, flow of commit 13741a4, from an empty build folder)
+     - 3
+     - hold ECO stage's route (stopped there; the ECO stage's route finished)
+     - +42.5 (placed, ideal); +6.27 (global routing, slow); +10.21 (routed, extracted, slow)
+     - 0 (placed and global routing)
+     - +3.13 ps (global routing); -16.39 ps FF (routed, extracted)
+     - 0 (35.88%)
+     - 6,172 router violations after the route stage's second iteration (47,711 after the first); 0 after the ECO stage's fifth pass
+     - 28,566 (global route)
 
 Bench figures (``signoff run signoff/aiu.toml --only design,bench``) and the lane decision are in
 ``lanes.rst``. ``placed.png`` is the placed layout of ``placement_lanes3.rst`` (commit b33f1b0),

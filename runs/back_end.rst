@@ -339,15 +339,82 @@ on ``wd_in[172]``, 16 of 59,118 endpoints under 0 (88.2 ps in all), in both mode
 over its slew limit, ``_225602_/A1`` at 0.321 ns against 0.32. ``routed_back_end.png`` is this
 final database.
 
+Twenty-third run: the repaired index cache and tile store
+----------------------------------------------------------
+
+The build folder was empty again. ``make route`` built the RTL of commit 75b93cd (an index fill
+that ends with an error clears both valid bits of its pair; the tile store's start is exact
+while ``rast_ready`` is low) from synthesis, and ``make signoff`` of the flow of commit 13741a4
+(the hold ECO stage resizes slew-violating drivers) followed it. Stage times (``FLOW_THREADS=8``,
+``ROUTE_THREADS=14``): synthesis 309 s, floorplan 31 s, power grid 133 s, global placement 78 s,
+placement 478 s, trees 82 s, repair after the trees 360 s, global routing 1,149 s and the route
+stage 5,591 s.
+
+=============================  =====================  =====================
+Figure                         Twenty-second run      Twenty-third run
+=============================  =====================  =====================
+Synthesized cells              132,606                131,916
+Scan flip-flops                29,018                 29,018
+Placed WNS / TNS (ps)          +25.5 / 0              +42.5 / 0
+Global routing setup / hold    -39.11 / -10.01 ps     +6.27 / +3.13 ps
+Global routing overflow        0 (36.52%)             0 (35.88%)
+Router violations, two         47,750 / 6,197         47,711 / 6,172
+iterations
+Routed wire                    1,051,925 um (ECO)     1,034,888 um (route)
+Routed extraction, at the ECO  -37.81 / -6.25 ps      +10.21 / -16.39 ps
+stage's start (setup / hold)
+=============================  =====================  =====================
+
+The ECO stage moved six clock leaf buffers to their registers, gave the four tile and vertex
+SRAM clock pins a buffer each, and its ``repair_design`` found 37 slew violations and inserted 55
+buffers; hold repair inserted 4. It left +10.21 / +5.05 ps on its own estimates, with 146,601
+cells locked and 127 nets to route again. Its route passes:
+
+.. code-block:: text
+
+   eco: route pass 0 (incremental): 7169 violations, 2366 s
+   eco: route pass 1 (offset 0, costs 8 32 8): 982 violations, 4669 s
+   eco: route pass 2 (offset -1, costs 8 32 8): 40 violations, 5449 s
+   eco: route pass 3 (offset -2, costs 8 32 8): 17 violations, 6405 s
+   eco: route pass 4 (offset -3, costs 8 32 8): 17 violations, 6877 s
+   eco: route pass 5 (offset -4, costs 8 32 8): 0 violations, 9071 s
+   Total wire length = 1034933 um.       (router peak 46.2 GB)
+
+The ECO stage took 9,527 s in all (the route's last passes ran beside a CI run at the lowest
+priority). The hold ECO stage (flow of commit 13741a4) then ran for the first time on an ECO
+database. On the extraction of the ECO stage's own route it read +9.19 ps of setup and -2.09 ps
+of hold. Its slew resize found 15 pins over the 320 ps limit and resized one driver (a
+``SDFHx1`` to ``SDFHx2``, 320.0 ps at ``_125274_/A``). The other 14 are the ``SE`` pins of
+clock gates in ``u_back.u_attributes`` (up to 346.6 ps), behind ``wire2332``, a ``BUFx24`` with
+no stronger cell, so they stayed over. Its hold repair found 13 endpoints and inserted 12 buffers, for
++5.18 ps of hold with setup unchanged at +9.19 ps, and left 29 nets to route again:
+
+.. code-block:: text
+
+   worst slack max 9.19
+   worst slack min -2.09
+   eco: 1 drivers resized, 14 pins over the slew limit after
+   [INFO RSZ-0046] Found 13 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 12 hold buffers.
+   worst slack min 5.18
+   eco: 29 nets to route again
+
+The run was stopped in that stage's route, to land the session's work, so it has no final
+database and no sign-off run. The slew pins behind ``wire2332`` need a buffer split of that net
+before the hold repair, which the next run must add; the threshold-voltage stage's swap of the
+``BUFx24`` to a faster twin may not be enough for 346.6 ps.
+
 What is open
 ------------
 
-The head RTL is routed with no router violation (twenty-second run), and its final database
-fails ``slack`` (hold at FF on the vertex SRAMs' write-data inputs) and ``electrical`` (one pin
-at 321.0 ps). The hold ECO stage of commit a25ec95 is the fix for the first, run only up to its
-route; the second has no fix in the flow. Both stand in ``signoff/pending``. The build folder
-holds no ECO database (above), so the next ``make signoff`` starts at the ECO stage. The
-signed-off database remains that of the twelfth run, on the RTL before ``de41df4``.
+The head RTL (commit 5909e9c) is one change ahead of this run: the tile store now takes the
+transfer on the current edge into the tile start, since with the start exact only while
+``rast_ready`` was low, ``rast_ready`` alternated at the end of a tile while a copy waited and a
+rasterizer whose falling offers kept to the low cycles was never served (bench test
+``config_in_tile``, patterns 1000 and 0010). The head needs a run from synthesis. The hold ECO
+stage (commit a25ec95) and its slew resize (commit 13741a4) ran up to their route (above), and
+``signoff/pending`` keeps the eleventh sign-off run's two misses, and the signed-off database
+remains that of the twelfth run, on the RTL before ``de41df4``.
 
 The figures after the trees are setup and hold with the wires estimated from placement. The
 thirteenth run read +29.52 ps of setup there and -66.75 ps once the global routes gave the

@@ -121,3 +121,18 @@ survivors 0, 5, 27 and 91 (1,127 s on 9a693b0; the run on 5ddec42):
    PASS  mutants      2 of 2 items passed, 1197 s
    all pass 90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
    control pass 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+The head RTL of commit 5909e9c (index cache and tile store repairs) changes the draw in control
+logic. CI on a clean clone of that commit (``.ci/run``, empty HOME, beside a layout run):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 3519 s
+   all pass 90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+   control pass 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+
+The survivors are 0, 5 and 27 over all modules, as before, and 91 and 110 in control logic.
+Survivor 110 (``rtl/aiu_gather.sv:229``, ``u_front.u_gather.idle`` stuck at 1) is new; no test
+kills it yet. A gather that always reads idle would let a configuration be applied while a quad
+is still being looked up, so a test that writes the configuration while the gather waits on a
+pinned slot should see it, but none has been written or run.

@@ -47,29 +47,7 @@ proc stronger_cell {master} {
 }
 
 # resize the drivers of the pins over their slew limit
-set resized {}
-for {set round 1} {$round <= 3} {incr round} {
-  set pins [slew_violators]
-  if {[llength $pins] == 0} break
-  set count 0
-  dict for {name driver} [slew_drivers $pins] {
-    lassign $driver inst pin slew
-    if {[lsearch -exact $resized $name] >= 0} continue
-    set master [get_property [get_lib_cells -of_objects $inst] name]
-    set stronger [stronger_cell $master]
-    if {$stronger eq ""} {
-      puts "eco: slew at $pin, driver $name ($master) has no stronger cell"
-      continue
-    }
-    puts [format "eco: %s %s -> %s (slew %.1f ps at %s)" $name $master [get_property $stronger name] \
-      $slew $pin]
-    replace_cell $inst $stronger
-    lappend resized $name
-    incr count
-  }
-  puts "eco: slew round $round, [llength $pins] pins over the limit, $count drivers resized"
-  if {$count == 0} break
-}
+set resized [replace_slew_drivers eco: stronger_cell]
 puts "eco: [llength $resized] drivers resized, [sta::max_slew_violation_count] pins over the slew limit after"
 
 # repair hold

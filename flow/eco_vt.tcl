@@ -55,33 +55,8 @@ proc faster_twin {master} { return [vt_twin $master faster] }
 
 source $::env(FLOW_DIR)/slew.tcl
 
-set swapped {}
-set no_twin {}
-
 # slew: the driver of each net with a pin over its limit to its faster twin
-for {set round 1} {$round <= 3} {incr round} {
-  set pins [slew_violators]
-  if {[llength $pins] == 0} break
-  set count 0
-  dict for {inst_name driver} [slew_drivers $pins] {
-    lassign $driver inst name slew
-    if {[lsearch -exact $swapped $inst_name] >= 0 || [lsearch -exact $no_twin $inst_name] >= 0} continue
-    set master [get_property [get_lib_cells -of_objects $inst] name]
-    set twin [faster_twin $master]
-    if {$twin eq ""} {
-      puts "eco_vt: slew at $name, driver $inst_name ($master) has no faster twin"
-      lappend no_twin $inst_name
-      continue
-    }
-    puts [format "eco_vt: %s %s -> %s (slew %.1f ps at %s)" $inst_name $master \
-      [get_property $twin name] $slew $name]
-    replace_cell $inst $twin
-    lappend swapped $inst_name
-    incr count
-  }
-  puts "eco_vt: slew round $round, [llength $pins] pins over the limit, $count cells swapped"
-  if {$count == 0} break
-}
+set swapped [replace_slew_drivers eco_vt: faster_twin]
 puts "eco_vt: [llength $swapped] cells swapped for slew, [sta::max_slew_violation_count] pins over the slew limit after"
 
 # swap, on each endpoint under the margin of one kind of check, the data path's first cell from

@@ -37,3 +37,34 @@ proc slew_drivers {pins} {
   }
   return $drivers
 }
+
+# replace the driver of each signal net with a pin over its slew limit by the cell that the
+# command next_cell names for its master, for at most three rounds; returns the drivers replaced
+proc replace_slew_drivers {prefix next_cell} {
+  set replaced {}
+  set kept {}
+  for {set round 1} {$round <= 3} {incr round} {
+    set pins [slew_violators]
+    if {[llength $pins] == 0} break
+    set count 0
+    dict for {name driver} [slew_drivers $pins] {
+      lassign $driver inst pin slew
+      if {$name in $replaced || $name in $kept} continue
+      set master [get_property [get_lib_cells -of_objects $inst] name]
+      set cell [{*}$next_cell $master]
+      if {$cell eq ""} {
+        puts "$prefix slew at $pin, driver $name ($master) has no replacement"
+        lappend kept $name
+        continue
+      }
+      puts [format "%s %s %s -> %s (slew %.1f ps at %s)" $prefix $name $master \
+        [get_property $cell name] $slew $pin]
+      replace_cell $inst $cell
+      lappend replaced $name
+      incr count
+    }
+    puts "$prefix slew round $round, [llength $pins] pins over the limit, $count drivers replaced"
+    if {$count == 0} break
+  }
+  return $replaced
+}

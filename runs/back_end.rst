@@ -401,8 +401,10 @@ no stronger cell, so they stayed over. Its hold repair found 13 endpoints and in
 
 The run was stopped in that stage's route, to land the session's work, so it has no final
 database and no sign-off run. The slew pins behind ``wire2332`` need a buffer split of that net
-before the hold repair, which the next run must add; the threshold-voltage stage's swap of the
-``BUFx24`` to a faster twin may not be enough for 346.6 ps.
+before the hold repair, which the next run must add. In a scratch session on the same ECO
+database and extraction (flow of commit c3b2eb4, with the slew loops of both stages in one
+procedure), the resize gave the same result, and the threshold-voltage stage's swap of
+``wire2332`` from RVT to LVT then left all 14 pins over the limit.
 
 What is open
 ------------

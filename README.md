@@ -77,7 +77,8 @@ four-state reset simulation and the scan flush of every chain).
 Closed on the head RTL (commit 5909e9c): `.ci/run` on a clean clone with an empty HOME passed
 (11 passed, 0 failed, 59 minutes beside the ECO stage): the bench (twelve runs, sixteen items, the two new tests among them), 100%
 coverage, the mutant bar (27 of 30 over all modules, 18 of 20 in control logic), the unit tests, the vector check, the formal proof, the
-four-state reset check and the flow through global placement with its checks.
+four-state reset check and the flow through global placement with its checks. The later
+commits change records and the scripts of the ECO stages, which CI does not run.
 
 Open (each failure of the last sign-off run is a row of `signoff/pending`):
 

@@ -13,7 +13,8 @@
 # extraction is resized to the next stronger cell of its function and threshold voltage. On the
 # twenty-second run one pin stayed at 321.0 ps against the slow corner's 320 ps behind a BUFx2
 # that was already SLVT, so the threshold-voltage stage could not mend it. A resized cell is
-# legalised and its nets routed again with the hold buffers.
+# legalised and its nets routed again with the hold buffers. Loads that stay over the limit
+# behind a driver with no stronger cell are then given a buffer of their own (buffer_far_loads).
 
 set eco_wires 1
 source $::env(FLOW_DIR)/eco_common.tcl
@@ -49,6 +50,10 @@ proc stronger_cell {master} {
 # resize the drivers of the pins over their slew limit
 set resized [replace_slew_drivers eco: stronger_cell]
 puts "eco: [llength $resized] drivers resized, [sta::max_slew_violation_count] pins over the slew limit after"
+
+# buffer the far loads that the resize left over the limit
+set split [buffer_far_loads eco: BUFx4f_ASAP7_75t_R]
+puts "eco: [llength $split] nets split"
 
 # repair hold
 free_test_inputs

@@ -58,7 +58,7 @@ are the flow's fixes for those two. The figures below name the run and commit th
 | Issue rate under back-to-back fills (`bench_issues_per_cycle`) | at least 1.0 | 1.0 (16 issues in 16 cycles) | `runs/lanes.rst` | 48a220e, 8c91941 |
 | SLVT share | at most 25% | 11.50% of the logic cells (15,587 of 135,533) on the final database (`make check-vt`) | `runs/signoff.rst` (sixth to eighth runs) | eddcaa3, 33df5ec |
 | Outline | 1.6:1 at 56% starting utilization | signed-off RTL: 252.8 x 157.7 um core from the synthesized area; head RTL: 265.4 x 164.2 um, `u_vertex1` in the north-east corner | `runs/placement_lanes3.rst`, `runs/back_end.rst` | b33f1b0; 5ddec42, 5909e9c |
-| Static IR drop | at most 2% a rail at SS | not measured at the slow corner: sign-off judges power and IR at SS from commit 39fceb4 (`[power] corner`), and no sign-off run has read a final database since; the earlier sign-off figure, 0.55% (3.87 mV) at the workload's 78.1 mW, was at the typical corner; the placement estimate at SS with a uniform activity of 0.2 is 8.80% (VDD) and 8.82% (VSS) in the twenty-third run | `runs/power_grid.rst`, `runs/signoff.rst`, `runs/back_end.rst` | 33df5ec; 75b93cd |
+| Static IR drop | at most 2% a rail at SS | 0.68% (VDD, 4.29 mV) and 0.64% (VSS, 4.03 mV) at SS, at the workload's 76.34 mW, on the twenty-third run's ECO database (RTL of 75b93cd, `--only power,ir`); not yet judged on a final database of the head RTL | `runs/signoff.rst` (twelfth run) | 75b93cd |
 | Coverage | 90% of lines and branches | 100% of 1,296 lines and 604 branches, 4 exclusions; head RTL: 100% (no uncovered point, 899 counted, in CI) | `doc/verification.rst` | 7c5bd1c; 5909e9c |
 
 ## What is closed and what is open
@@ -92,7 +92,8 @@ Open (each failure of the last sign-off run is a row of `signoff/pending`):
   (commit a25ec95) repairs hold on the extraction of the ECO stage's own route, and from commit
   13741a4 it also resizes slew-violating drivers; in the twenty-third run both ran up to that
   stage's route (13 hold endpoints mended on its estimates, +5.18 ps).
-- Static IR drop has not been measured at the slow corner (table above).
+- Static IR drop at the slow corner has been judged only on the twenty-third run's ECO
+  database (0.68%, table above), not on a final database of the head RTL.
 - In the twenty-third run the hold ECO stage's slew resize left 14 `SE` pins of clock gates in
   `u_back.u_attributes` over the slew limit (up to 346.6 ps), behind a `BUFx24` with no stronger
   cell (`runs/back_end.rst`); that net needs a buffer split ahead of the hold repair.

@@ -94,7 +94,7 @@
       "+test=random +seed=2",
       "+test=invalidate",
       "+test=registers",
-      "+test=index_refill,config_in_tile"
+      "+test=index_refill,config_in_tile,config_in_gather"
     ]
   },
   "spec": "doc/specification.rst",

@@ -231,9 +231,9 @@ tests, separated by commas, which then run one after another in one simulation:
    * - ``registers``
      - register map, reset values, saturation, unaligned bases, unmapped addresses, counter saturation
      - R4
-   * - ``index_refill``, ``config_in_tile``
-     - index_refill: a pair filled OKAY, then a triangle of the same id[7:0] and another tag whose pair read fails (SLVERR, then DECERR after INVALIDATE), then that triangle again, which must read its pair again and give exact pixels. config_in_tile: fourteen passes of three workload tiles with ATTR_COUNT written at transfers 16 to 253 of a tile, with random gaps or the valid patterns 1100, 110, 100, 1000 and 0010, and offers that are held or fall while they wait; no tile may stop short of 256 transfers, every pixel is exact, and the first tile after the copy reaches the core (at most 12 ``clk_reg`` cycles after ``reg_ack``) starts after the last pixel of the tiles before it has left. ``+pattern``, ``+first_point``, ``+point_step``, ``+passes``, ``+write_tile`` and ``+held`` replace the passes with a sweep
-     - R8, S2
+   * - ``index_refill``, ``config_in_tile``, ``config_in_gather``
+     - index_refill: a pair filled OKAY, then a triangle of the same id[7:0] and another tag whose pair read fails (SLVERR, then DECERR after INVALIDATE), then that triangle again, which must read its pair again and give exact pixels. config_in_tile: fourteen passes of three workload tiles with ATTR_COUNT written at transfers 16 to 253 of a tile, with random gaps or the valid patterns 1100, 110, 100, 1000 and 0010, and offers that are held or fall while they wait; no tile may stop short of 256 transfers, every pixel is exact, and the first tile after the copy reaches the core (at most 12 ``clk_reg`` cycles after ``reg_ack``) starts after the last pixel of the tiles before it has left. ``+pattern``, ``+first_point``, ``+point_step``, ``+passes``, ``+write_tile`` and ``+held`` replace the passes with a sweep. config_in_gather: frame_b's configuration written during case pinned, once with the output held until the gather waits for a pinned slot and then at transfers 1, 6 and 40 while the first quads are looked up; IDLE stays 0 with CONFIG_WAITING 1, every pinned pixel keeps N = 4, and frame_b then runs exact with the pinned buffers closed
+     - R3, R8, S2
 
 Coverage
 --------

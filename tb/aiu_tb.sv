@@ -1605,6 +1605,91 @@ module aiu_tb;
     $display("config_in_tile: %0d of %0d passes stopped in a tile", hangs, points.size());
   endtask
 
+  // Write frame_b's configuration while the pinned quads are in the front end: once while the
+  // output is held and the gather waits for a slot to unpin, then at early transfers of the
+  // tile while its first quads are still looked up. The copy must wait until the front end has
+  // drained, so every pixel of the pass keeps the old configuration and the next pass reads
+  // only frame_b's buffers.
+  task automatic run_config_in_gather();
+    case_info_t mesh;
+    case_info_t frame;
+    int         points [$];
+    int         reads;
+    int         accepted;
+    int         quiet;
+    string      label;
+    read_case("pinned", mesh);
+    read_case("frame_b", frame);
+    cycle_limit = 200000;
+    memory.clear();
+    memory.load_case(0, mesh, mesh.index_base, mesh.vertex_base);
+    memory.load_case(1, frame, frame.index_base, frame.vertex_base);
+    memory.set_timing(1, 48, 100, 0, 1'b1);
+    memory.set_index_timing(2, 6);
+    output_checker.set_stalls(0, 1);
+
+    // point 0 holds the output and writes once the front end has stalled
+    points = '{0, 1, 6, 40};
+    foreach (points[p]) begin
+      if (points[p] == 0)
+        label = $sformatf("config_in_gather: pass %0d, output held", p);
+      else
+        label = $sformatf("config_in_gather: pass %0d, write at transfer %0d", p, points[p]);
+
+      // restore the pinned configuration and close frame_b's buffers
+      memory.enable_region(0, 1'b1);
+      memory.enable_region(1, 1'b0);
+      configure_case(mesh);
+      wait_idle({label, ", pinned configuration"});
+      rasterizer.load(mesh);
+      output_checker.load_expected(0, mesh, mesh.attr_count);
+      begin_phase(1'b0);
+      output_checker.hold_ready = points[p] == 0;
+      send_tiles(0, mesh.tile_count);
+
+      // wait for the write point
+      if (points[p] == 0) begin
+        reads = memory.vertex_reads;
+        accepted = rasterizer.pass_accepted;
+        quiet = 0;
+        while (quiet < 200) begin
+          @(posedge clk_core);
+          quiet++;
+          if (memory.vertex_reads != reads || rasterizer.pass_accepted != accepted ||
+              memory.outstanding() != 0) begin
+            quiet = 0;
+            reads = memory.vertex_reads;
+            accepted = rasterizer.pass_accepted;
+          end
+        end
+        $display("%s: front end stalled after %0d transfers and %0d vertex reads",
+                 label, accepted, reads);
+      end else
+        wait (rasterizer.pass_accepted >= points[p]);
+
+      // write frame_b's configuration and release the output
+      $display("%s: frame_b written from transfer %0d", label, rasterizer.pass_accepted);
+      configure_case(frame);
+      expect_waiting({label, ", after the write"});
+      if (points[p] == 0) begin
+        repeat (2)
+          expect_waiting({label, ", output still held"});
+        output_checker.hold_ready = 1'b0;
+      end
+      await_pixels(label);
+      wait_idle({label, ", frame_b configuration"});
+      end_phase(label);
+
+      // run frame_b with the pinned buffers closed
+      memory.enable_region(0, 1'b0);
+      memory.enable_region(1, 1'b1);
+      rasterizer.load(frame);
+      output_checker.load_expected(0, frame, frame.attr_count);
+      run_pass({label, ", frame_b"}, 0, frame.tile_count, frame.tile_count);
+    end
+    memory.enable_region(0, 1'b1);
+  endtask
+
   // Special values
 
   localparam int WEIGHT_OVERFLOW = 0;
@@ -2069,6 +2154,7 @@ module aiu_tb;
         "registers":      run_registers();
         "index_refill":   run_index_refill();
         "config_in_tile": run_config_in_tile();
+        "config_in_gather": run_config_in_gather();
         default:          fail($sformatf("unknown test %s", test_name));
       endcase
     end

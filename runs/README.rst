@@ -344,6 +344,24 @@ extracted ones after it. Area is the cell area, macros left out.
      - 0 (35.88%)
      - 6,172 router violations after the route stage's second iteration (47,711 after the first); 0 after the ECO stage's fifth pass
      - 28,566 (global route)
+   * - ``back_end.rst``, twenty-fourth run (RTL of commit 5909e9c, flow of commit 660a04a, from an empty build folder)
+     - 3
+     - hold ECO stage's route (landed there; the ECO stage's route finished)
+     - -44.6 (placed, ideal); +30.05 (global routing, slow); +50.33 (routed, extracted, slow)
+     - -2,517.3 (placed); 0 (global routing)
+     - -1.01 ps (global routing); -17.03 ps (routed, extracted)
+     - 0 (35.84%)
+     - 6,860 router violations after the route stage's second iteration (47,728 after the first); 0 after the ECO stage's sixth pass
+     - 28,560 (global route)
+   * - ``signoff.rst``, twelfth run (``--only power,ir`` on the twenty-third run's ECO database)
+     - 3
+     - power and IR at SS
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - static drop 0.68% (VDD) and 0.64% (VSS) at 76.34 mW
+     - not judged
 
 Bench figures (``signoff run signoff/aiu.toml --only design,bench``) and the lane decision are in
 ``lanes.rst``. ``placed.png`` is the placed layout of ``placement_lanes3.rst`` (commit b33f1b0),

@@ -406,17 +406,110 @@ database and extraction (flow of commit c3b2eb4, with the slew loops of both sta
 procedure), the resize gave the same result, and the threshold-voltage stage's swap of
 ``wire2332`` from RVT to LVT then left all 14 pins over the limit.
 
+Twenty-fourth run: the head RTL from an empty build folder
+----------------------------------------------------------
+
+``make route`` built the RTL of commit 5909e9c (the tile store's start takes the transfer on
+the current edge into account) from synthesis in an empty build folder, and ``make signoff``
+followed it with the flow of commit 660a04a (the hold ECO stage buffers the far loads that its
+resize leaves over the slew limit). Stage times (``FLOW_THREADS=8``, ``ROUTE_THREADS=14``):
+synthesis 285 s, floorplan 21 s, power grid 117 s, global placement 66 s, placement 407 s,
+trees 83 s, repair after the trees 301 s, global routing 883 s and the route stage 4,940 s.
+
+=============================  =====================  =====================
+Figure                         Twenty-third run       Twenty-fourth run
+=============================  =====================  =====================
+Synthesized cells              131,916                132,381
+Scan flip-flops                29,018                 29,018
+Placed WNS / TNS (ps)          +42.5 / 0              -44.6 / -2,517.3
+After the trees, setup / hold  +36.19 / +10.40 ps     +29.33 / +11.15 ps
+Global routing setup / hold    +6.27 / +3.13 ps       +30.05 / -1.01 ps
+Global routing overflow        0 (35.88%)             0 (35.84%)
+Router violations, two         47,711 / 6,172         47,728 / 6,860
+iterations
+Routed extraction, at the ECO  +10.21 / -16.39 ps     +50.33 / -17.03 ps
+stage's start (setup / hold)
+=============================  =====================  =====================
+
+The placement estimate missed setup on 80 endpoints from ``u_front.u_reader`` into the
+reorder entries' value registers (``u_back.g_entry[*].value[2]``, -44.6 ps at worst), which the
+repair after the trees mended (+29.33 ps); the tile store's change is not on any listed path.
+
+On the route stage's extraction the ECO stage read +50.33 ps of setup and -17.03 ps of hold. It
+moved five clock leaf buffers to their registers, gave the four tile and vertex SRAM clock pins
+a buffer each, and its ``repair_design`` found 53 slew violations and one capacitance violation,
+resized 4 cells and inserted 79 buffers in 53 nets; hold repair found 47 endpoints and inserted
+52 buffers, for +50.33 / +5.16 ps on its estimates, with 146,587 cells locked and 247 nets to
+route again. Its route passes (``ECO_ROUTE_STEPS=42``, beside CI for the first three):
+
+.. code-block:: text
+
+   eco: route pass 0 (incremental): 7783 violations, 2288 s
+   eco: route pass 1 (offset 0, costs 8 32 8): 1189 violations, 4428 s
+   eco: route pass 2 (offset -1, costs 8 32 8): 160 violations, 5340 s
+   eco: route pass 3 (offset -2, costs 8 32 8): 76 violations, 6189 s
+   eco: route pass 4 (offset -3, costs 8 32 8): 29 violations, 7623 s
+   eco: route pass 5 (offset -4, costs 8 32 8): 29 violations, 8664 s
+   eco: route pass 6 (offset -5, costs 8 32 8): 0 violations, 10764 s
+   eco: route finished after 6 passes with 0 violations, 10768 s
+   Total wire length = 1036687 um.       (router peak 45.1 GB; 0 antenna violations)
+
+The ECO stage took 11,170 s in all, its route's first three passes beside CI at the lowest
+priority. The hold ECO stage then started on the ECO database.
+
+The hold ECO stage of this flow adds ``buffer_far_loads`` (``flow/slew.tcl``) after its resize.
+In a scratch session on the twenty-third run's ECO database and the hold ECO stage's extraction
+of it, the resize again changed one ``SDFHx1`` to ``SDFHx2`` and left the 14 clock-gate ``SE``
+pins behind ``wire2332`` (net ``net2323``, 68 loads, 26 fF of wire, 62 ps at the driver and up to
+346.6 ps at the far pins, reported at the fast corner). ``repair_design`` in that session saw
+none of them, since it times the net on its own estimates, which put the far pins at 280 ps on
+the global routes and 143 ps on placement. The new step put one ``BUFx4f`` halfway between the
+driver and the centre of the 14 pins, and on global-route estimates after an incremental global
+route the pins read 73 to 76 ps, the buffer's input 156 ps, and no pin stayed over the limit:
+
+.. code-block:: text
+
+   eco: 1 drivers resized, 14 pins over the slew limit after
+   eco: net net2323: 14 loads over the slew limit given slew_split_011829 at (185.9, 77.5)
+   grt: slew_split_011829/A slew 155.7
+   grt: slew_split_011829/Y slew 71.2
+   grt: 0 pins over
+
+The estimates read the far pins about a fifth below the extraction, so the routed figure is
+still to be seen. A buffer at the centre of the pins instead of halfway gave 56 ps at the pins
+and 172 ps at its input on the same estimates.
+
+On the extraction of the ECO stage's route the hold ECO stage read +50.36 ps of setup and
+-25.66 ps of hold. Its resize replaced three drivers (``AND5x1``, ``NAND2x1`` and ``INVx1``, the
+next size up each, for pins at 320.4 to 326.0 ps), and left 27 pins over the limit, all ``SE``
+pins of ``u_back.u_attributes`` clock gates (up to 411.5 ps) behind ``load_slew2307``, a
+``BUFx24`` with no stronger cell. ``buffer_far_loads`` then gave all 27 one buffer, and hold
+repair found 63 endpoints and inserted 74 buffers:
+
+.. code-block:: text
+
+   worst slack max 50.36
+   worst slack min -25.66
+   eco: 3 drivers resized, 27 pins over the slew limit after
+   eco: net net2298: 27 loads over the slew limit given slew_split_011421 at (177.3, 80.1)
+   eco: 1 nets split
+   [INFO RSZ-0046] Found 63 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 74 hold buffers.
+   worst slack min 5.08
+   eco: 151 nets to route again
+
+The stage was in its route when this record was written, so the run has no hold ECO database,
+final database or sign-off run yet, and the routed slew of the split net is still to be seen.
+``signoff/pending`` keeps the eleventh sign-off run's rows until a sign-off run reads a new final
+database.
+
 What is open
 ------------
 
-The head RTL (commit 5909e9c) is one change ahead of this run: the tile store now takes the
-transfer on the current edge into the tile start, since with the start exact only while
-``rast_ready`` was low, ``rast_ready`` alternated at the end of a tile while a copy waited and a
-rasterizer whose falling offers kept to the low cycles was never served (bench test
-``config_in_tile``, patterns 1000 and 0010). The head needs a run from synthesis. The hold ECO
-stage (commit a25ec95) and its slew resize (commit 13741a4) ran up to their route (above), and
-``signoff/pending`` keeps the eleventh sign-off run's two misses, and the signed-off database
-remains that of the twelfth run, on the RTL before ``de41df4``.
+The twenty-fourth run is the first on the head RTL. It has reached the hold ECO stage's route,
+and the threshold-voltage stage, the final database and sign-off have not run on it. The
+signed-off database remains that of the twelfth run, on the RTL before ``de41df4``, and
+``signoff/pending`` keeps the eleventh sign-off run's two misses.
 
 The figures after the trees are setup and hold with the wires estimated from placement. The
 thirteenth run read +29.52 ps of setup there and -66.75 ps once the global routes gave the

@@ -134,5 +134,38 @@ logic. CI on a clean clone of that commit (``.ci/run``, empty HOME, beside a lay
 The survivors are 0, 5 and 27 over all modules, as before, and 91 and 110 in control logic.
 Survivor 110 (``rtl/aiu_gather.sv:229``, ``u_front.u_gather.idle`` stuck at 1) is new; no test
 kills it yet. A gather that always reads idle would let a configuration be applied while a quad
-is still being looked up, so a test that writes the configuration while the gather waits on a
-pinned slot should see it, but none has been written or run.
+is still being looked up.
+
+The bench test ``config_in_gather`` (commit c04934e) writes frame_b's configuration during case
+pinned, once with the output held while the gather waits for a pinned slot and then at transfers
+1, 6 and 40. It passes on the RTL and also on a copy with line 229 set to ``assign idle =
+1'b1``, as do the other eleven bench runs. CI on a clean clone of commit c04934e (``.ci/run``,
+empty HOME, beside the twenty-fourth layout run, 90 minutes, 11 passed and 0 failed) still
+lists 110 among the survivors:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 5424 s
+         note: survivor 110 (control): rtl/aiu_gather.sv:229: u_front.u_gather.idle stuck at 1
+
+A reading of the RTL explains why, though it is not a proof. The gather's ``idle`` reaches only
+``front_idle``, the AND of the seven front-end units' flags, and whenever the gather is busy
+another of those units is busy too. A lookup before the first vertex of a quad has gone
+(``resolve_valid`` without ``building``) belongs to the quad's first group, which stays in the
+index cache's group queue until its third vertex advances (``group_pop = advance && vertex ==
+2``), so the index cache is not idle. A quad in progress or being written (``building`` or
+``write_valid``) has reserved a reorder entry at its first lookup (``reserve = go &&
+!building``), and the entry stays busy until the reader releases it after ``finalize``, so the
+reorder buffer is not idle. ``front_idle``, ``cfg_apply`` and the IDLE bit of STATUS are then the
+same with and without the mutation.
+
+Checks outside the tree agree and decide nothing. A counter bound into scratch builds of the bench
+saw no cycle in which the gather was busy while the six other front-end units were idle, over all
+twelve bench runs and ``config_in_gather`` (about 700,000 cycles with the gather busy). A scratch
+test of the case that comes nearest, the last one to three quads of a tile behind an index read of
+600 to 999 cycles with every earlier pixel out and frame_b's configuration written during that
+read, gave 56,088 cycles with the gather busy and none with every other unit and the back end
+idle, and passed on the mutated copy too; it was not added to the bench. An ``abc pdr`` proof of
+the property reached its 40-minute limit with no answer. Mutant 110 is therefore listed as a
+survivor that is probably equivalent; no test kills it, and neither the RTL nor the draw was
+changed for it. The bar in control logic holds with it (18 of 20, at least 70%).

@@ -21,26 +21,30 @@ sign-off run, at the end of `make signoff` of commit ddf094d, gave SIGNOFF PASS 
 passed and six not applicable (`runs/signoff.rst`). That RTL was frozen at commit 48a220e, with
 a core of 252.828 x 157.680 um (39,866 um2) in a die of 257.148 x 162.000 um (41,658 um2).
 
-**The RTL at the head of this branch (commit 5909e9c) is not signed off and has no layout.**
-Since the signed-off RTL it has a back end that meets the group cost of the design review's row
-R1 (`runs/lanes.rst`), the reorder loop's registered wake-up (proved by `make formal`), and two
-repairs with their bench tests: an index fill that ends with an error clears both valid bits of
-its pair (`index_refill`), and the tile store computes the tile start exactly from the quad in
-its port register and the transfer on the current edge, so `rast_ready` never falls inside a
-tile while a configuration waits (`config_in_tile`). The floorplan derives a core of 265.356 x
-164.160 um (43,561 um2) at 56% from its synthesized area (CI's flow of that commit), with
-`u_vertex1` in the north-east corner.
+**The RTL at the head of this branch (that of commit 5909e9c) is not signed off and has no final
+database.** Since the signed-off RTL it has a back end that meets the group cost of the design
+review's row R1 (`runs/lanes.rst`), the reorder loop's registered wake-up (proved by `make
+formal`), and two repairs with their bench tests: an index fill that ends with an error clears
+both valid bits of its pair (`index_refill`), and the tile store computes the tile start exactly
+from the quad in its port register and the transfer on the current edge, so `rast_ready` never
+falls inside a tile while a configuration waits (`config_in_tile`). The floorplan derives a core
+of 265.356 x 164.160 um (43,561 um2) at 56% from its synthesized area, with `u_vertex1` in the
+north-east corner.
 
-The latest layout run is the twenty-third (`runs/back_end.rst`), on the RTL of commit 75b93cd,
-which has both repairs but computes the tile start exactly only while `rast_ready` is low, and
-with the flow of commit 13741a4. Built from an empty build folder, it placed the design with
-+42.5 ps of setup, global-routed it at +6.27 / +3.13 ps with no overflow, finished the ECO
-stage's route with no router violation, and was stopped in the hold ECO stage's route, so it has
-no final database and no sign-off run. The last sign-off run of the new back end, the eleventh,
-on the twenty-second run's final database (RTL before commit 75b93cd), failed only `slack` (hold
--13.2 ps at FF on 16 write-data inputs of the vertex SRAMs) and `electrical` (one pin at 321.0
-ps against 320 at SS). The hold ECO stage (commit a25ec95) and its slew resize (commit 13741a4)
-are the flow's fixes for those two. The figures below name the run and commit that gave them.
+The latest layout run is the twenty-fourth (`runs/back_end.rst`), on the head RTL, from an empty
+build folder, with the flow of commit 660a04a. It placed the design (-44.6 ps on placement
+estimates, +29.33 ps after the trees), global-routed it at +30.05 / -1.01 ps with no overflow,
+and its ECO stage read +50.33 / -17.03 ps on the routed extraction and repaired to +50.33 /
++5.16 ps on its estimates. It finished the route with no router or antenna violation in six
+passes (11,170 s for the stage). The hold ECO stage then read -25.66 ps of hold on the fresh
+extraction, gave 27 clock-gate `SE` pins over the slew limit a buffer of their own, and
+inserted 74 hold buffers (+5.08 ps on its estimates); the state below was landed while that
+stage routed, so the run has no final database and no sign-off run yet. The last sign-off run
+of the new back end, the eleventh, on the twenty-second run's final database (RTL before commit 75b93cd), failed only `slack` (hold
+-13.2 ps at FF on 16 write-data inputs of the vertex SRAMs) and `electrical` (one pin at 321.0 ps
+against 320 at SS). The hold ECO stage (commit a25ec95), its slew resize (commit 13741a4) and
+its buffering of far loads (commit 660a04a) are the flow's fixes for those two, and none has yet
+reached a final database. The figures below name the run and commit that gave them.
 
 ## Targets and results
 
@@ -52,14 +56,14 @@ are the flow's fixes for those two. The figures below name the run and commit th
 | Detailed routing | no violation | 0 router and 0 antenna violations (tenth run); sign-off's `routing`, `drc` (sampled windows) and `lvs` pass (sixth to eighth runs) | `runs/routing.rst`, `runs/signoff.rst` | eddcaa3, 33df5ec |
 | Clock slew | at most 60 ps | 55.0 ps at TT, sign-off (sixth to eighth runs), with each SRAM clock pin on a slow leaf given a buffer of its own by the ECO stage | `runs/signoff.rst` | eddcaa3, 33df5ec |
 | Reorder loop in one cycle | no exception, report at both corners | signed-off RTL: 1,110 endpoints, worst setup +179.3 ps (slow) / +649.0 ps (fast), hold +68.7 / +29.7 ps, no exception (`make report-reorder-loop` on the final database with extracted parasitics); head RTL: the wake-up starts at a register (proved by `make formal`), and the loop is off the list of misses at placement and global routing (placed WNS +25.5 ps over the whole block) | `runs/signoff.rst` (sixth to eighth runs); `runs/back_end.rst` (twenty-first run) | eddcaa3, 33df5ec; 5ddec42 |
-| Size | about 50,000 placed cells | signed-off RTL: 121,204 synthesized (the flow's count; sign-off counts 121,199), 135,533 placed in the final database, with about 2,500 clock-tree buffers and 9,700 hold buffers; back-end RTL before 75b93cd: 132,606 synthesized, 148,047 logic cells in the final database (twenty-second run); RTL of 75b93cd: 131,916 synthesized (twenty-third run); head RTL: 132,381 synthesized (CI's flow), 29,018 scan flip-flops in each | `runs/signoff.rst`, `runs/routing.rst`, `runs/back_end.rst` | eddcaa3; 36af87a; 75b93cd; 5909e9c |
+| Size | about 50,000 placed cells | signed-off RTL: 121,204 synthesized (the flow's count; sign-off counts 121,199), 135,533 placed in the final database, with about 2,500 clock-tree buffers and 9,700 hold buffers; back-end RTL before 75b93cd: 132,606 synthesized, 148,047 logic cells in the final database (twenty-second run); RTL of 75b93cd: 131,916 synthesized (twenty-third run); head RTL: 132,381 synthesized (twenty-fourth run), 29,018 scan flip-flops in each | `runs/signoff.rst`, `runs/routing.rst`, `runs/back_end.rst` | eddcaa3; 36af87a; 75b93cd; 5909e9c |
 | Throughput at N = 4 (`bench_cycles_per_pixel`) | at most 6.0 | 4.565 (5.437 on the signed-off RTL) | `runs/lanes.rst`; `signoff run --only lock,design,bench,mutants,coverage` | 8c91941, 9a693b0 (48a220e) |
 | Group cost of row R1 | max(8, 3*ceil(E/LANES)) cycles | met by every group shape at N = 1 to 12 and one to three lanes in the back-end unit test; 8.0, 12.0, 18.0 and 48.0 cycles a fully covered quad at N = 1, 3, 4 and 12 in the bench (the signed-off RTL: 15, 30, 21 and 48) | `runs/lanes.rst` | 8c91941 |
 | Issue rate under back-to-back fills (`bench_issues_per_cycle`) | at least 1.0 | 1.0 (16 issues in 16 cycles) | `runs/lanes.rst` | 48a220e, 8c91941 |
 | SLVT share | at most 25% | 11.50% of the logic cells (15,587 of 135,533) on the final database (`make check-vt`) | `runs/signoff.rst` (sixth to eighth runs) | eddcaa3, 33df5ec |
 | Outline | 1.6:1 at 56% starting utilization | signed-off RTL: 252.8 x 157.7 um core from the synthesized area; head RTL: 265.4 x 164.2 um, `u_vertex1` in the north-east corner | `runs/placement_lanes3.rst`, `runs/back_end.rst` | b33f1b0; 5ddec42, 5909e9c |
 | Static IR drop | at most 2% a rail at SS | 0.68% (VDD, 4.29 mV) and 0.64% (VSS, 4.03 mV) at SS, at the workload's 76.34 mW, on the twenty-third run's ECO database (RTL of 75b93cd, `--only power,ir`); not yet judged on a final database of the head RTL | `runs/signoff.rst` (twelfth run) | 75b93cd |
-| Coverage | 90% of lines and branches | 100% of 1,296 lines and 604 branches, 4 exclusions; head RTL: 100% (no uncovered point, 899 counted, in CI) | `doc/verification.rst` | 7c5bd1c; 5909e9c |
+| Coverage | 90% of lines and branches | 100% of 1,296 lines and 604 branches, 4 exclusions; head: 100% (no uncovered point, 899 counted, in CI) | `doc/verification.rst` | 7c5bd1c; c04934e |
 
 ## What is closed and what is open
 
@@ -74,29 +78,29 @@ eighth to tenth sign-off runs), with the project's own checks and their faults p
 same database (floorplan and scan targets, SLVT share, the reorder loop at both corners, the
 four-state reset simulation and the scan flush of every chain).
 
-Closed on the head RTL (commit 5909e9c): `.ci/run` on a clean clone with an empty HOME passed
-(11 passed, 0 failed, 59 minutes beside the ECO stage): the bench (twelve runs, sixteen items, the two new tests among them), 100%
-coverage, the mutant bar (27 of 30 over all modules, 18 of 20 in control logic), the unit tests, the vector check, the formal proof, the
-four-state reset check and the flow through global placement with its checks. The later
-commits change records and the scripts of the ECO stages, which CI does not run.
+Closed on the head (commit c04934e, RTL of 5909e9c): `.ci/run` on a clean clone with an empty
+HOME passed (11 passed, 0 failed, 90 minutes beside the ECO stage): the bench (twelve runs,
+sixteen items, with `index_refill`, `config_in_tile` and `config_in_gather`), 100% coverage, the
+mutant bar (27 of 30 over all modules, 18 of 20 in control logic), the unit tests, the vector
+check, the formal proof, the four-state reset check and the flow through global placement with
+its checks. The later commits change only records.
 
 Open (each failure of the last sign-off run is a row of `signoff/pending`):
 
-- The head RTL has no layout. The twenty-third run (RTL of commit 75b93cd) stopped in the ECO
-  stage's route (`runs/back_end.rst`), and commit 5909e9c changed the tile store after it, so
-  the next run starts at synthesis; from an empty build folder `make signoff` takes about 6 h 30 min
-  on this machine.
+- The head RTL has no final database. The twenty-fourth run (`runs/back_end.rst`) was in the hold
+  ECO stage's route when this state was landed, so the threshold-voltage stage, the final
+  database and sign-off have not run on it. From an empty build folder
+  `make signoff` takes about seven hours on this machine, longer than one working session.
 - The last sign-off run on a back-end RTL (eleventh, `runs/signoff.rst`) fails `slack` (hold
   -13.2 ps at FF on 16 write-data inputs of the vertex SRAMs, in `func` and `shift`) and
-  `electrical` (one pin, `_225602_/A1`, at 321.0 ps against 320 at SS). The hold ECO stage
-  (commit a25ec95) repairs hold on the extraction of the ECO stage's own route, and from commit
-  13741a4 it also resizes slew-violating drivers; in the twenty-third run both ran up to that
-  stage's route (13 hold endpoints mended on its estimates, +5.18 ps).
+  `electrical` (one pin, `_225602_/A1`, at 321.0 ps against 320 at SS); both are rows of
+  `signoff/pending`. The hold ECO stage repairs hold on the extraction of the ECO stage's own
+  route, resizes slew-violating drivers, and from commit 660a04a gives the loads still over the
+  limit a buffer of their own. That last step was tried only in a scratch session on the
+  twenty-third run's ECO database, where on global-route estimates it took 14 clock-gate `SE`
+  pins from 280 ps (346.6 ps on the extraction) to 76 ps; no routed result exists yet.
 - Static IR drop at the slow corner has been judged only on the twenty-third run's ECO
   database (0.68%, table above), not on a final database of the head RTL.
-- In the twenty-third run the hold ECO stage's slew resize left 14 `SE` pins of clock gates in
-  `u_back.u_attributes` over the slew limit (up to 346.6 ps), behind a `BUFx24` with no stronger
-  cell (`runs/back_end.rst`); that net needs a buffer split ahead of the hold repair.
 - The ECO stage's retry after DRT-1231 (a pin with no access point) reads the pins from the
   router's kept output; no ECO run has reached it.
 - The block is 2.4 times the planned 50,000 cells at every lane count (`runs/synthesis.rst`,
@@ -109,8 +113,9 @@ Open (each failure of the last sign-off run is a row of `signoff/pending`):
 - The mutant check passes with one mutant to spare over all modules (27 of 30, at least 85%) at
   the head; in control logic 18 of 20 are caught (at least 70%). The survivors are 0, 5 and 27
   over all modules and 91 and 110 in control logic (`runs/mutants.rst`). Survivor 110
-  (`u_front.u_gather.idle` stuck at 1) is new with the head RTL and has no test that kills it
-  yet.
+  (`u_front.u_gather.idle` stuck at 1) is probably equivalent, since another front-end unit is
+  busy whenever the gather is; `config_in_gather`, written for it, passes on the mutant too, and
+  a proof of the equivalence ran out of time undecided.
 - At power-on the core has no guard against the register domain's unknown handshake, so the
   interface requires `rst_core_n` to stay low until `rst_reg_n` has been low for four `clk_reg`
   cycles (`tests/sim/README.rst`).

@@ -176,9 +176,10 @@ The timing budget at the slow corner (SS, 0.63 V, 100 C) takes 38 ps of setup un
 ``clk_core`` and 150 ps on ``clk_reg``, 8 ps for hold, 5% OCV on cells and nets and 10% on the
 SRAMs, which have only a typical view. Port delays count from the mean clock arrival. With the
 rasterizer's 560 ps, the AXI port's 625 ps and the output's 500 ps, at most about 600 to 700 ps
-remain inside the block, so every port is registered at the pin. The only input that drives
-logic ahead of its first flop is ``axi_arready``, which selects the load of the AR registers,
-and ``out_ready``, which loads the output and skid registers.
+remain inside the block, so every port is registered at the pin. The inputs that drive logic
+ahead of their first flop are ``axi_arready``, which selects the load of the AR registers,
+``out_ready``, which loads the output and skid registers, and ``rast_valid`` and
+``rast_first``, which decide the next ``rast_ready``.
 
 Floorplan
 ---------

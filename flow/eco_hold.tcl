@@ -62,4 +62,34 @@ repair_timing -hold -hold_margin 5
 hold_test_inputs
 
 legalise_changed $before
+
+# take up the wires of every net on the named cells ahead of the route
+# On the twenty-fourth run the router stopped twice with DRT-1231 (a pin with no access point)
+# on the routed SE pin of a scan flop that the hold repair left as it was, first on
+# cfg_vertex_base[17] and then on magnitude_1[6], and each stop cost a full pass over the chip
+# (route_to_end in flow/eco_common.tcl). With the wires of those two cells' nets taken up, the
+# third attempt went through the whole first pass without a stop (runs/back_end.rst).
+set reroute_cells {
+  {u_control.cfg_vertex_base\[17\]$_SDFFE_PP0P_}
+  {u_back.u_barycentric.g_vertex\[0\].u_convert.magnitude_1\[6\]$_DFF_P_}
+}
+set taken 0
+foreach name $reroute_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    puts "eco: $name is not in the design, so its nets keep their wires"
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr taken
+    }
+  }
+}
+puts "eco: wires of $taken nets taken up on [llength $reroute_cells] named cells"
+
 route_changed $before $::env(REPORT_DIR)/eco_hold_drc.rpt $::env(OUTPUT)

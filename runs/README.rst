@@ -344,14 +344,14 @@ extracted ones after it. Area is the cell area, macros left out.
      - 0 (35.88%)
      - 6,172 router violations after the route stage's second iteration (47,711 after the first); 0 after the ECO stage's fifth pass
      - 28,566 (global route)
-   * - ``back_end.rst``, twenty-fourth run (RTL of commit 5909e9c, flow of commit 660a04a, from an empty build folder)
+   * - ``back_end.rst``, twenty-fourth run (RTL of commit 5909e9c, flow of commit 660a04a to the ECO stage and 1c3c941 after it, from an empty build folder)
      - 3
-     - hold ECO stage's route (landed there; the ECO stage's route finished)
-     - -44.6 (placed, ideal); +30.05 (global routing, slow); +50.33 (routed, extracted, slow)
+     - final database, GDS and sign-off (thirteenth sign-off run)
+     - -44.6 (placed, ideal); +30.05 (global routing, slow); +50.33 (routed, extracted, slow); +51.45 (hold ECO route, extracted, slow)
      - -2,517.3 (placed); 0 (global routing)
-     - -1.01 ps (global routing); -17.03 ps (routed, extracted)
+     - -1.01 ps (global routing); -17.03 ps (routed, extracted); +4.49 ps (hold ECO route, extracted, before one swap)
      - 0 (35.84%)
-     - 6,860 router violations after the route stage's second iteration (47,728 after the first); 0 after the ECO stage's sixth pass
+     - 6,860 router violations after the route stage's second iteration (47,728 after the first); 0 after the ECO stage's sixth pass; 124 after the hold ECO stage's 42 passes
      - 28,560 (global route)
    * - ``signoff.rst``, twelfth run (``--only power,ir`` on the twenty-third run's ECO database)
      - 3
@@ -362,10 +362,19 @@ extracted ones after it. Area is the cell area, macros left out.
      - not judged
      - static drop 0.68% (VDD) and 0.64% (VSS) at 76.34 mW
      - not judged
+   * - ``signoff.rst``, thirteenth run (the twenty-fourth run's final database, unfinished at landing)
+     - 3
+     - sign-off, up to ``ir``
+     - not printed at landing
+     - not printed at landing
+     - not printed at landing
+     - not judged
+     - ``lvs`` and sampled ``drc`` pass; static drop 0.67% (VDD) and 0.65% (VSS) at SS
+     - not judged
 
 Bench figures (``signoff run signoff/aiu.toml --only design,bench``) and the lane decision are in
 ``lanes.rst``. ``placed.png`` is the placed layout of ``placement_lanes3.rst`` (commit b33f1b0),
 ``routed.png`` the routed layout of the tenth run's final database (flow of commit eddcaa3),
 ``placed_back_end.png`` the placed layout of the twenty-first run (commit 5ddec42), and
-``routed_back_end.png`` the routed layout of the twenty-second run's final database (flow of
-commit 36af87a, made with ``flow/picture.py --wires``).
+``routed_back_end.png`` the routed layout of the twenty-fourth run's final database (flow of
+commit 1c3c941, with 124 router violations left, made with ``flow/picture.py --wires``).

@@ -336,8 +336,7 @@ stage runs again from the routed database on the next ``make``. What of it has r
 The eleventh sign-off run (``signoff run signoff/aiu.toml -j 8 --record`` in the same ``make
 signoff``, ``signoff.rst``) read the final database with the same figures: hold -13.235 ps at FF
 on ``wd_in[172]``, 16 of 59,118 endpoints under 0 (88.2 ps in all), in both modes, and one pin
-over its slew limit, ``_225602_/A1`` at 0.321 ns against 0.32. ``routed_back_end.png`` is this
-final database.
+over its slew limit, ``_225602_/A1`` at 0.321 ns against 0.32.
 
 Twenty-third run: the repaired index cache and tile store
 ----------------------------------------------------------
@@ -498,18 +497,107 @@ repair found 63 endpoints and inserted 74 buffers:
    worst slack min 5.08
    eco: 151 nets to route again
 
-The stage was in its route when this record was written, so the run has no hold ECO database,
-final database or sign-off run yet, and the routed slew of the split net is still to be seen.
-``signoff/pending`` keeps the eleventh sign-off run's rows until a sign-off run reads a new final
-database.
+Its route (``route_to_end``, fourteen router threads) stopped twice with DRT-1231, each time
+on the routed ``SE`` pin of a scan flop that the repair had left where it was, and each retry
+took up the wires of the five nets of the named cell and began the incremental pass again:
+
+.. code-block:: text
+
+   attempt 1: Pin u_control.cfg_vertex_base\[17\]$_SDFFE_PP0P_/SE does not have access point
+              (past 40% of the incremental pass, 405 violations counted)
+   attempt 2: Pin u_back.u_barycentric.g_vertex\[0\].u_convert.magnitude_1\[6\]$_DFF_P_/SE
+              does not have access point (past 70%, 1,282 violations counted at 80%)
+   attempt 3: eco: route pass 0 (incremental): 2318 violations, 1801 s
+              eco: route pass 1 (offset 0, costs 8 32 8): 1473 violations, 3499 s
+
+The counts of the second and third attempts began at the count where the attempt before them
+stopped (405 and 1,282), so the 2,318 include what the stopped attempts counted. The stage was
+stopped with the session in its second pass, so the run had no hold ECO database then. In a
+scratch session on the ECO database and the same extraction, the stage's steps up to its
+legalisation changed the same 78 cells with the same displacement (103.3 um in all, 7.2 um at
+most); no changed cell stands within 1 um of either named flop (both ``SDFHx1_ASAP7_75t_L``,
+orientation ``MX``), and their ``SE`` nets (``net2329``, 43 pins, and ``net1985``, 59 pins) kept
+their wires, behind drivers that the stage did not change. The router counted 531 unique
+instances in this stage, against 529 in the route and ECO stages. The cause is not found.
+Commit 1c3c941 therefore takes up the wires of the nets on the two named cells ahead of the
+route (``flow/eco_hold.tcl``), which is where the third attempt began.
+
+``make signoff`` of commit 1c3c941 then reran the hold ECO stage on the same ECO database. Its
+first two tries ended in the openroad process right after hold repair, before the functional
+mode's slack was read again: a segmentation fault, and then ``[CRITICAL STA-0239] ... unsupported
+table order``. Both ran beside CI, whose compilers were taking two cores; the same steps had
+gone through in the twenty-fourth run's first try and in the scratch session (eight threads, the
+system allocator). The third try, with the machine otherwise idle until its route had begun,
+went through, with the same figures as before up to the route, and the router did not stop:
+
+.. code-block:: text
+
+   eco: 146728 cells locked during legalisation
+   eco: wires of 10 nets taken up on 2 named cells
+   eco: 151 nets to route again
+   eco: route pass 0 (incremental): 1036 violations, 2349 s
+   eco: route pass 1 (offset 0, costs 8 32 8): 191 violations, 4488 s
+   (pass 2: 124 violations counted at 30%, then)
+   [ERROR DRT-1231] Pin u_front.u_reorder.g_entry\[13\].g_group\[3\].group_slot\[13\]$_DFF_P_/D
+                    does not have access point
+   eco: routing attempt 1 stopped: DRT-1231; 5 nets named, routed again
+   eco: route pass 0 (incremental): 356 violations, 2397 s        (attempt 2)
+   eco: route pass 1 (offset 0, costs 8 32 8): 285 violations, 4587 s
+   eco: route pass 2 (offset -1, costs 8 32 8): 169 violations, 5463 s
+   eco: route pass 3 (offset -2, costs 8 32 8): 133 violations, 5982 s
+   eco: route pass 4 (offset -3, costs 8 32 8): 126 violations, 6425 s
+   eco: route pass 5 (offset -4, costs 8 32 8): 126 violations, 6607 s
+   eco: route pass 6 (offset -5, costs 8 32 8): 124 violations, 6816 s
+   (passes 7 to 42, at every cost: 124 violations, none taking a second)
+   eco: route finished after 42 passes with 124 violations, 6821 s
+   flow: build/aiu/eco_hold.odb took 12047 s
+
+So of the first try's 2,318, about 1,280 were counts of the two stopped attempts. The second
+stop came in a pass over the violations, on the ``D`` pin of a reorder flop that the stage had
+not changed, so taking up the two named cells' wires moved the stop but did not end it. The
+second attempt began with the 124 violations that the first had counted and ended its
+incremental pass at 356, not 1,036, so the router kept its wires across the retry, and a stop
+cost one incremental pass (40 min) rather than the whole route. The
+router counted 527 unique instances in the second attempt, against 531 in the first.
+
+The fifth and sixth passes each spent their three minutes in one region (between 70% and 80%
+of the sweep), and from the seventh no pass took a second, at any cost, though 124 violations
+stayed. Of those 124 (the
+stage's ``eco_hold_drc.rpt``), 54 are shorts, 28 metal spacing, 24 ``Recheck`` markers (regions
+that the router marked to be checked again) and 18 cut-spacing and end-of-line rules, on M1 to
+M7. The nets named most are ``net1985`` (14) and ``net2329`` (7), the two scan-enable nets that
+commit 1c3c941 took up, and ``_099830_`` (12), the output of the resized ``AND5x2``, whose new
+M6 wire shorts across x = 171 to 211 um at y = 92.5 um with five other nets; clock nets of the
+reorder groups and of the attribute words' gated clocks stand in many of the rest. So the stage
+took up two nets of 43 and 59 pins to spare one retry, which left violations of its own, and
+the router after the retry probably no longer saw the violations that it kept (its passes found
+no region to work on); neither is proved. The threshold-voltage stage read +51.45 ps of setup and
++4.49 ps of hold on its extraction of this route, swapped one flop for hold, and left two pins
+0.98 and 0.97 ps over the slew limit (``_188150_/A1`` and ``_163265_/A``, behind the SLVT
+``INVx1`` ``_163264_``, for which it has no faster twin):
+
+.. code-block:: text
+
+   worst slack max 51.45
+   worst slack min 4.49
+   eco_vt: 0 cells swapped for slew, 2 pins over the slew limit after
+   eco_vt: 1 cells swapped in all
+   flow: build/aiu/eco_vt.odb took 287 s
+
+The final database and the GDS followed (18 s for the GDS), and ``make signoff`` went on to the
+sign-off run (``signoff.rst``, thirteenth run). ``routed_back_end.png`` is this final database
+(``flow/picture.py build/aiu/final.def --wires``).
 
 What is open
 ------------
 
-The twenty-fourth run is the first on the head RTL. It has reached the hold ECO stage's route,
-and the threshold-voltage stage, the final database and sign-off have not run on it. The
-signed-off database remains that of the twelfth run, on the RTL before ``de41df4``, and
-``signoff/pending`` keeps the eleventh sign-off run's two misses.
+The twenty-fourth run is the first on the head RTL to reach a final database and a sign-off run
+(the thirteenth, unfinished at landing, ``signoff.rst``). Its hold ECO stage's route kept 124
+router violations. The clean-up route stage of commit c709ec0 (``flow/eco_clean.tcl``) reads
+that stage's database in a router session of its own; only its steps ahead of the route have
+run, in a scratch session on this database. The signed-off database remains that of the
+twelfth run, on the RTL before ``de41df4``, and ``signoff/pending`` keeps the eleventh sign-off
+run's two misses.
 
 The figures after the trees are setup and hold with the wires estimated from placement. The
 thirteenth run read +29.52 ps of setup there and -66.75 ps once the global routes gave the

@@ -32,25 +32,30 @@ of 265.356 x 164.160 um (43,561 um2) at 56% from its synthesized area, with `u_v
 north-east corner.
 
 The latest layout run is the twenty-fourth (`runs/back_end.rst`), on the head RTL, from an empty
-build folder, with the flow of commit 660a04a. It placed the design (-44.6 ps on placement
-estimates, +29.33 ps after the trees), global-routed it at +30.05 / -1.01 ps with no overflow,
-and its ECO stage read +50.33 / -17.03 ps on the routed extraction and repaired to +50.33 /
-+5.16 ps on its estimates. It finished the route with no router or antenna violation in six
-passes (11,170 s for the stage). The hold ECO stage then read -25.66 ps of hold on the fresh
-extraction, gave 27 clock-gate `SE` pins over the slew limit a buffer of their own, and
-inserted 74 hold buffers (+5.08 ps on its estimates); the state below was landed while that
-stage routed, so the run has no final database and no sign-off run yet. The last sign-off run
-of the new back end, the eleventh, on the twenty-second run's final database (RTL before commit 75b93cd), failed only `slack` (hold
+build folder. It placed the design (-44.6 ps on placement estimates, +29.33 ps after the trees),
+global-routed it at +30.05 / -1.01 ps with no overflow, and its ECO stage read +50.33 / -17.03 ps
+on the routed extraction, repaired to +50.33 / +5.16 ps on its estimates and finished the route
+with no router or antenna violation in six passes (flow of commit 660a04a). The hold ECO stage,
+rerun with the flow of commit 1c3c941, read -25.66 ps of hold on the fresh extraction, gave 27
+clock-gate `SE` pins over the slew limit a buffer of their own and inserted 74 hold buffers
+(+5.08 ps on its estimates); its route, restarted once in its session after a DRT-1231 stop, ended with 124 router violations
+that its last 36 passes did not work on. The threshold-voltage stage then read +51.45 / +4.49 ps
+on its extraction, swapped one flop for hold and left two pins 0.98 ps over the slew limit. The
+final database and the GDS were made from that route (`runs/routed_back_end.png`), and the
+thirteenth sign-off run read them: it was still running at landing, with every check printed by then passing (among them `lvs`, `power` and `ir`, and `drc` on its sampled windows), and `routing`, `slack` and `electrical` not yet printed. A clean-up route in a router session of its own
+(commit c709ec0, `make eco-clean`, between the hold ECO and threshold-voltage stages) is the
+flow's next step for the route's violations; its route has not run. The last whole sign-off run of the new back end, the eleventh,
+on the twenty-second run's final database (RTL before commit 75b93cd), failed only `slack` (hold
 -13.2 ps at FF on 16 write-data inputs of the vertex SRAMs) and `electrical` (one pin at 321.0 ps
 against 320 at SS). The hold ECO stage (commit a25ec95), its slew resize (commit 13741a4) and
-its buffering of far loads (commit 660a04a) are the flow's fixes for those two, and none has yet
-reached a final database. The figures below name the run and commit that gave them.
+its buffering of far loads (commit 660a04a) are the flow's fixes for those two; the twenty-fourth
+run's final database is their first, and no whole sign-off run has judged it yet. The figures below name the run and commit that gave them.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record; back-end RTL before 75b93cd: eleventh sign-off run fails `slack` (hold -13.2 ps at FF on 16 vertex SRAM write-data inputs) and `electrical` (one pin at 321.0 ps against 320), every other check passes; head RTL: no sign-off run | `runs/signoff.rst` (eighth run; ninth run from an empty build folder; tenth run; eleventh run) | 33df5ec (flow of dbc0d32), ddf094d; 36af87a |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record; back-end RTL before 75b93cd: eleventh sign-off run fails `slack` (hold -13.2 ps at FF on 16 vertex SRAM write-data inputs) and `electrical` (one pin at 321.0 ps against 320), every other check passes; head RTL: thirteenth sign-off run unfinished at landing (every check printed passed; `routing`, `slack`, `electrical` not printed) | `runs/signoff.rst` (eighth run; ninth run from an empty build folder; tenth, eleventh and thirteenth runs) | 33df5ec (flow of dbc0d32), ddf094d; 36af87a; 1c3c941 |
 | Core clock at the slow corner | 1.25 ns | sign-off (sixth to eighth runs): setup +26.8 ps in `func` at SS, +232.4 ps at TT, +313.5 ps at FF (the SRAMs' timing views are typical only); OpenROAD's extraction on the same database: +26.84 ps | `runs/signoff.rst`, `runs/routing.rst` | eddcaa3 (flow and run) |
 | Hold | no violation | sign-off (seventh and eighth runs): +9.6 ps at SS, +7.9 ps at TT, +5.0 ps at FF, in `func` and `shift`, after 20 threshold-voltage swaps on the routed database (the sixth run's -1.7 ps at FF mended) | `runs/signoff.rst`, `runs/routing.rst` | dbc0d32, 33df5ec |
 | Detailed routing | no violation | 0 router and 0 antenna violations (tenth run); sign-off's `routing`, `drc` (sampled windows) and `lvs` pass (sixth to eighth runs) | `runs/routing.rst`, `runs/signoff.rst` | eddcaa3, 33df5ec |
@@ -62,7 +67,7 @@ reached a final database. The figures below name the run and commit that gave th
 | Issue rate under back-to-back fills (`bench_issues_per_cycle`) | at least 1.0 | 1.0 (16 issues in 16 cycles) | `runs/lanes.rst` | 48a220e, 8c91941 |
 | SLVT share | at most 25% | 11.50% of the logic cells (15,587 of 135,533) on the final database (`make check-vt`) | `runs/signoff.rst` (sixth to eighth runs) | eddcaa3, 33df5ec |
 | Outline | 1.6:1 at 56% starting utilization | signed-off RTL: 252.8 x 157.7 um core from the synthesized area; head RTL: 265.4 x 164.2 um, `u_vertex1` in the north-east corner | `runs/placement_lanes3.rst`, `runs/back_end.rst` | b33f1b0; 5ddec42, 5909e9c |
-| Static IR drop | at most 2% a rail at SS | 0.68% (VDD, 4.29 mV) and 0.64% (VSS, 4.03 mV) at SS, at the workload's 76.34 mW, on the twenty-third run's ECO database (RTL of 75b93cd, `--only power,ir`); not yet judged on a final database of the head RTL | `runs/signoff.rst` (twelfth run) | 75b93cd |
+| Static IR drop | at most 2% a rail at SS | 0.67% (VDD, 4.23 mV) and 0.65% (VSS, 4.11 mV) at SS with the workload's activity (76.7 mW), on the head RTL's final database (twenty-fourth run); the `ir` check passed in the thirteenth sign-off run | `runs/signoff.rst` (thirteenth run) | 1c3c941 (RTL of 5909e9c) |
 | Coverage | 90% of lines and branches | 100% of 1,296 lines and 604 branches, 4 exclusions; head: 100% (no uncovered point, 899 counted, in CI) | `doc/verification.rst` | 7c5bd1c; c04934e |
 
 ## What is closed and what is open
@@ -78,31 +83,42 @@ eighth to tenth sign-off runs), with the project's own checks and their faults p
 same database (floorplan and scan targets, SLVT share, the reorder loop at both corners, the
 four-state reset simulation and the scan flush of every chain).
 
-Closed on the head (commit c04934e, RTL of 5909e9c): `.ci/run` on a clean clone with an empty
-HOME passed (11 passed, 0 failed, 90 minutes beside the ECO stage): the bench (twelve runs,
-sixteen items, with `index_refill`, `config_in_tile` and `config_in_gather`), 100% coverage, the
-mutant bar (27 of 30 over all modules, 18 of 20 in control logic), the unit tests, the vector
-check, the formal proof, the four-state reset check and the flow through global placement with
-its checks. The later commits change only records.
+Closed on the head (commit 1c3c941, RTL of 5909e9c): `.ci/run` on a clean clone with an empty
+HOME passed (11 passed, 0 failed, 121 minutes beside the hold ECO stage's route): the bench
+(twelve runs, sixteen items, with `index_refill`, `config_in_tile` and `config_in_gather`),
+100% coverage, the mutant bar (27 of 30 over all modules, 18 of 20 in control logic), the unit
+tests, the vector check, the formal proof, the four-state reset check and the flow through
+global placement with its checks. The later commits change documents and records, and add the
+clean-up route stage after the hold ECO stage (c709ec0), which CI's flow does not reach.
 
 Open (each failure of the last sign-off run is a row of `signoff/pending`):
 
-- The head RTL has no final database. The twenty-fourth run (`runs/back_end.rst`) was in the hold
-  ECO stage's route when this state was landed, so the threshold-voltage stage, the final
-  database and sign-off have not run on it. From an empty build folder
-  `make signoff` takes about seven hours on this machine, longer than one working session.
-- The last sign-off run on a back-end RTL (eleventh, `runs/signoff.rst`) fails `slack` (hold
-  -13.2 ps at FF on 16 write-data inputs of the vertex SRAMs, in `func` and `shift`) and
+- The head RTL is not signed off. The thirteenth sign-off run, on the twenty-fourth run's final
+  database, had not finished when this state was landed and ends with the session, so `slack`,
+  `electrical` and `routing` are not judged on it. Its hold ECO stage's route kept 124 router
+  violations; the clean-up route stage (commit c709ec0) that should finish them has not run, so
+  `make signoff` in that run's build folder starts at that stage (its route about an hour, then
+  about 80 minutes of sign-off). From an empty build folder `make signoff` takes about eight
+  hours on this machine, longer than one working session.
+- The last whole sign-off run on a back-end RTL (eleventh, `runs/signoff.rst`) fails `slack`
+  (hold -13.2 ps at FF on 16 write-data inputs of the vertex SRAMs, in `func` and `shift`) and
   `electrical` (one pin, `_225602_/A1`, at 321.0 ps against 320 at SS); both are rows of
-  `signoff/pending`. The hold ECO stage repairs hold on the extraction of the ECO stage's own
-  route, resizes slew-violating drivers, and from commit 660a04a gives the loads still over the
-  limit a buffer of their own. That last step was tried only in a scratch session on the
-  twenty-third run's ECO database, where on global-route estimates it took 14 clock-gate `SE`
-  pins from 280 ps (346.6 ps on the extraction) to 76 ps; no routed result exists yet.
-- Static IR drop at the slow corner has been judged only on the twenty-third run's ECO
-  database (0.68%, table above), not on a final database of the head RTL.
-- The ECO stage's retry after DRT-1231 (a pin with no access point) reads the pins from the
-  router's kept output; no ECO run has reached it.
+  `signoff/pending`. On the twenty-fourth run's final database the threshold-voltage stage's own
+  extraction reads +4.49 ps of hold before its one swap and two pins 0.98 and 0.97 ps over the
+  slew limit at SS behind an SLVT `INVx1` (`_163264_`), which that stage cannot make faster; the
+  27 clock-gate `SE` pins that `buffer_far_loads` split off are no longer over the limit.
+- The detailed router stops with DRT-1231 (a pin with no access point) on routed pins of cells
+  that the ECO stages did not change: three times in the twenty-fourth run's hold ECO stage, on
+  two `SE` pins and one `D` pin of scan flops; its cause is not found. The ECO stages' retry
+  takes up the nets of the named cell and starts the router again in the same session, at most
+  three times. After the retry in the hold ECO stage the router's passes stopped working on the
+  124 violations that it kept. Commit 1c3c941 takes up the nets of the first two named cells
+  ahead of that stage's route, which is specific to that database; the two scan-enable nets it
+  took up (43 and 59 pins) carry 21 of the 124 violations.
+- The openroad process of the hold ECO stage ended twice right after hold repair (a segmentation
+  fault, then `STA-0239 unsupported table order`) while CI ran beside it, and went through on the
+  third try alone; the cause is not found, so that stage is best run with the machine otherwise
+  idle.
 - The block is 2.4 times the planned 50,000 cells at every lane count (`runs/synthesis.rst`,
   `runs/lanes.rst`), and the new back end brings it to 2.6 times (132,381 synthesized cells at
   the head). Most of the excess is flip-flops: 29,018 scan flip-flops against the plan's 10,000.

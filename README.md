@@ -42,7 +42,7 @@ clock-gate `SE` pins over the slew limit a buffer of their own and inserted 74 h
 that its last 36 passes did not work on. The threshold-voltage stage then read +51.45 / +4.49 ps
 on its extraction, swapped one flop for hold and left two pins 0.98 ps over the slew limit. The
 final database and the GDS were made from that route (`runs/routed_back_end.png`), and the
-thirteenth sign-off run read them: it was still running at landing. Every check printed by then passed (among them `lvs`, `power`, `ir` and `drc` on its sampled windows) but two: `electrical` (the two pins at 0.321 ns against 0.32 at SS) and `slack`, whose every timing item passed and whose one fail asked to remove the hold row of `signoff/pending` (removed); `mutants` passed and `routing` had not printed. A clean-up route in a router session of its own
+thirteenth sign-off run read them: it was still running at landing. Every check printed by then passed (among them `lvs`, `power`, `ir` and `drc` on its sampled windows) but three: `clocks` (one port register's skew, one clock pin's slew at TT), `electrical` (the two pins at 0.321 ns against 0.32 at SS) and `slack`, whose every timing item passed and whose one fail asked to remove the hold row of `signoff/pending` (removed); `mutants` passed and `routing` had not printed. A clean-up route in a router session of its own
 (commit c709ec0, `make eco-clean`, between the hold ECO and threshold-voltage stages) is the
 flow's next step for the route's violations; its route has not run. The last whole sign-off run of the new back end, the eleventh,
 on the twenty-second run's final database (RTL before commit 75b93cd), failed only `slack` (hold
@@ -55,7 +55,7 @@ run's final database is their first, and no whole sign-off run has judged it yet
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record; back-end RTL before 75b93cd: eleventh sign-off run fails `slack` (hold -13.2 ps at FF on 16 vertex SRAM write-data inputs) and `electrical` (one pin at 321.0 ps against 320), every other check passes; head RTL: thirteenth sign-off run unfinished at landing (`electrical` open on two pins at 0.321 ns; `slack` passed every timing item and failed only on the stale hold row of `signoff/pending`; every other check printed passed, `mutants` among them; `routing` not printed) | `runs/signoff.rst` (eighth run; ninth run from an empty build folder; tenth, eleventh and thirteenth runs) | 33df5ec (flow of dbc0d32), ddf094d; 36af87a; 1c3c941 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record; back-end RTL before 75b93cd: eleventh sign-off run fails `slack` (hold -13.2 ps at FF on 16 vertex SRAM write-data inputs) and `electrical` (one pin at 321.0 ps against 320), every other check passes; head RTL: thirteenth sign-off run unfinished at landing (`electrical` open on two pins at 0.321 ns; `clocks` fails on one port register's skew and one clock pin's slew at TT; `slack` passed every timing item and failed only on the stale hold row of `signoff/pending`; every other check printed passed, `mutants` among them; `routing` not printed) | `runs/signoff.rst` (eighth run; ninth run from an empty build folder; tenth, eleventh and thirteenth runs) | 33df5ec (flow of dbc0d32), ddf094d; 36af87a; 1c3c941 |
 | Core clock at the slow corner | 1.25 ns | sign-off (sixth to eighth runs): setup +26.8 ps in `func` at SS, +232.4 ps at TT, +313.5 ps at FF (the SRAMs' timing views are typical only); OpenROAD's extraction on the same database: +26.84 ps | `runs/signoff.rst`, `runs/routing.rst` | eddcaa3 (flow and run) |
 | Hold | no violation | sign-off (seventh and eighth runs): +9.6 ps at SS, +7.9 ps at TT, +5.0 ps at FF, in `func` and `shift`, after 20 threshold-voltage swaps on the routed database (the sixth run's -1.7 ps at FF mended) | `runs/signoff.rst`, `runs/routing.rst` | dbc0d32, 33df5ec |
 | Detailed routing | no violation | 0 router and 0 antenna violations (tenth run); sign-off's `routing`, `drc` (sampled windows) and `lvs` pass (sixth to eighth runs) | `runs/routing.rst`, `runs/signoff.rst` | eddcaa3, 33df5ec |
@@ -96,7 +96,9 @@ Open (each failure of the last sign-off run is a row of `signoff/pending`):
 - The head RTL is not signed off. The thirteenth sign-off run, on the twenty-fourth run's final
   database, had not finished when this state was landed and ends with the session, so `routing`
   and the checks after it are not judged on it; `electrical` is open (two pins at
-  0.321 ns against 0.32 at SS, the row of `signoff/pending`). Its hold ECO stage's route kept 124 router
+  0.321 ns against 0.32 at SS) and `clocks` fails (port skew 62.97 ps against 62.5 on one port
+  register, and clock slew 65.2 ps against 60 at TT on one reorder flop beside a clock net that
+  the hold ECO retry rerouted); each is a row of `signoff/pending`. Its hold ECO stage's route kept 124 router
   violations; the clean-up route stage (commit c709ec0) that should finish them has not run, so
   `make signoff` in that run's build folder starts at that stage (its route about an hour, then
   about 80 minutes of sign-off). From an empty build folder `make signoff` takes about eight

@@ -31,6 +31,7 @@ ROUTED_ODB := $(FLOW_OUT)/routed.odb
 ECO_ODB := $(FLOW_OUT)/eco.odb
 ECO_HOLD_ODB := $(FLOW_OUT)/eco_hold.odb
 ECO_CLEAN_ODB := $(FLOW_OUT)/eco_clean.odb
+ECO_SLEW_ODB := $(FLOW_OUT)/eco_slew.odb
 ECO_VT_ODB := $(FLOW_OUT)/eco_vt.odb
 FINAL_ODB := $(FLOW_OUT)/final.odb
 FINAL_GDS := $(FLOW_OUT)/final.gds
@@ -67,7 +68,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan power global place tree cts grt route eco eco-hold eco-clean eco-vt final gds timing views congestion picture ci-flow FORCE
+.PHONY: synth floorplan power global place tree cts grt route eco eco-hold eco-clean eco-slew eco-vt final gds timing views congestion picture ci-flow FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_ODB)
@@ -81,6 +82,7 @@ route: $(ROUTED_ODB)
 eco: $(ECO_ODB)
 eco-hold: $(ECO_HOLD_ODB)
 eco-clean: $(ECO_CLEAN_ODB)
+eco-slew: $(ECO_SLEW_ODB)
 eco-vt: $(ECO_VT_ODB)
 final: $(FINAL_ODB)
 gds: $(FINAL_GDS)
@@ -174,14 +176,23 @@ $(ECO_CLEAN_ODB): $(ECO_HOLD_ODB) FORCE
 	  grep -E "^eco:" $(FLOW_OUT)/eco_clean.log,\
 	  steps $(ECO_ROUTE_STEPS))
 
+# slew repair on the extraction of the clean-up route, and the route of the resized cells' nets
+$(ECO_SLEW_ODB): $(ECO_CLEAN_ODB) FORCE
+	$(call stage,$(ECO_CLEAN_ODB) flow/extract.tcl flow/eco_slew.tcl flow/eco_common.tcl flow/slew.tcl $(FLOW_SETTINGS) $(FUNC_SDC),\
+	  mkdir -p $(FLOW_REPORTS) && $(ROUTE_ALLOCATOR_CHECK) && \
+	  INPUT=$(ECO_CLEAN_ODB) SPEF=$(FLOW_REPORTS)/eco_slew_routed.spef $(OPENROAD_RUN) flow/extract.tcl > $(FLOW_OUT)/eco_slew_extract.log 2>&1 && \
+	  SPEF=$(FLOW_REPORTS)/eco_slew_routed.spef ECO_ROUTE_STEPS=$(ECO_ROUTE_STEPS) INPUT=$(ECO_CLEAN_ODB) OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_ROUTE) flow/eco_slew.tcl > $(FLOW_OUT)/eco_slew.log 2>&1 && \
+	  grep -E "^eco:|^worst slack" $(FLOW_OUT)/eco_slew.log,\
+	  steps $(ECO_ROUTE_STEPS))
+
 # hold repair by threshold-voltage swaps on the routed database, with no new wires
 # The ECO stage timed the nets of the cells that it added with no wires, and on its routed
 # result three SRAM data inputs behind its new SRAM clock buffer and one scan input missed hold
 # at the fast corner by up to 1.7 ps (runs/routing.rst, tenth run).
-$(ECO_VT_ODB): $(ECO_CLEAN_ODB) FORCE
-	$(call stage,$(ECO_CLEAN_ODB) flow/extract.tcl flow/eco_vt.tcl flow/slew.tcl $(FLOW_SETTINGS) $(FUNC_SDC),\
-	  INPUT=$(ECO_CLEAN_ODB) SPEF=$(FLOW_REPORTS)/eco_vt_routed.spef $(OPENROAD_RUN) flow/extract.tcl > $(FLOW_OUT)/eco_vt_extract.log 2>&1 && \
-	  INPUT=$(ECO_CLEAN_ODB) SPEF=$(FLOW_REPORTS)/eco_vt_routed.spef OUTPUT=$@ $(OPENROAD_RUN) flow/eco_vt.tcl > $(FLOW_OUT)/eco_vt.log 2>&1 && \
+$(ECO_VT_ODB): $(ECO_SLEW_ODB) FORCE
+	$(call stage,$(ECO_SLEW_ODB) flow/extract.tcl flow/eco_vt.tcl flow/slew.tcl $(FLOW_SETTINGS) $(FUNC_SDC),\
+	  INPUT=$(ECO_SLEW_ODB) SPEF=$(FLOW_REPORTS)/eco_vt_routed.spef $(OPENROAD_RUN) flow/extract.tcl > $(FLOW_OUT)/eco_vt_extract.log 2>&1 && \
+	  INPUT=$(ECO_SLEW_ODB) SPEF=$(FLOW_REPORTS)/eco_vt_routed.spef OUTPUT=$@ $(OPENROAD_RUN) flow/eco_vt.tcl > $(FLOW_OUT)/eco_vt.log 2>&1 && \
 	  grep -E "^eco_vt:|^worst slack" $(FLOW_OUT)/eco_vt.log)
 
 # final database, DEF and netlists

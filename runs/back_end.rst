@@ -588,16 +588,120 @@ The final database and the GDS followed (18 s for the GDS), and ``make signoff``
 sign-off run (``signoff.rst``, thirteenth run). ``routed_back_end.png`` is this final database
 (``flow/picture.py build/aiu/final.def --wires``).
 
+The clean-up route and slew stages
+----------------------------------
+
+``make signoff`` of commit 83e95d0 began at the clean-up route stage (``flow/eco_clean.tcl``)
+on the hold ECO database above, whose stamp still matched. Ahead of its route the stage made the
+three named changes of that commit, one for each miss of the thirteenth sign-off run: the
+``INVx1`` ``_163264_`` to ``INVx2`` (SLVT both, for the two pins at 0.321 ns), the leaf clock
+buffer ``clkbuf_2_0__f_u_back.u_results.g_row[0].g_column[3].gated_clk`` from LVT to SLVT (for
+the port skew at ``word[11]``, the latest port register, which it clocks), and it took up the
+wire of the reorder group clock net
+``clknet_2_3__leaf_u_front.u_reorder.g_entry[13].g_group[2].group_clock``. That net's wire had
+606 items after the route stage and 922 after the hold ECO stage: its route ran from its sinks
+(between y = 83 and 102 um) up to y = 114 um and back, and its far sink ``group_slot[0]`` read
+65.2 ps of clock slew at TT, with 21.5 ps at its driver. The clock path of ``word[11]`` had kept
+its wires (the item counts of its five clock nets within 13 of the route stage's), so its skew is
+the tree's and not a detour's. Legalisation moved the two resized cells by 0.1 um; the router
+then counted every violation of the hold ECO route afresh and routed on:
+
+.. code-block:: text
+
+   eco: 146804 cells locked during legalisation
+   eco: 4 nets to route again
+   eco: route pass 0 (incremental): 597 violations, 2442 s
+   eco: route pass 1 (offset 0, costs 8 32 8): 50 violations, 4277 s
+   eco: route pass 2 (offset -1, costs 8 32 8): 0 violations, 4793 s
+   eco: route finished after 2 passes with 0 violations, 4798 s
+   Total wire length = 1036863 um.       (router peak 44.6 GB; 0 antenna violations)
+   flow: build/aiu/eco_clean.odb took 4890 s
+
+So in a session of its own the router saw 597 violations where the hold ECO stage's session had
+stopped at 124, and cleared them in two passes; the route has no router or antenna violation.
+The threshold-voltage stage then read, on its extraction of this route:
+
+.. code-block:: text
+
+   worst slack max 50.20
+   worst slack min -10.87
+   max slew: _188069_/A 329.80, _163168_/A1 329.79, _164967_/A2 328.03,
+             u_front.u_fetch.first_beat[37]$_DFF_P_/D 327.93, _163165_/Y 327.78 (limit 320)
+   eco_vt: slew at u_front.u_fetch.first_beat[37]$_DFF_P_/D, driver _163165_ (INVx1_ASAP7_75t_SL) has no replacement
+   eco_vt: _163264_ INVx2_ASAP7_75t_SL -> INVx2_ASAP7_75t_L (hold -10.87 ps at u_vertex0.u_macro/wd_in[211], setup 527.1 ps at its output)
+   eco_vt: 7 cells swapped for hold
+   worst slack min 2.40 (u_vertex0.u_macro/wd_in[211])
+
+The resized ``_163264_`` drives a write-data input of the vertex SRAM, and as an SLVT ``INVx2``
+it took that input 10.87 ps under hold; its LVT twin brought it to +2.40 ps with its two loads
+under the slew limit. The clean-up route had rerouted the net of ``_163165_``, another SLVT
+``INVx1`` on the fetch unit's write data, longer, and five pins of it stood up to 9.8 ps over the
+slow corner's slew limit, which no swap can mend. The sign-off run that ``make signoff`` started
+on that final database was stopped after ``design`` had passed, when the next stage's router
+and the sign-off together had filled the memory.
+
+Commit d3c7e97 adds the slew stage (``flow/eco_slew.tcl``, ``make eco-slew``) between the
+clean-up route and the threshold-voltage stage: on the clean-up route's own extraction it
+resizes each such driver to the next drive strength of its cell and threshold voltage, and
+routes its nets again. ``make gds`` of that commit, in a build folder holding the stages up to
+the clean-up route, ran it:
+
+.. code-block:: text
+
+   eco: _163165_ INVx1_ASAP7_75t_SL -> INVx2_ASAP7_75t_SL (slew 327.9 ps at u_front.u_fetch.first_beat[37]$_DFF_P_/D)
+   eco: slew round 1, 5 pins over the limit, 1 drivers replaced
+   eco: 1 drivers resized for slew, 0 pins over the slew limit after
+   eco: 146805 cells locked during legalisation
+   eco: 2 nets to route again
+   eco: route pass 0 (incremental): 468 violations, 2025 s
+   eco: route pass 1 (offset 0, costs 8 32 8): 15 violations, 3611 s
+   eco: route pass 2 (offset -1, costs 8 32 8): 9 violations, 4186 s
+   eco: route pass 3 (offset -2, costs 8 32 8): 8 violations, 4572 s
+   eco: route pass 4 (offset -3, costs 8 32 8): 8 violations, 4962 s
+   eco: route pass 5 (offset -4, costs 8 32 8): 0 violations, 5627 s
+   eco: route finished after 5 passes with 0 violations, 5631 s
+   Total wire length = 1036848 um.       (router peak 47.2 GB; 0 antenna violations)
+   flow: build/aiu/eco_slew.odb took 5857 s
+
+The stage's first pass over the whole chip, for two changed nets, took 34 minutes, and its last
+eight violations (metal spacing and end-of-line keep-out on M2 and M3) took three more passes of
+about seven minutes each, one region at a time. For the first 15 minutes of the pass the
+sign-off run on the clean-up route's final database ran beside it, and the two together used
+all 47 GB of memory; that run was stopped. On the extraction of this route the
+threshold-voltage stage read:
+
+.. code-block:: text
+
+   worst slack max 51.39
+   worst slack min -10.87
+   eco_vt: 0 cells swapped for slew, 0 pins over the slew limit after
+   eco_vt: _163264_ INVx2_ASAP7_75t_SL -> INVx2_ASAP7_75t_L (hold -10.87 ps at u_vertex0.u_macro/wd_in[211], setup 526.8 ps at its output)
+   eco_vt: _163165_ INVx2_ASAP7_75t_SL -> INVx2_ASAP7_75t_L (hold -6.11 ps at u_vertex1.u_macro/wd_in[165], setup 579.9 ps at its output)
+   eco_vt: u_front.u_fetch.read_data[37]$_DFF_P_ SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_R (hold -3.31 ps at u_vertex0.u_macro/wd_in[165], setup 562.5 ps at its output)
+   eco_vt: u_front.u_fetch.read_data[83]$_DFF_P_ SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_R (hold -1.47 ps at u_vertex1.u_macro/wd_in[211], setup 511.6 ps at its output)
+   eco_vt: 4 cells swapped for hold
+   worst hold at its end: u_vertex0.u_macro/wd_in[211] +2.41 ps, u_vertex1.u_macro/wd_in[165] +4.50 ps
+
+Both resized inverters drive write-data inputs of the vertex SRAMs, and each stronger SLVT cell
+took its input under hold; their LVT twins keep the inputs at +2.41 and +4.50 ps and their nets
+under the slew limit. So the resize for slew and the hold of the same net pull against each
+other, and the stages settle them by a swap after the route, with 2.41 ps left at the worst
+input on this extraction. The final database and the GDS followed (14 s and 17 s), and
+``make signoff`` of commit 3899183 in the same build folder went on to the sign-off run
+(``signoff.rst``, fourteenth run). ``routed_back_end.png`` is this final database
+(``flow/picture.py build/aiu/final.def --wires``).
+
 What is open
 ------------
 
-The twenty-fourth run is the first on the head RTL to reach a final database and a sign-off run
-(the thirteenth, unfinished at landing, ``signoff.rst``). Its hold ECO stage's route kept 124
-router violations. The clean-up route stage of commit c709ec0 (``flow/eco_clean.tcl``) reads
-that stage's database in a router session of its own; only its steps ahead of the route have
-run, in a scratch session on this database. The signed-off database remains that of the
-twelfth run, on the RTL before ``de41df4``, and ``signoff/pending`` keeps the eleventh sign-off
-run's two misses.
+The twenty-fourth run, carried on by the clean-up route and slew stages, gives the head RTL a
+final database with no router or antenna violation, and the fourteenth sign-off run judged it
+(``signoff.rst``): every check of timing, slew, power, LVS and DRC passed, and ``clocks`` failed
+on one clock pin at 65.3 ps against 60 at TT. The leaf net of that pin was routed anew by the
+clean-up route stage and came out on the same path, from the sink up to y = 114 um and back, so
+the cure is a buffer of its own for that sink, which needs one more routing stage (a full
+incremental pass, about 35 minutes, and its passes). The signed-off database remains that of the
+twelfth run, on the RTL before ``de41df4``.
 
 The figures after the trees are setup and hold with the wires estimated from placement. The
 thirteenth run read +29.52 ps of setup there and -66.75 ps once the global routes gave the

@@ -35,31 +35,33 @@ The latest layout run is the twenty-fourth (`runs/back_end.rst`), on the head RT
 build folder. It placed the design (-44.6 ps on placement estimates, +29.33 ps after the trees),
 global-routed it at +30.05 / -1.01 ps with no overflow, and its ECO stage read +50.33 / -17.03 ps
 on the routed extraction, repaired to +50.33 / +5.16 ps on its estimates and finished the route
-with no router or antenna violation in six passes (flow of commit 660a04a). The hold ECO stage,
-rerun with the flow of commit 1c3c941, read -25.66 ps of hold on the fresh extraction, gave 27
-clock-gate `SE` pins over the slew limit a buffer of their own and inserted 74 hold buffers
-(+5.08 ps on its estimates); its route, restarted once in its session after a DRT-1231 stop, ended with 124 router violations
-that its last 36 passes did not work on. The threshold-voltage stage then read +51.45 / +4.49 ps
-on its extraction, swapped one flop for hold and left two pins 0.98 ps over the slew limit. The
-final database and the GDS were made from that route (`runs/routed_back_end.png`), and the
-thirteenth sign-off run read them: it was still running at landing. Every check printed by then passed (among them `lvs`, `power`, `ir` and `drc` on its sampled windows) but three: `clocks` (one port register's skew, one clock pin's slew at TT), `electrical` (the two pins at 0.321 ns against 0.32 at SS) and `slack`, whose every timing item passed and whose one fail asked to remove the hold row of `signoff/pending` (removed); `mutants` passed and `routing` had not printed. A clean-up route in a router session of its own
-(commit c709ec0, `make eco-clean`, between the hold ECO and threshold-voltage stages) is the
-flow's next step for the route's violations; its route has not run. The last whole sign-off run of the new back end, the eleventh,
-on the twenty-second run's final database (RTL before commit 75b93cd), failed only `slack` (hold
--13.2 ps at FF on 16 write-data inputs of the vertex SRAMs) and `electrical` (one pin at 321.0 ps
-against 320 at SS). The hold ECO stage (commit a25ec95), its slew resize (commit 13741a4) and
-its buffering of far loads (commit 660a04a) are the flow's fixes for those two; the twenty-fourth
-run's final database is their first, and no whole sign-off run has judged it yet. The figures below name the run and commit that gave them.
+with no router or antenna violation in six passes (flow of commit 660a04a). The hold ECO stage
+(flow of commit 1c3c941) read -25.66 ps of hold on its extraction, gave 27 clock-gate `SE` pins
+over the slew limit a buffer of their own and inserted 74 hold buffers; its route, restarted
+once in its session after a DRT-1231 stop, kept 124 router violations. A sign-off run on a final
+database made straight from that route (the thirteenth) failed only on one port register's
+skew and one clock pin's slew at TT (`clocks`) and on two pins 1 ps over the slew limit at SS
+(`electrical`); every timing item of `slack`, `lvs`, `power`, `ir` and the sampled `drc`
+windows passed. The clean-up route stage (commit 83e95d0, `make eco-clean`) then read the hold
+ECO database in a router session of its own, made one named change for each of those misses,
+and routed the 597 violations that the router counted afresh to none in two passes. On its
+extraction five pins of one rerouted net stood up to 9.8 ps over the slew limit behind an SLVT
+`INVx1`, so the slew stage of commit d3c7e97 (`make eco-slew`) resized that driver on the
+extraction and routed its nets again. The fourteenth sign-off run (`make signoff` of commit 3899183) judged
+the final database made with them: SIGNOFF FAIL, with 26 checks passed (among them
+`electrical`, `slack`, `routing`, `lvs`, `drc`, `power` and `ir`) and `clocks` failed on one
+clock pin's slew at TT, 65.3 ps against 60 (`runs/signoff.rst`). The figures below name the run and commit that
+gave them.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record; back-end RTL before 75b93cd: eleventh sign-off run fails `slack` (hold -13.2 ps at FF on 16 vertex SRAM write-data inputs) and `electrical` (one pin at 321.0 ps against 320), every other check passes; head RTL: thirteenth sign-off run unfinished at landing (`electrical` open on two pins at 0.321 ns; `clocks` fails on one port register's skew and one clock pin's slew at TT; `slack` passed every timing item and failed only on the stale hold row of `signoff/pending`; every other check printed passed, `mutants` among them; `routing` not printed) | `runs/signoff.rst` (eighth run; ninth run from an empty build folder; tenth, eleventh and thirteenth runs) | 33df5ec (flow of dbc0d32), ddf094d; 36af87a; 1c3c941 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record; back-end RTL before 75b93cd: eleventh sign-off run fails `slack` (hold -13.2 ps at FF on 16 vertex SRAM write-data inputs) and `electrical` (one pin at 321.0 ps against 320), every other check passes; head RTL: fourteenth sign-off run, on the final database after the clean-up route and slew stages, SIGNOFF FAIL: 26 passed, `clocks` failed on one clock pin at 65.3 ps against 60 at TT; `lock` not applicable in that checkout (`signoff lock` in the project's checkout passes) | `runs/signoff.rst` (eighth run; ninth run from an empty build folder; tenth, eleventh and fourteenth runs) | 33df5ec (flow of dbc0d32), ddf094d; 36af87a; 3899183 |
 | Core clock at the slow corner | 1.25 ns | sign-off (sixth to eighth runs): setup +26.8 ps in `func` at SS, +232.4 ps at TT, +313.5 ps at FF (the SRAMs' timing views are typical only); OpenROAD's extraction on the same database: +26.84 ps | `runs/signoff.rst`, `runs/routing.rst` | eddcaa3 (flow and run) |
-| Hold | no violation | sign-off (seventh and eighth runs): +9.6 ps at SS, +7.9 ps at TT, +5.0 ps at FF, in `func` and `shift`, after 20 threshold-voltage swaps on the routed database (the sixth run's -1.7 ps at FF mended) | `runs/signoff.rst`, `runs/routing.rst` | dbc0d32, 33df5ec |
-| Detailed routing | no violation | 0 router and 0 antenna violations (tenth run); sign-off's `routing`, `drc` (sampled windows) and `lvs` pass (sixth to eighth runs) | `runs/routing.rst`, `runs/signoff.rst` | eddcaa3, 33df5ec |
-| Clock slew | at most 60 ps | 55.0 ps at TT, sign-off (sixth to eighth runs), with each SRAM clock pin on a slow leaf given a buffer of its own by the ECO stage | `runs/signoff.rst` | eddcaa3, 33df5ec |
+| Hold | no violation | sign-off (seventh and eighth runs): +9.6 ps at SS, +7.9 ps at TT, +5.0 ps at FF, in `func` and `shift`, after 20 threshold-voltage swaps on the routed database (the sixth run's -1.7 ps at FF mended); head RTL: `slack` 36 of 36 items passed in the fourteenth sign-off run, the worst input +2.41 ps on the flow's extraction | `runs/signoff.rst`, `runs/routing.rst`, `runs/back_end.rst` | dbc0d32, 33df5ec; 3899183 |
+| Detailed routing | no violation | 0 router and 0 antenna violations (tenth run); sign-off's `routing`, `drc` (sampled windows) and `lvs` pass (sixth to eighth runs); head RTL: 0 router and 0 antenna violations after the slew stage (twenty-fourth run), `drc` and `lvs` pass in the fourteenth sign-off run, with `routing` (6 of 6) | `runs/routing.rst`, `runs/signoff.rst`, `runs/back_end.rst` | eddcaa3, 33df5ec; 3899183 |
+| Clock slew | at most 60 ps | 55.0 ps at TT, sign-off (sixth to eighth runs), with each SRAM clock pin on a slow leaf given a buffer of its own by the ECO stage; head RTL: 65.3 ps at TT on one pin of 29,024 (fourteenth sign-off run, open) | `runs/signoff.rst` | eddcaa3, 33df5ec; 3899183 |
 | Reorder loop in one cycle | no exception, report at both corners | signed-off RTL: 1,110 endpoints, worst setup +179.3 ps (slow) / +649.0 ps (fast), hold +68.7 / +29.7 ps, no exception (`make report-reorder-loop` on the final database with extracted parasitics); head RTL: the wake-up starts at a register (proved by `make formal`), and the loop is off the list of misses at placement and global routing (placed WNS +25.5 ps over the whole block) | `runs/signoff.rst` (sixth to eighth runs); `runs/back_end.rst` (twenty-first run) | eddcaa3, 33df5ec; 5ddec42 |
 | Size | about 50,000 placed cells | signed-off RTL: 121,204 synthesized (the flow's count; sign-off counts 121,199), 135,533 placed in the final database, with about 2,500 clock-tree buffers and 9,700 hold buffers; back-end RTL before 75b93cd: 132,606 synthesized, 148,047 logic cells in the final database (twenty-second run); RTL of 75b93cd: 131,916 synthesized (twenty-third run); head RTL: 132,381 synthesized (twenty-fourth run), 29,018 scan flip-flops in each | `runs/signoff.rst`, `runs/routing.rst`, `runs/back_end.rst` | eddcaa3; 36af87a; 75b93cd; 5909e9c |
 | Throughput at N = 4 (`bench_cycles_per_pixel`) | at most 6.0 | 4.565 (5.437 on the signed-off RTL) | `runs/lanes.rst`; `signoff run --only lock,design,bench,mutants,coverage` | 8c91941, 9a693b0 (48a220e) |
@@ -83,34 +85,43 @@ eighth to tenth sign-off runs), with the project's own checks and their faults p
 same database (floorplan and scan targets, SLVT share, the reorder loop at both corners, the
 four-state reset simulation and the scan flush of every chain).
 
-Closed on the head (commit 1c3c941, RTL of 5909e9c): `.ci/run` on a clean clone with an empty
-HOME passed (11 passed, 0 failed, 121 minutes beside the hold ECO stage's route): the bench
+Closed on the head (commit 3899183, RTL of 5909e9c): `.ci/run` on a clean clone with an empty
+HOME passed (11 passed, 0 failed, 47 minutes beside the fourteenth sign-off run): the bench
 (twelve runs, sixteen items, with `index_refill`, `config_in_tile` and `config_in_gather`),
 100% coverage, the mutant bar (27 of 30 over all modules, 18 of 20 in control logic), the unit
 tests, the vector check, the formal proof, the four-state reset check and the flow through
-global placement with its checks. The later commits change documents and records, and add the
-clean-up route stage after the hold ECO stage (c709ec0), which CI's flow does not reach.
+global placement with its checks. The later commits change documents and records only. CI's
+flow stops at global placement, so the ECO stages after routing (the clean-up route and slew
+stages among them) are run only by `make gds` and `make signoff`.
 
 Open (each failure of the last sign-off run is a row of `signoff/pending`):
 
-- The head RTL is not signed off. The thirteenth sign-off run, on the twenty-fourth run's final
-  database, had not finished when this state was landed and ends with the session, so `routing`
-  and the checks after it are not judged on it; `electrical` is open (two pins at
-  0.321 ns against 0.32 at SS) and `clocks` fails (port skew 62.97 ps against 62.5 on one port
-  register, and clock slew 65.2 ps against 60 at TT on one reorder flop beside a clock net that
-  the hold ECO retry rerouted); each is a row of `signoff/pending`. Its hold ECO stage's route kept 124 router
-  violations; the clean-up route stage (commit c709ec0) that should finish them has not run, so
-  `make signoff` in that run's build folder starts at that stage (its route about an hour, then
-  about 80 minutes of sign-off). From an empty build folder `make signoff` takes about eight
-  hours on this machine, longer than one working session.
-- The slew limit at SS: two pins (`_188150_/A1`, `_163265_/A`) at 0.321 ns against 0.32 behind
-  the SLVT `INVx1` `_163264_`, which the threshold-voltage stage cannot make faster; their wires
-  came from the hold ECO stage's route, after that stage's resize. The 27 clock-gate `SE` pins
-  that `buffer_far_loads` split off are no longer over the limit, and the eleventh run's hold
-  miss at FF (16 vertex SRAM write-data inputs) is mended: every timing item of `slack` passed.
+- The head RTL is not signed off. The fourteenth sign-off run, on the twenty-fourth run's final
+  database after the clean-up route and slew stages, gave SIGNOFF FAIL
+  with 26 checks passed and `clocks` failed. One clock pin,
+  `u_front.u_reorder.g_entry[13].g_group[2].group_slot[0]/CLK`, reads 65.3 ps of slew at TT
+  against 60 (`clocks`, a row of `signoff/pending`). Its leaf net runs from that sink up to
+  y = 114 um and back down to another sink; the clean-up route stage took the net's wire up and
+  the router drew the same path again, so a new route does not mend it, and the next step is a
+  buffer of its own for that sink, which needs one more routing stage. From an empty build
+  folder `make signoff` takes about thirteen hours on this machine (stage times in `runs/back_end.rst`), longer than one working session.
+- The clean-up route and slew stages name cells and nets of the twenty-fourth run's database:
+  the clean-up route's three changes (`flow/eco_clean.tcl`) are each for one miss of the
+  thirteenth sign-off run, and a name that is not in the design is printed and left. The slew
+  stage and the threshold-voltage stage pull against each other on the vertex SRAMs' write
+  data: the two inverters resized for slew (`_163264_`, `_163165_`) took SRAM inputs under hold
+  as SLVT cells, and their LVT twins leave the worst of them at +2.41 ps on the flow's
+  extraction; `slack` passed on the sign-off's own extraction.
+- The hold ECO stage's own route kept 124 router violations after a retry in its session; the
+  clean-up route stage, in a session of its own, counted 597 and routed them to none in two
+  passes. The ECO routes need a full incremental pass over the chip (34 to 41 minutes) however
+  small the change, and the router's peak memory was 44.6 to 47.2 GB, so no other large job
+  can run beside one: a sign-off run started on the clean-up route's final database
+  was stopped when it and the slew stage's router together filled the memory.
 - The detailed router stops with DRT-1231 (a pin with no access point) on routed pins of cells
   that the ECO stages did not change: three times in the twenty-fourth run's hold ECO stage, on
-  two `SE` pins and one `D` pin of scan flops; its cause is not found. The ECO stages' retry
+  two `SE` pins and one `D` pin of scan flops (not in the clean-up route or slew stages); its
+  cause is not found. The ECO stages' retry
   takes up the nets of the named cell and starts the router again in the same session, at most
   three times. After the retry in the hold ECO stage the router's passes stopped working on the
   124 violations that it kept. Commit 1c3c941 takes up the nets of the first two named cells
@@ -157,7 +168,7 @@ Yices for `make formal`, and `rumur` for `make model`.
 |---|---|
 | `make ci` | the test command that CI runs (`tests/run_ci.sh`): sign-off of lock, design, bench, mutants and coverage; the flow through global placement with its checks and `signoff run --early`; the floorplan check and its fault; the unit tests; the vector check; the formal proof and its fault; the four-state reset check and its fault |
 | `make place` | synthesis, floorplan, power grid, global placement with scan chains, and placement, each stage rebuilt only when its inputs change |
-| `make gds` | the stages above, then the clock trees, repair, global and detailed routing, the ECO stage that finishes the route, the hold ECO stage, the threshold-voltage swaps, the final database and the GDS |
+| `make gds` | the stages above, then the clock trees, repair, global and detailed routing, the ECO stage that finishes the route, the hold ECO stage, the clean-up route and slew stages, the threshold-voltage swaps, the final database and the GDS |
 | `make views` | the hand-off views in `build/aiu/views`: GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC |
 | `make signoff` | every stage to GDS, `signoff run signoff/aiu.toml`, and the project's own scripts with their faults (`tests/run_signoff.sh`) |
 | `make own-checks`, `make xcheck`, `make scan-flush` | the SLVT share and the reorder-loop report, the four-state reset simulation, and the scan flush of every chain |

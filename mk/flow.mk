@@ -32,6 +32,7 @@ ECO_ODB := $(FLOW_OUT)/eco.odb
 ECO_HOLD_ODB := $(FLOW_OUT)/eco_hold.odb
 ECO_CLEAN_ODB := $(FLOW_OUT)/eco_clean.odb
 ECO_SLEW_ODB := $(FLOW_OUT)/eco_slew.odb
+ECO_CLOCK_ODB := $(FLOW_OUT)/eco_clock.odb
 ECO_VT_ODB := $(FLOW_OUT)/eco_vt.odb
 FINAL_ODB := $(FLOW_OUT)/final.odb
 FINAL_GDS := $(FLOW_OUT)/final.gds
@@ -68,7 +69,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan power global place tree cts grt route eco eco-hold eco-clean eco-slew eco-vt final gds timing views congestion picture ci-flow FORCE
+.PHONY: synth floorplan power global place tree cts grt route eco eco-hold eco-clean eco-slew eco-clock eco-vt final gds timing views congestion picture ci-flow FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_ODB)
@@ -83,6 +84,7 @@ eco: $(ECO_ODB)
 eco-hold: $(ECO_HOLD_ODB)
 eco-clean: $(ECO_CLEAN_ODB)
 eco-slew: $(ECO_SLEW_ODB)
+eco-clock: $(ECO_CLOCK_ODB)
 eco-vt: $(ECO_VT_ODB)
 final: $(FINAL_ODB)
 gds: $(FINAL_GDS)
@@ -185,14 +187,22 @@ $(ECO_SLEW_ODB): $(ECO_CLEAN_ODB) FORCE
 	  grep -E "^eco:|^worst slack" $(FLOW_OUT)/eco_slew.log,\
 	  steps $(ECO_ROUTE_STEPS))
 
+# a clock buffer of its own for each named far sink of a leaf clock net, and the route of its nets
+$(ECO_CLOCK_ODB): $(ECO_SLEW_ODB) FORCE
+	$(call stage,$(ECO_SLEW_ODB) flow/eco_clock.tcl flow/eco_common.tcl $(FLOW_SETTINGS) $(FUNC_SDC),\
+	  mkdir -p $(FLOW_REPORTS) && $(ROUTE_ALLOCATOR_CHECK) && \
+	  ECO_ROUTE_STEPS=$(ECO_ROUTE_STEPS) INPUT=$(ECO_SLEW_ODB) OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_ROUTE) flow/eco_clock.tcl > $(FLOW_OUT)/eco_clock.log 2>&1 && \
+	  grep -E "^eco:" $(FLOW_OUT)/eco_clock.log,\
+	  steps $(ECO_ROUTE_STEPS))
+
 # hold repair by threshold-voltage swaps on the routed database, with no new wires
 # The ECO stage timed the nets of the cells that it added with no wires, and on its routed
 # result three SRAM data inputs behind its new SRAM clock buffer and one scan input missed hold
 # at the fast corner by up to 1.7 ps (runs/routing.rst, tenth run).
-$(ECO_VT_ODB): $(ECO_SLEW_ODB) FORCE
-	$(call stage,$(ECO_SLEW_ODB) flow/extract.tcl flow/eco_vt.tcl flow/slew.tcl $(FLOW_SETTINGS) $(FUNC_SDC),\
-	  INPUT=$(ECO_SLEW_ODB) SPEF=$(FLOW_REPORTS)/eco_vt_routed.spef $(OPENROAD_RUN) flow/extract.tcl > $(FLOW_OUT)/eco_vt_extract.log 2>&1 && \
-	  INPUT=$(ECO_SLEW_ODB) SPEF=$(FLOW_REPORTS)/eco_vt_routed.spef OUTPUT=$@ $(OPENROAD_RUN) flow/eco_vt.tcl > $(FLOW_OUT)/eco_vt.log 2>&1 && \
+$(ECO_VT_ODB): $(ECO_CLOCK_ODB) FORCE
+	$(call stage,$(ECO_CLOCK_ODB) flow/extract.tcl flow/eco_vt.tcl flow/slew.tcl $(FLOW_SETTINGS) $(FUNC_SDC),\
+	  INPUT=$(ECO_CLOCK_ODB) SPEF=$(FLOW_REPORTS)/eco_vt_routed.spef $(OPENROAD_RUN) flow/extract.tcl > $(FLOW_OUT)/eco_vt_extract.log 2>&1 && \
+	  INPUT=$(ECO_CLOCK_ODB) SPEF=$(FLOW_REPORTS)/eco_vt_routed.spef OUTPUT=$@ $(OPENROAD_RUN) flow/eco_vt.tcl > $(FLOW_OUT)/eco_vt.log 2>&1 && \
 	  grep -E "^eco_vt:|^worst slack" $(FLOW_OUT)/eco_vt.log)
 
 # final database, DEF and netlists

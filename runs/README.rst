@@ -344,14 +344,14 @@ extracted ones after it. Area is the cell area, macros left out.
      - 0 (35.88%)
      - 6,172 router violations after the route stage's second iteration (47,711 after the first); 0 after the ECO stage's fifth pass
      - 28,566 (global route)
-   * - ``back_end.rst``, twenty-fourth run (RTL of commit 5909e9c, flow of commit 660a04a to the ECO stage, 1c3c941 for the hold ECO stage, 83e95d0 for the clean-up route and d3c7e97 after it, from an empty build folder)
+   * - ``back_end.rst``, twenty-fourth run (RTL of commit 5909e9c, flow of commit 660a04a to the ECO stage, 1c3c941 for the hold ECO stage, 83e95d0 for the clean-up route, d3c7e97 for the slew stage and f97fd4c after it, from an empty build folder)
      - 3
-     - final database, GDS and sign-off (thirteenth and fourteenth sign-off runs)
-     - -44.6 (placed, ideal); +30.05 (global routing, slow); +50.33 (routed, extracted, slow); +51.45 (hold ECO route, extracted, slow); +51.39 (slew stage's route, extracted, slow)
+     - final database, GDS and sign-off (thirteenth to fifteenth sign-off runs)
+     - -44.6 (placed, ideal); +30.05 (global routing, slow); +50.33 (routed, extracted, slow); +51.45 (hold ECO route, extracted, slow); +51.39 (slew stage's route, extracted, slow); +50.21 (clock sink stage's route, extracted, slow)
      - -2,517.3 (placed); 0 (global routing)
-     - -1.01 ps (global routing); -17.03 ps (routed, extracted); +4.49 ps (hold ECO route, extracted, before one swap); +2.41 ps (slew stage's route, extracted, after four swaps)
+     - -1.01 ps (global routing); -17.03 ps (routed, extracted); +4.49 ps (hold ECO route, extracted, before one swap); +2.41 ps (slew stage's route, extracted, after four swaps); +2.41 ps (clock sink stage's route, extracted, after six swaps)
      - 0 (35.84%)
-     - 6,860 router violations after the route stage's second iteration (47,728 after the first); 0 after the ECO stage's sixth pass; 124 after the hold ECO stage's 42 passes; 0 after the clean-up route's second pass and the slew stage's fifth
+     - 6,860 router violations after the route stage's second iteration (47,728 after the first); 0 after the ECO stage's sixth pass; 124 after the hold ECO stage's 42 passes; 0 after the clean-up route's second pass, the slew stage's fifth and the clock sink stage's fifth
      - 28,560 (global route)
    * - ``signoff.rst``, twelfth run (``--only power,ir`` on the twenty-third run's ECO database)
      - 3
@@ -377,5 +377,5 @@ Bench figures (``signoff run signoff/aiu.toml --only design,bench``) and the lan
 ``routed.png`` the routed layout of the tenth run's final database (flow of commit eddcaa3),
 ``placed_back_end.png`` the placed layout of the twenty-first run (commit 5ddec42), and
 ``routed_back_end.png`` the routed layout of the twenty-fourth run's final database (flow of
-commit d3c7e97, after the clean-up route and slew stages, no router violation, made with
+commit f97fd4c, after the clean-up route, slew and clock sink stages, no router violation, made with
 ``flow/picture.py --wires``).
